@@ -165,7 +165,8 @@ Matching pursuit
 
 Each channel is thinned to at most 16 taps. The residual ``g(d)`` is complex
 with 24-bit I and Q, and starts as ``corr(d)``. Its magnitude is
-``m(d) = I² + Q²``, 48 bits unsigned. The active settings (see `Settings`_)
+``m(d) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 24 bits unsigned, which is
+within 12% of the true magnitude and needs no multiplier. The active settings (see `Settings`_)
 give ``threshold`` (16 bits), ``cap`` (the iteration cap, limited to 24) and
 ``shift`` (4 bits). Each channel starts with no taps and repeats the
 following iteration.
@@ -173,7 +174,7 @@ following iteration.
 1. If ``cap`` iterations have run, stop.
 2. Select ``i``, the ``d`` of largest ``m(d)``. On a tie the lowest ``d``
    wins.
-3. If ``m(i) >> 24`` is less than ``threshold``, stop.
+3. If ``m(i) >> 8`` is less than ``threshold``, stop.
 4. If no tap holds lag ``i`` and 16 taps are in use, stop.
 5. Add ``g(i) >>> shift`` (I and Q apart) to the tap of lag ``i``, or open a
    new tap for lag ``i`` in the next free slot. Each part of a tap value

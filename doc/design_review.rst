@@ -1,0 +1,198 @@
+Coltsfoot-CHEST design review
+=============================
+
+The plan was reviewed twice before design work, each time by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults they could show with a
+failing case. Rows R1 to R18 come from the first review and S1 to S4 from the
+second, made on the fixed plan. Every fix is in the Coltsfoot-CHEST
+specification and interface. A bench run is selected with ``+test=`` and the
+run name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The chip register still held the previous window's chips at the start
+       of window B and of each new pass, so lane ``l`` summed ``l`` wrong terms
+       a window, up to 62 of 512. The peak dropped by up to 1.1 dB and the H
+       and V separation was lost.
+     - serious
+     - Every lane's chip is loaded in parallel at the first sample of each
+       window and shifts only inside it.
+     - bench run ``lags``: single paths at lags 0, 31, 32, 33 and 255 of every
+       channel, bit for bit against the model
+   * - R2
+     - With the pursuit waiting for the whole correlator, 24 lanes at the cap
+       took 22,528 + 96 x 45 + 580 = 27,428 cycles a frame.
+     - serious
+     - The banks are handed over one channel region at a time, so the pursuit
+       of channel ``p`` runs beside the correlator's channel ``p + 1``. The plan
+       first gave the correlator's writes priority on the bank port, and this
+       was reversed. The pursuit has priority and the writes wait for free
+       cycles, because a stretched iteration would break the 80-cycle limit,
+       while a longer pass costs only the correlator side, which has room at
+       24 lanes and above. Worst case 24,644 cycles at any lane count.
+     - bench run ``cap``: the iteration cap on every channel of every frame,
+       ``frame_cycles`` under 25,000 and ``iteration_cycles`` at most 80
+   * - R3
+     - A path one sample early is stored at lag 255 and was rotated as
+       ``W^(255k)``, so only bins with ``k`` a multiple of 4 were right.
+     - serious
+     - A signed lag range, −32 to 223, and every lag sign-extended before
+       ``k·τ``.
+     - bench run ``range``: taps at lags 0, 1, 127, 128, 223, 224, 254 and
+       255 against the model
+   * - R4
+     - Eight lanes finish on each bank at once, and the 8 write cycles a pass
+       were missing from the budget.
+     - minor
+     - A pass is counted as 520 cycles.
+     - bench run ``workload``: ``frame_cycles`` of the sustained workload
+   * - R5
+     - At 48 lanes the last pass holds lags 256 to 287, whose addresses for
+       channel 3 wrap onto channel 0.
+     - minor
+     - ``LANES`` is a multiple of 4 and no lane past lag 255 writes.
+     - every bench run at the chosen ``LANES``, because each estimate depends
+       on all 256 lags of every channel
+   * - R6
+     - A full-scale field sums to 512 x 2048 = 2^20, one past a 21-bit range.
+     - minor
+     - 22-bit accumulators.
+     - bench run ``range``: full-scale fields of each sign
+   * - R7
+     - A quarter-table reload during a frame landed inside the rebuild, which
+       reads the table every cycle, and a 16-bit threshold written a byte at a
+       time could be read half old.
+     - serious
+     - Staged settings reach the core only after a commit, at the settings
+       point. Table writes are taken only while the core is disabled, idle and
+       out of reset, else dropped with a sticky error bit.
+     - bench run ``settings``: threshold staged a byte at a time and
+       committed during frames, table writes during a frame. Bench run
+       ``reset``: table write during a core reset
+   * - R8
+     - A ring reset cut a passing packet, and the synchronizer lost the first
+       cycles after release, so a packet starting then was parsed from its
+       second byte.
+     - serious
+     - After a ring reset the node takes no header until ``ring_in_valid`` has
+       been low (extended by S2).
+     - bench run ``ring``: ring reset in mid-packet, and packets in the first
+       cycle after release and after 1 to 6 idle cycles
+   * - R9
+     - A core reset released at beat 100 joined two packets into one field,
+       and a lost rx1 packet paired frame ``n`` with frame ``n + 1`` for good.
+     - serious
+     - After a reset or a missing ``tlast`` the capture discards through the
+       next ``tlast``, takes a field only with ``tlast`` on beat 255, pairs
+       fields within 1,024 cycles and counts every drop.
+     - bench run ``capture``: early, late and missing ``tlast`` and lost
+       packets. Bench run ``reset``: core reset released mid-packet
+   * - R10
+     - An equalizer taking one bin every 40 cycles stretched the rebuild to
+       20,480 cycles and the worst interval to about 28,700, and the streams
+       fell behind every frame.
+     - serious
+     - The specification gives the stall margin (356 cycles with every channel
+       at the cap, 6,956 typical), and beyond it fields wait between packets,
+       never split. Output buffer of four bins.
+     - bench run ``backpressure``: ``eq_ready`` high 8 cycles in 32 costs
+       nothing, and 1 cycle in 40 stretches the interval to at least 20,480
+   * - R11
+     - Removing a centred path leaves ``g(i − 1) = g(i + 1)``, and a
+       lane-ordered compare picked by lag mod 4.
+     - minor
+     - The lowest lag wins a tie.
+     - bench run ``limits``: ties across lag 0, a three-way tie and the tie
+       after a centred path
+   * - R12
+     - Stitching B by location would give B another chain order, which the
+       requirements freeze.
+     - minor
+     - A's stitched order is kept in a committed chain order file and both
+       revisions stitch from it.
+     - the chain check of each revision against the file
+   * - R13
+     - B runs at 1.06 times A's utilization, and hold buffers, taps and the
+       tree add 12 to 24% to the synthesized cell area, which takes B to about
+       57%.
+     - serious
+     - A's outline is recomputed at RTL freeze from the routed area of the
+       first full pass.
+     - utilization script on both routed revisions
+   * - R14
+     - The east arm held banks 2 and 3, both quarter tables, the tap SRAM and
+       the rebuild, about 73% in A and 79% in B against 42% in the west arm.
+     - serious
+     - The rebuild, its tables and the tap SRAM moved to the north-east of the
+       west arm, and each arm's utilization is checked.
+     - floorplan check and the placed density map
+   * - R15
+     - With ``scan_en`` held at 1 in the flow's SDC no clock passes the gates,
+       so flops behind them got no shift hold repair. At FF a chain link with
+       more than about 15 ps of skew fails.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free, and only the sign-off modes hold
+       it.
+     - ``shift`` hold at FF in the sign-off run
+   * - R16
+     - The cycle budget ignored the real clock-to-output, setup and gate
+       enable setup at SS.
+     - minor
+     - Budgets of about 780, 700, 640 and 670 ps, derived in the
+       specification, and pipelining that follows them.
+     - placed timing at SS
+   * - R17
+     - H/20 is not a whole number of rows, and two 84 µm capture SRAMs cannot
+       stand one above the other on B's west edge.
+     - minor
+     - The band is rounded up to whole rows, and the capture SRAMs stand side
+       by side.
+     - B's floorplan check
+   * - R18
+     - The cell ceiling of 96,000 is twice the planned size.
+     - minor
+     - Not changed. It is a ceiling against runaway synthesis settings, and the
+       planned size is reached through ``LANES``.
+     - the project's count of placed cells
+   * - S1
+     - The windows at samples 256 to 511 and 768 to 1023 left no room for
+       early paths, so a path at a negative delay was not a cyclic
+       correlation.
+     - serious
+     - The windows read samples 224 to 479 and 736 to 991 and the chip phase
+       moves by the same 32 samples. Every path from −32 to 223 samples is
+       cyclic.
+     - bench run ``range``: paths at −20 and −32 against a model that applies
+       the channel as a linear delay
+   * - S2
+     - After a short ring reset the tail of a passing packet reached the LDPC
+       decoder as a new packet.
+     - serious
+     - ``ring_out`` stays idle after a ring reset until ``ring_in_valid`` has
+       been low.
+     - bench run ``ring``: ring reset that ends inside a passing packet, whose
+       tail must not be forwarded
+   * - S3
+     - The core's active settings after a reset of the core alone were not
+       defined.
+     - minor
+     - A core reset returns them to disabled defaults (``STATUS`` bit 0 low),
+       and a new commit is needed.
+     - bench run ``reset``: core resets in mid-traffic, no estimate before a
+       new commit
+   * - S4
+     - A packet with an early ``tlast`` also caused the next, good packet to be
+       dropped.
+     - minor
+     - An early ``tlast`` drops only its own packet.
+     - bench run ``capture``: an early ``tlast`` on rx0 followed by a good
+       packet that is estimated

@@ -1,0 +1,838 @@
+Coltsfoot-CHEST specification
+=============================
+
+Coltsfoot-CHEST is the channel estimator of the dual-polarization backhaul
+modem. Once per 25 µs frame it correlates the Golay training field of both
+receive polarizations against both transmit pairs, thins each of the four
+256-lag correlations to at most 16 taps by matching pursuit, and turns the taps
+back into 512 frequency bins for the MMSE equalizer. It is one flat block in
+ASAP7 at 1.0 GHz with 13 SRAM macros on an L-shaped outline. Revision B is the
+same netlist on the outline less a band along the south edge.
+
+The ports, registers and everything seen at them are given in the
+Coltsfoot-CHEST interface. This document describes how the block meets them
+and derives its sizes, budgets and floorplan.
+
+Design
+------
+
+The estimate follows the matching pursuit of "Implementation of Greedy
+Algorithms for LTE Sparse Channel Estimation". Three things are taken from it.
+The residual is updated from one stored row of the correlation matrix, which is
+Toeplitz, instead of correlating again (Sections III.A and IV.A). The phase
+factors come from a quarter-wave table with quadrant swap and sign (Section
+IV.A). A channel stops when the magnitude of the newest selected tap falls under
+a programmable threshold (Sections III.D and IV). Orthogonal matching pursuit
+would not select a lag twice, but it needs a least-squares update of all
+selected taps in every iteration ("High-speed FPGA implementation of orthogonal
+matching pursuit for compressive sensing signal reconstruction", Section 3). The
+block uses plain matching pursuit and merges a reselected lag into its tap.
+
+The work of a frame passes through four stages: capture, correlator, pursuit
+with selection, and rebuild. Each stage hands a set of SRAMs to the next. A
+register ring node
+in its own clock domain holds the settings and loads the two tables. The
+correlator of one frame overlaps the pursuit and rebuild of the previous one, so
+the frame interval is set by the longer of the two sides (see `Throughput`_).
+
+``LANES``, the number of correlator lanes, is the main size parameter. It is
+planned at 32 and may be set to any multiple of 4 from 24 to 48. The final
+value is chosen from the first synthesis.
+
+Frame and training field
+------------------------
+
+A frame is 25,000 core cycles. Each receive polarization delivers one training
+field of 1,024 samples as a packet of 256 beats. The field is A′ A B′ B, 256
+samples each, in which A′ and B′ repeat A and B and serve as cyclic prefix. Each
+part carries 128 chips of a Golay complementary pair at two samples a chip.
+Polarization H sends the pair (a, b) and polarization V sends its mate at the
+same time. The periodic cross-correlations of a pair with its mate, summed over
+the two parts, cancel at every shift, so each of the four (receive, transmit)
+channels is separated exactly. The sum of
+the periodic autocorrelations of a and b is zero away from shift 0, so what is
+left near lag 0 comes only from the two-sample chips and the front end's
+filters. That residue is the correlation row which the pursuit removes tap by
+tap.
+
+The correlator reads the windows of samples 224 to 479 and 736 to 991, and the
+chip phase is offset by the same 32 samples, so a path with no delay appears at
+lag 0. A window sample ``224 + k`` of a path delayed by ``τ`` comes from field
+sample ``224 + k − τ``. For ``τ`` from −32 to 223 this lies inside A′ A (or
+B′ B) for every ``k`` from 0 to 255, so the correlation is cyclic for every
+such path. The stored lag is ``τ mod 256``, and the signed lag range is −32 to
+223 (a stored lag from 224 to 255 stands for ``τ − 256``). The rebuild
+sign-extends every lag by this rule before it forms a phase. Windows at 256 to
+511 and 768 to 1023 would end exactly at the end of each repeated part, so a
+path only one sample early would not be cyclic.
+
+The exact sums, chip sequences and sample format are given in the
+Coltsfoot-CHEST interface, sections Training field and Correlation and lag
+range.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - SRAMs
+   * - capture (two)
+     - takes one stream, writes four samples a word
+     - capture 0 or 1, 256x128
+   * - correlator
+     - ``LANES`` complex accumulators on one broadcast sample
+     - reads capture 0 and 1, writes banks 0 to 3
+   * - pursuit (four lanes)
+     - residual update of the 8 lags of each window that a lane holds
+     - bank and row table of the lane, 256x64 and 32x46
+   * - selection
+     - block maxima, four-way maximum, stop test, tap merge
+     - taps, 64x28
+   * - rebuild (two lanes)
+     - complex multiply-accumulate over the 64 tap slots of a bin
+     - quarter 0 and 1, 256x32, reads taps
+   * - ring node
+     - register ring, settings, table loading, ``ring_clk`` domain
+     -
+   * - frame control and link
+     - frame sequencing, pairing, clock domain crossings
+     -
+
+Capture
+~~~~~~~
+
+Each capture writes beat ``b`` of its field at address ``b`` of its SRAM, one
+word a cycle, so a field takes 256 cycles when the source sends without gaps.
+It keeps ``tready`` low at the packet boundary while its SRAM holds a field that
+the correlator has not released. Malformed packets and packets after a reset
+are handled as in the Coltsfoot-CHEST interface, section Capture. An early
+``tlast`` drops only its own packet. A missing ``tlast`` on beat 255, or a core
+reset, makes the capture discard beats up to and including the next ``tlast``.
+The two fields of a frame are paired if they complete within 1,024 cycles of
+each other. A packet that arrives while the estimator is disabled is accepted
+and discarded without touching the SRAM, and it does not make the core busy.
+
+Correlator
+~~~~~~~~~~
+
+Lane ``l`` of a pass holds lag ``d0 + l``, where ``d0`` is the pass number
+times ``LANES``. Every cycle one sample is broadcast to all lanes, and each lane
+adds or subtracts it in a 22-bit complex accumulator. A full-scale field can
+sum to +2^20 (512 terms of 2048), one past the 21-bit range. The sample
+broadcast is registered again for each group of eight lanes.
+
+A pass reads window A and then window B, 512 cycles. Each lane needs the chip
+at ``(224 + k − d0 − l) mod 256`` of the part, so the chip of lane ``l`` at one
+sample is the chip of lane ``l − 1`` one sample earlier. The chip register
+therefore shifts by one lane a cycle. It is loaded in parallel at the first
+sample of each window, so that no lane carries a chip of the other window or the
+previous pass into the sums.
+
+At the end of a pass every lane result goes to bank ``lag mod 4`` at address
+``p·64 + lag/4`` for channel ``p``. ``d0`` is a multiple of 4, so lane ``l`` always writes bank
+``l mod 4`` and each bank takes ``LANES/4`` results. Lanes past lag 255 in the
+last pass of a channel write nothing, so a partial pass never reaches the next
+channel's region. The channels run in the order 0 to 3: (rx0, H), (rx0, V),
+(rx1, H), (rx1, V).
+
+Pursuit and selection
+~~~~~~~~~~~~~~~~~~~~~
+
+Pursuit lane ``b`` holds the lags congruent to ``b`` modulo 4 of all four
+channels in its bank, and a copy of the row ``R(−16)`` to ``R(15)`` in its row
+table. The four row tables are written alike. An iteration follows the
+Coltsfoot-CHEST interface, section Matching pursuit.
+
+Each lane keeps in registers, for each aligned block of 32 lags of the channel
+in work, the largest magnitude among its 8 lags of that block and the lag that
+has it. A channel starts with a scan of its 64 words in each lane to fill these
+maxima, about 70 cycles. The selection then takes the largest block maximum of
+each lane and the largest of the four, with the lowest lag winning a tie. The
+compare of 48-bit magnitudes takes two stages. The selected lag ``i`` and
+its residual ``g(i)``, read from the bank of its lane, are registered at the
+selection and again at each lane.
+
+The window ``i − 16`` to ``i + 15`` gives each lane 8 lags. A 32-lag window
+touches at most two aligned blocks, and no other block can change. A lane reads
+the rest of its lags in those two blocks (8 in all), then reads the residuals
+and row entries of its window lags, forms the complex product in a pipelined
+multiplier, subtracts, saturates and writes the residuals back, four lags at a
+time. The magnitudes of the rest and of the new window values rebuild the
+maxima of the two touched blocks, and no other lag is read.
+
+The taps of the channel in work are kept in registers, because the merge of a
+reselected lag compares ``i`` with all 16 lags at once. A channel stops at the
+threshold, at the iteration cap or at a seventeenth distinct lag. Its 16 slots
+are then written to the tap SRAM, unused slots as lag 0 and value 0, because the
+rebuild sums every slot.
+
+Rebuild
+~~~~~~~
+
+The rebuild computes the 512 bins ``k = −256`` to 255 of all four channels.
+Lane 0 takes the even bins and lane 1 the odd bins of each pair of bins, and
+both use the same tap read. For each slot a lane forms the low ten bits of
+``k·τ``, reads its own quarter table at the address ``ph[7:0]``, swaps and
+negates by quadrant and adds the rotated tap to the sum of its channel. One bin
+of one lane takes the 64 slots, so two bins are ready every 64 cycles and a
+whole estimate takes 512 × 64 / 2 = 16,384 cycles. A bin carries all four
+channels, so the equalizer gets its 2x2 matrix in one transfer.
+
+Finished bins enter an output buffer of four bins, and the rebuild pauses while
+the buffer is full. A bin leaves from that buffer's registers.
+
+Register ring
+~~~~~~~~~~~~~
+
+The node passes every byte to ``ring_out`` four ring cycles after it arrived.
+A packet for this node is three bytes followed by an idle cycle, so when its
+header reaches the end of the delay line the node knows whether the packet had
+exactly three bytes. An executed packet leaves with its op code marked done
+(0xC9 for a write, 0xCA for a read), and a read carries the register value in
+place of byte 2. The value is sampled when the address byte arrives. Every
+other packet leaves unchanged.
+
+After a ring reset the node forwards nothing and takes no header until it has
+seen ``ring_in_valid`` low. The tail of a packet that was passing through is
+dropped with the rest of it. Such a tail is not counted in ``RING_DROPS``,
+because the node never saw its header.
+
+Hand-over of the SRAM sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three SRAM sets pass between the stages, and the two kinds of table are written
+from the ring. Each SRAM has one owner at a time, except the banks, which serve
+two channel regions at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - From, to
+     - Unit of hand-over
+     - Released when
+   * - capture 0 and 1
+     - capture to correlator
+     - a paired frame
+     - the correlator has read channel 3, and both are released together
+   * - banks 0 to 3
+     - correlator to pursuit
+     - the region of one channel, addresses ``p·64`` to ``p·64 + 63`` of all
+       four banks
+     - the pursuit of that channel has written its taps
+   * - taps
+     - pursuit to rebuild
+     - all four channels of a frame
+     - the rebuild has read its last slot
+   * - row tables, quarter tables
+     - core link to pursuit or rebuild
+     - one table word
+     - written only while the core is disabled, idle and out of reset
+
+The pursuit of channel ``p`` starts as soon as its region is complete, so it
+runs while the correlator works on channel ``p + 1`` in the next region of the
+same banks. On the bank port the pursuit has priority. The correlator's
+end-of-pass writes wait for cycles in which the pursuit does not use that bank.
+The pursuit iteration then never stretches. A pass grows by a few tens of cycles
+at most, which the correlator side of the budget can carry at 24 lanes and
+above (see `Throughput`_). The correlator waits before it writes a region that
+the previous frame's pursuit still holds.
+
+The pursuit of a frame starts only when the rebuild of the previous frame is
+done with the tap SRAM. A committed update becomes active at that point (the
+settings point), or at once while the core is idle, so all four channels of a
+frame use the same threshold, cap and shift.
+
+Memories
+--------
+
+All 13 SRAMs are the kit's single-port macros with a registered read, reached
+only through the project wrappers. Read data is valid in the cycle after the
+read, and only then. Their Liberty views are typical only, so their timing
+carries a 10% derate and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Wrapper, macro
+     - Address
+     - Word
+     - Size (µm)
+     - Area (µm²)
+   * - capture 0, 1
+     - ``chest_sram_256x128``, ``fakeram_256x128``
+     - beat
+     - samples 0 to 3 of the beat in bits 95:0 as on ``tdata``, bits 127:96
+       written as zero
+     - 16.72 x 84.0
+     - 2 x 1,404.5
+   * - bank 0 to 3
+     - ``chest_sram_256x64``, ``fakeram_256x64``
+     - ``p·64 + lag/4`` in bank ``lag mod 4``
+     - I in bits 23:0 and Q in bits 47:24, correlation overwritten in place by
+       the residual, bits 63:48 zero
+     - 16.72 x 42.0
+     - 4 x 702.2
+   * - row 0 to 3
+     - ``chest_sram_32x46``, ``fakeram_32x46``
+     - ``δ + 16``
+     - ``R(δ)``, I in bits 22:0 and Q in bits 45:23, 2^21 for 1.0
+     - 6.08 x 11.2
+     - 4 x 68.1
+   * - taps
+     - ``chest_sram_64x28``, ``fakeram7_64x28``
+     - ``p·16 + slot``
+     - stored lag in bits 7:0, I in bits 17:8, Q in bits 27:18
+     - 14.63 x 6.0
+     - 87.8
+   * - quarter 0, 1
+     - ``chest_sram_256x32``, ``fakeram7_256x32``
+     - ``a``
+     - ``C`` in bits 15:0 and ``S`` in bits 31:16, unsigned, 2^15 for 1.0
+     - 8.36 x 42.0
+     - 2 x 351.1
+   * - all 13
+     -
+     -
+     -
+     -
+     - 6,680
+
+Every macro has its pins on its left edge on M4 and obstructions on M1 to M4.
+Every input needs 50 ps of hold (55 ps with the derate), at every corner, which
+takes hold buffers on the 904 macro inputs (address, data, enable and write of
+all 13).
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - captures, correlator, pursuit, selection, rebuild, frame control, core
+       side of the link
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring node, registers, ring side of the link
+
+The two clocks are asynchronous. Each reset port goes through a two-flop
+reset synchronizer in its own domain, and both the start and the end of the
+reset pass through it, so every register uses a synchronous reset and the clock
+must run for a reset to act. A reset of one domain alone behaves as the
+Coltsfoot-CHEST interface, section Resets, states.
+
+A core reset clears every control register of the ``clk`` domain, so the frames
+in flight are dropped, ``rx*_tready`` and ``eq_valid`` stay low and the core's
+counters return to zero. The active settings return to their disabled defaults
+(enable low, the other fields at the reset values of their registers) and
+``STATUS`` bit 0 goes low. Estimation resumes only after a new commit. A request
+that is still high when the core reset ends belongs to a transfer from before
+the reset. The core acknowledges it, so that the ring side can finish, but does
+not take its word. A commit or a table word in flight is therefore completed on
+the ring side and has no effect in the core. The ring registers, the staged
+settings and the SRAM contents are kept.
+
+A ring reset returns the ring registers to their reset values, clears the delay
+line and drops the ring side's requests. The core keeps running with its active
+settings. The counter copies read 0 until the next status transfer, well within
+1 µs.
+
+A reset can cut a request that the far side has already seen, and its
+acknowledge may still be on the way. After a reset, and after every transfer, a
+source therefore raises its next request only when the acknowledge has been low
+for a settling time that covers that round trip: 2 ring cycles on the ring side
+and 32 core cycles for the status word. A late acknowledge is then never taken
+for a new word, so no transfer is repeated or invented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Bits
+     - Scheme
+   * - ``rst_n``
+     - port to ``clk``
+     - 1
+     - two-flop reset synchronizer
+   * - ``ring_rst_n``
+     - port to ``ring_clk``
+     - 1
+     - two-flop reset synchronizer
+   * - settings word (enable, threshold, cap, shift)
+     - ring to core
+     - 26
+     - 4-phase request and acknowledge, word held by the ring while the request
+       is high
+   * - table word (select, address, data)
+     - ring to core
+     - 55
+     - 4-phase request and acknowledge, word held by the ring while the request
+       is high
+   * - status word (``RX0_DROPS`` to ``ITERATION_MAX``)
+     - core to ring
+     - 40
+     - 4-phase request and acknowledge, repeated continuously, word held by the
+       core while the request is high
+   * - requests and acknowledges
+     - both
+     - 1 each
+     - two-flop synchronizer
+   * - core enabled, core idle, core out of reset
+     - core to ring
+     - 3 x 1
+     - two-flop synchronizer each
+
+A crossing signal comes straight from a flop in its source domain and goes
+straight into a synchronizer. A settings or table transfer takes two
+synchronizer passes each way, a register on each side and the settling time,
+about eight ring cycles, within the ten that the interface allows. A status
+word takes about 100 ns. Crossing paths are bounded by
+``set_max_delay`` of 1.0 ns, one core period. That keeps every bit of a held
+word settled well before its request has passed the two destination flops.
+
+The three status flags cross one bit each without a handshake. This is safe
+because the enable only changes through a commit, which the ring side already
+sees as busy, and the core can leave the idle state only while it is enabled.
+The only flag that can change under a table write is "out of reset", and a
+table word that meets a core reset is acknowledged without effect. The core
+also checks that it is still disabled and idle before it writes a table word.
+
+Timing budget
+-------------
+
+The budgets below are the logic and wire allowed on each kind of path at the SS
+corner, with 30 ps of setup uncertainty and 5% OCV taken on the launch path.
+The Liberty gives ``SDFHx1`` 85 to 105 ps from clock to output, about 40 ps of
+setup, and 55 to 69 ps of enable setup on ``ICGx1``. The SRAM gives 218 ps from
+clock to output and 50 ps of setup, both derated by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation (ps)
+     - Logic and wire
+   * - flop to flop
+     - (1000 − 30 − 40) / 1.05 − 105
+     - about 780 ps
+   * - into a clock-gate enable
+     - (1000 − 30 − 69) / 1.05 − 105 − 50
+     - about 700 ps
+   * - from an SRAM read to a register
+     - (1000 − 30 − 40) / 1.05 − 240
+     - about 640 ps
+   * - into an SRAM input
+     - (1000 − 30 − 55) / 1.05 − 105 − 95
+     - about 670 ps
+
+A gate enable loses about 50 ps because the gate is clocked that much earlier
+than the flops behind it, by the buffers between them. An SRAM input loses about
+95 ps at SS to the hold buffers that give it 55 ps of hold at FF.
+
+The RTL follows these budgets. Every SRAM read is registered before any
+arithmetic, and every SRAM input is driven from registers through at most a 2:1
+multiplexer. Multipliers take two or three stages, and the four-way compare of
+48-bit magnitudes takes two. The correlator's sample broadcast is registered
+for each group of eight lanes, and the selection's index and value are
+registered at the source and again at each lane. ``ring_clk`` paths have 10 ns.
+
+The port budgets are referred to the clock at the ``clk`` pin. An ``eq_*``
+output path has 1000 − 400 − 30 = 570 ps for the clock insertion delay to its
+register, the register and the wire to the pin, so the output registers sit at
+the notch and the tree reaches them early. Synthesis maps to RVT and LVT cells,
+and only repair may use SLVT, which keeps SLVT to at most 25% of the cells. The
+flow times ``func`` and ``shift`` at SS and FF with 5% OCV from the first
+placement, and the slack of each run is kept in its run record.
+
+Throughput
+----------
+
+The frame interval is the longer of two sides plus the hand-over between them.
+The correlator side is the capture of a field (256 cycles) and the correlator.
+The other side is the pursuit of four channels and the rebuild, which run one
+after the other on the tap SRAM.
+
+Correlator side
+~~~~~~~~~~~~~~~
+
+A channel takes ``ceil(256 / LANES)`` passes. A pass is 512 sample cycles and the
+bank writes of its results, ``LANES/4`` per bank. The figures use 520 cycles a
+pass, which is exact at 32 lanes. At 24 lanes a pass needs only 6 writes a
+bank and at 48 lanes 12, so the figure is 2 cycles high and 4 cycles low
+respectively, which is small against the margins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Passes a channel
+     - Correlator (4 channels x passes x 520)
+     - With capture
+     - Bound with bank waits
+   * - 24
+     - 11
+     - 22,880
+     - 23,136
+     - 24,492
+   * - 32
+     - 8
+     - 16,640
+     - 16,896
+     - 17,952
+   * - 48
+     - 6
+     - 12,480
+     - 12,736
+     - 13,592
+
+In an iteration the pursuit holds a bank for one run of about 25 cycles (the
+read of ``g(i)``, block reads, window reads and write-backs), and in the scan that
+starts a channel for 64 cycles. The writes of a pass therefore wait at most
+about 25 cycles, or 64 if they meet a scan. The last column charges 25 cycles to
+every pass and 64 to each of the four scans. This is a loose bound, because the
+pursuit is busy for at most 4 x 1,990 = 7,960 cycles of a frame. Even so the
+correlator side at 24 lanes stays under the worst case of the other side.
+
+Pursuit and rebuild side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An iteration is measured from the first residual read of one window to the
+first of the next, and may take at most 80 cycles. The planned schedule of one
+lane is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - read of ``g(i)`` in its lane
+     - 1
+   * - reads of the rest of the two touched blocks
+     - 8
+   * - window reads and write-backs, four of each in turn
+     - 16
+   * - multiplier, saturation and magnitude pipeline after the last access
+     - about 12
+   * - lane maximum, four-way compare and broadcast of ``i``
+     - about 8
+   * - iteration
+     - about 45
+
+Because the pursuit has priority on the bank port, no correlator write can
+stretch this. A channel costs its scan of about 70 cycles plus its iterations.
+The rebuild takes 16,384 cycles, and the hand-over of a frame (tap writes,
+settings point, pipeline fill and the last bins) about 300.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Pursuit and rebuild side
+     - Interval at 24 lanes
+     - Interval at 32 and 48 lanes
+   * - typical, 6 iterations of 45 cycles a channel
+     - 16,384 + 4 x (70 + 6 x 45) + 300 = 18,044
+     - about 23,200 (correlator side)
+     - 18,044
+   * - cap, 24 iterations of 80 cycles on every channel
+     - 16,384 + 4 x (70 + 24 x 80) + 300 = 24,644
+     - 24,644
+     - 24,644
+
+Every case stays under the frame budget of 25,000 cycles. The typical figures
+agree with the estimate of the Coltsfoot-CHEST block implementation
+specification (section Function), which is 524,288 / ``LANES`` cycles, or the
+rebuild's 16,384 if that is longer, plus about 2,000.
+
+Margin for equalizer stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above assume that ``eq_ready`` is high whenever a bin waits. Each
+cycle in which the output buffer is full adds a cycle to the rebuild, and so to
+the pursuit and rebuild side. The frame can absorb 25,000 − 24,644 = 356 such
+cycles when every channel reaches the cap, and 25,000 − 18,044 = 6,956 in the
+typical case, at every lane count. The correlator side is not affected, so at
+24 lanes the margin is the same. Beyond the margin the interval grows past
+25,000 cycles and the next frame's fields wait between packets with
+``rx*_tready`` low, as the Coltsfoot-CHEST interface states in section Rebuild
+and equalizer link.
+
+The testbench measures the interval as ``FIGURE frame_cycles`` in the sustained
+workload (run ``workload``) and in the run that reaches the cap on every channel
+(run ``cap``), and the longest iteration as ``FIGURE iteration_cycles``. Those
+runs keep ``eq_ready`` high. Run ``backpressure`` checks the stall behaviour.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized from the instance area at 50% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (µm²)
+   * - 13 macros, from the table in `Memories`_
+     - 6,680
+   * - 48,000 cells: 8,000 scan flops at 0.36 µm² and 40,000 others at about
+       0.10 µm², no smaller than the platform's smallest allowed gates
+     - 7,000
+   * - tap cells, hold buffers on 904 macro inputs, scan hold buffers and the
+       clock tree, about 15% of the cells
+     - 1,050
+   * - instance area
+     - 14,730
+   * - L at 50% utilization
+     - 29,460
+
+The L is about 1.6 times as wide as tall with a north-east notch of 35% of the
+width by 40% of the height, so its area is 1.6 H² (1 − 0.35 x 0.40) = 1.376 H².
+That gives H = 146 µm and W = 234 µm. The bounding box is 234 x 146 µm
+(34,164 µm²) and the notch is 82 x 59 µm (4,838 µm²), which leaves 29,326 µm².
+The floorplan script snaps the outline to the row and track grid. At RTL freeze
+the outline is recomputed from the routed area of the first full pass, so that
+revision A routes at 50% with every buffer and tap in.
+
+.. code-block:: text
+
+    north: clk, ring_clk, resets, scan
+    +----------------------------------------+
+    | C0 C1   correlator lanes   rebuild Q0  |  notch 82 x 59
+    |         (sample broadcast  Q1 taps     |  (equalizer pins on
+    | west     eastward)         output      |   its west and south
+    | pins                       buffer      |   edges)
+    |                                        +----------------------+
+    |                                   sel   pursuit lanes 2, 3    |
+    |  pursuit lanes 0, 1                     banks 2, 3            |
+    |  banks 0, 1, rows 0, 1                  rows 2, 3             |
+    +---------------------------------------------------------------+
+     south: ring in and out near the middle
+
+Arms
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arm
+     - Size (µm)
+     - Area (µm²)
+     - Macros
+     - Macro area (µm²)
+     - Logic
+   * - west
+     - 152 x 146
+     - 22,192
+     - capture 0, 1, banks 0, 1, rows 0, 1, quarter 0, 1, taps
+     - 5,139
+     - captures, correlator, pursuit lanes 0 and 1, selection, rebuild, ring
+       node, frame control
+   * - east, under the notch
+     - 82 x 87
+     - 7,134
+     - banks 2, 3, rows 2, 3
+     - 1,541
+     - pursuit lanes 2 and 3
+
+The east arm can only hold two pursuit lanes. With macros taking 22% of it, 50%
+leaves about 2,000 µm² for their cells. The floorplan check therefore measures
+each arm as well as the whole L, and holds each to the revision's limit.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are placed by script relative to the core edges found by query, flush
+with an edge where they touch one, in orientations that keep their M4 pins on a
+vertical side. Channels between macros are sized from the pins that they carry,
+with room beside every macro's pins for its hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Reason
+   * - capture 0, 1
+     - side by side at the west edge, in the north of the west arm, pins facing
+       east
+     - samples enter from the west, and two 84 µm macros cannot stand one above
+       the other on the west edge. The sample wires cross them on M6.
+   * - banks 0, 1 and rows 0, 1
+     - south edge of the west arm, below the correlator, pins facing the lane
+       logic between them
+     - the correlator writes down into them, and the selection is close
+   * - banks 2, 3 and rows 2, 3
+     - south edge of the east arm, pins facing the lane logic between them
+     - the east arm holds only these lanes
+   * - quarter 0, 1 and taps
+     - north-east of the west arm, against the notch's west edge
+     - the rebuild sits next to the equalizer pins, and the east arm has no room
+       for them
+
+The selection sits at the inner corner of the L, between the two pairs of
+pursuit lanes, so that its index and value reach both arms in one registered
+cycle. The correlator fills the middle of the west arm, and its sample broadcast
+runs eastward from the captures.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+   * - ``rx0_*``, ``rx1_*``
+     - 198
+     - west, above 15% of A's height (21.9 µm)
+     - M6
+   * - ``eq_*``
+     - 131
+     - notch's west edge and south edge, in bit order around the inner corner,
+       with ``eq_valid``, ``eq_last`` and ``eq_ready`` at the corner
+     - M4 on the west edge, M5 on the south edge
+   * - ``ring_in_*``, ``ring_out_*``
+     - 18
+     - south, near the middle
+     - M5
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 23
+     - north, ``clk`` above the L's centroid (about 105 µm from the west edge)
+     - M5
+   * - east edge
+     - none
+     -
+     -
+
+The sample pins use M6 because the capture macros stand flush with the west edge
+and obstruct M4 there. Keeping them above 15% of A's height also clears the
+southern tenth of B (13.8 µm above B's south edge, 21.4 µm above A's). Every
+output comes from a register and every input goes to a register near its pin.
+
+Clocking
+--------
+
+``clk`` enters at the north edge and the clock tree is built by the flow's CTS.
+Its sinks are the flops, the clock gates and the clock pins of all 13 macros.
+The macro clock pins are ungated sinks of the same tree as the registers, and
+are balanced with them, because the budgets from and into an SRAM assume no
+skew between the macro and its registers. An idle SRAM is held by its enable,
+so it needs no gate.
+
+Clock gates are only the ``chest_clock_gate`` wrapper, an ``ICGx1`` whose SE pin
+is ``scan_en``. They gate the correlator lanes, the pursuit lanes and the
+rebuild lanes while those are idle. Each enable comes from a register, within
+the 700 ps of `Timing budget`_. In ``shift`` every gate passes the clock.
+
+The sign-off modes hold ``scan_en`` by case analysis, 0 in ``func`` and 1 in
+``shift``. The flow's own SDC leaves ``scan_en`` free. With SE held at 1 the
+timer passes no clock through the gates and the flow would repair no shift hold
+on the flops behind them.
+
+``ring_clk`` has its own small tree over the ring node and the ring side of the
+link. Skew and insertion delay of both trees are measured by the project's
+scripts after CTS.
+
+Power grid
+----------
+
+The grid uses the kit's stock strategy for the lower layers: M1 and M2 rails on
+every row, M5 straps 0.12 µm wide at a 2.16 µm pitch and M6 straps 0.288 µm wide
+at a 4.32 µm pitch. Above them, M7 straps are the block's supply pins, and M8
+and M9 are left to the top level. Every macro gets M5 straps over its M4 supply
+bars, joined to the M6 straps above. The pitch of the M7 straps is set in the
+power grid script from the IR drop run.
+
+Static IR drop is held to 3% of the 0.63 V supply on each rail, 18.9 mV on VDD
+and 18.9 mV on VSS. It is counted from the block's M7 pins, and the top level's
+drop down to those pins is budgeted at the top, because the two add. The macro
+powers are those of the block implementation specification, section Targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Each
+     - Total
+   * - capture 0, 1 and banks 0 to 3 (6)
+     - 6 mW
+     - 36 mW
+   * - rows 0 to 3, taps, quarter 0, 1 (7)
+     - 3 mW
+     - 21 mW
+   * - all 13
+     -
+     - 57 mW
+
+At 0.63 V the macros alone draw about 90 mA. The cell power comes from the
+activity of the sustained workload in the testbench, and the sign-off IR run
+adds it to the macro powers. The measured drop is kept in its run record.
+
+Test
+----
+
+Synthesis maps every flop to a plain ``DFFHQNx*``. After the floorplan a script
+swaps each for the ``SDFHx*`` of the same drive, which keeps the D to QN
+function and adds SE and SI, so no logic changes. After revision A's global
+placement the flops are stitched by location into nine chains: eight core
+chains of about equal length on ``scan_in[7:0]`` and one ring chain on
+``scan_in[8]``. Every chain stays inside one clock domain. A synchronizer's
+first stage drives only its second stage and a short scan link, so no chain
+ends on one, where it would also drive a port.
+
+The stitched order is written to a committed chain order file at RTL freeze.
+Both revisions stitch from that file, so B has A's chains although its cells are
+placed elsewhere. The project's chain check compares each revision's chains
+with the file, and a shift simulation runs through every chain.
+
+Revision B
+----------
+
+Revision B cedes a band along the whole south edge of H/20, rounded up to whole
+rows of 0.27 µm. At the starting outline that is 146 / 20 = 7.3 µm, rounded up
+to 28 rows or 7.56 µm. The band is recomputed by the same rule when the outline
+is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B
+   * - RTL and chain order
+     - as in A
+   * - netlist
+     - proved equivalent to A's
+   * - west, north, east and notch pins
+     - same layer, position and order as in A
+   * - south pins
+     - moved up with the edge, same order and x offsets
+   * - banks 0 to 3, rows 0 to 3
+     - moved up with the south edge
+   * - captures, quarter tables, taps
+     - as in A
+   * - cells
+     - re-placed, and resized or added where timing or hold needs it
+
+The band takes 234 x 7.56 = 1,769 µm², which leaves 27,557 µm² for B. With A at
+50% the utilization of B is 50% x 29,326 / 27,557, about 53%, below its limit of
+56%. The east arm shrinks to 82 x 79.4 µm and rises to about 55%, which is the
+arm closest to the limit. B is signed off to the same limits as A.
