@@ -1,5 +1,5 @@
 module chest #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

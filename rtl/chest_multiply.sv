@@ -2,6 +2,7 @@ module chest_multiply #(
   parameter int A_WIDTH = 25,
   parameter int B_WIDTH = 24,
   parameter int SPLIT = 12,
+  parameter int SLICE = 3,
   parameter int SUM_WIDTH = 48,
   parameter int SHIFT = 21
 ) (
@@ -12,18 +13,50 @@ module chest_multiply #(
   output logic        [SUM_WIDTH-1:SHIFT] scaled
 );
 
+  localparam int SLICES = B_WIDTH / SLICE;
+  localparam int LOW_SLICES = SPLIT / SLICE;
+  localparam int PART_WIDTH = A_WIDTH + SLICE + 1;
   localparam int LOW_WIDTH = A_WIDTH + SPLIT + 1;
   localparam int HIGH_WIDTH = SUM_WIDTH - SPLIT;
 
-  // partial products on the two halves of b, the high one modulo the sum width
+  // partial products on slices of b, only the top slice is signed
+  logic signed [PART_WIDTH-1:0] part [SLICES];
+  logic [1:0]                   operation_part;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic sign;
+
+    assign sign = (slice == SLICES - 1) ? b[B_WIDTH-1] : 1'b0;
+
+    always_ff @(posedge clk) begin
+      part[slice] <= a * $signed({sign, b[slice*SLICE +: SLICE]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operation_part <= operation;
+  end
+
+  // slices summed into the two halves of b, the high one modulo the sum width
+  logic signed [LOW_WIDTH-1:0]  low_sum;
+  logic signed [HIGH_WIDTH-1:0] high_sum;
   logic signed [LOW_WIDTH-1:0]  low_product;
   logic signed [HIGH_WIDTH-1:0] high_product;
   logic [1:0]                   operation_next;
 
+  always_comb begin
+    low_sum = '0;
+    high_sum = '0;
+    for (int slice = 0; slice < LOW_SLICES; slice++) begin
+      low_sum = low_sum + (LOW_WIDTH'(part[slice]) <<< (slice * SLICE));
+      high_sum = high_sum + (HIGH_WIDTH'(part[LOW_SLICES + slice]) <<< (slice * SLICE));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    low_product <= a * $signed({1'b0, b[SPLIT-1:0]});
-    high_product <= a * $signed(b[B_WIDTH-1:SPLIT]);
-    operation_next <= operation;
+    low_product <= low_sum;
+    high_product <= high_sum;
+    operation_next <= operation_part;
   end
 
   // operation 0 starts a sum, 1 adds to it and keeps the old sum, 2 subtracts from the kept sum

@@ -37,7 +37,7 @@ module chest_pursuit_lane #(
   // odd lanes run behind even ones on the multiplier and magnitude they share
   localparam logic       ODD = (LANE % 2) == 1;
   localparam logic [6:0] LAG_START = ODD ? 7'd3 : 7'd0;
-  localparam logic [6:0] ITERATE_LAST = 7'd58;
+  localparam logic [6:0] ITERATE_LAST = 7'd59;
   localparam logic [6:0] SCAN_LAST = 7'd127;
 
   function automatic logic [23:0] saturate(input logic [27:0] sum);
@@ -76,8 +76,8 @@ module chest_pursuit_lane #(
 
   assign iterating = running && !scanning;
 
-  // lag counter, six beats a lag: row read at 0, rest read at 3, window read at 4,
-  // Q and I of the lag before at 1 and 2
+  // lag counter, six beats a lag: row read at 0, rest read at 4, window read at 5,
+  // Q and I of the lag before at 2 and 3
   logic       lag_start;
   logic       lagging;
   logic [2:0] beat;
@@ -107,17 +107,17 @@ module chest_pursuit_lane #(
       end else begin
         beat <= beat + 3'd1;
       end
-      if ((lag == 4'd8) && (beat == 3'd2))
+      if ((lag == 4'd8) && (beat == 3'd3))
         lagging <= 1'b0;
     end
   end
 
   assign previous_lag = 3'(lag - 4'd1);
   assign row_slot = lagging && !lag[3] && (beat == 3'd0);
-  assign rest_slot = lagging && !lag[3] && (beat == 3'd3);
-  assign window_slot = lagging && !lag[3] && (beat == 3'd4);
-  assign update_slot = lagging && (lag != 4'd0) && (beat == 3'd1);
-  assign write_slot = lagging && (lag != 4'd0) && (beat == 3'd2);
+  assign rest_slot = lagging && !lag[3] && (beat == 3'd4);
+  assign window_slot = lagging && !lag[3] && (beat == 3'd5);
+  assign update_slot = lagging && (lag != 4'd0) && (beat == 3'd2);
+  assign write_slot = lagging && (lag != 4'd0) && (beat == 3'd3);
 
   // window geometry of this lane
   logic [7:0] window_start;
@@ -190,7 +190,7 @@ module chest_pursuit_lane #(
   logic [27:0] difference;
   logic [23:0] updated;
 
-  assign window_part = beat[0] ? read_value[47:24] : read_value[23:0];
+  assign window_part = beat[0] ? read_value[23:0] : read_value[47:24];
   assign difference = {{4{window_part[23]}}, window_part} - {product[26], product};
   assign updated = saturate(difference);
 

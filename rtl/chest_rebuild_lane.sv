@@ -91,35 +91,37 @@ module chest_rebuild_lane #(
     quadrant_partial <= quadrant_table;
   end
 
-  // second multiply stage and quadrant rotation
-  logic signed [26:0] real_part;
-  logic signed [26:0] imag_part;
-  logic signed [26:0] source_i;
-  logic signed [26:0] source_q;
-  logic               negate_i;
-  logic               negate_q;
-
-  assign real_part = ((27'(i_cosine_high) + 27'(q_sine_high)) <<< 5) + 27'(i_cosine_low) + 27'(q_sine_low);
-  assign imag_part = ((27'(q_cosine_high) - 27'(i_sine_high)) <<< 5) + 27'(q_cosine_low) - 27'(i_sine_low);
-  assign source_i = quadrant_partial[0] ? imag_part : real_part;
-  assign source_q = quadrant_partial[0] ? real_part : imag_part;
-  assign negate_i = quadrant_partial[1];
-  assign negate_q = quadrant_partial[1] ^ quadrant_partial[0];
-
-  // a negated term is stored inverted, its one goes into the free carry bit
-  logic signed [26:0] addend_i;
-  logic signed [26:0] addend_q;
-  logic               carry_i;
-  logic               carry_q;
+  // second multiply stage, the high and low sums apart
+  logic signed [22:0] real_high;
+  logic signed [22:0] real_low;
+  logic signed [22:0] imag_high;
+  logic signed [22:0] imag_low;
+  logic [1:0]         quadrant_sum;
 
   always_ff @(posedge lane_clk) begin
-    addend_i <= negate_i ? ~source_i : source_i;
-    addend_q <= negate_q ? ~source_q : source_q;
-    carry_i <= negate_i;
-    carry_q <= negate_q;
+    real_high <= 23'(i_cosine_high) + 23'(q_sine_high);
+    real_low <= 23'(i_cosine_low) + 23'(q_sine_low);
+    imag_high <= 23'(q_cosine_high) - 23'(i_sine_high);
+    imag_low <= 23'(q_cosine_low) - 23'(i_sine_low);
+    quadrant_sum <= quadrant_partial;
   end
 
-  // carry-save accumulation, starting from the rounding constant
+  // quadrant rotation, a negated term goes in inverted and its ones into the free carry bits
+  logic [30:0] high_i;
+  logic [30:0] low_i;
+  logic [30:0] high_q;
+  logic [30:0] low_q;
+  logic        negate_i;
+  logic        negate_q;
+
+  assign negate_i = quadrant_sum[1];
+  assign negate_q = quadrant_sum[1] ^ quadrant_sum[0];
+  assign high_i = (31'(quadrant_sum[0] ? imag_high : real_high) <<< 5) ^ {31{negate_i}};
+  assign low_i = 31'(quadrant_sum[0] ? imag_low : real_low) ^ {31{negate_i}};
+  assign high_q = (31'(quadrant_sum[0] ? real_high : imag_high) <<< 5) ^ {31{negate_q}};
+  assign low_q = 31'(quadrant_sum[0] ? real_low : imag_low) ^ {31{negate_q}};
+
+  // carry-save accumulation of both terms, starting from the rounding constant
   logic [30:0] sum_i;
   logic [30:0] sum_q;
   logic [30:0] carry_vector_i;
@@ -128,22 +130,27 @@ module chest_rebuild_lane #(
   logic [30:0] base_sum_q;
   logic [30:0] base_carry_i;
   logic [30:0] base_carry_q;
-  logic [30:0] wide_addend_i;
-  logic [30:0] wide_addend_q;
+  logic [30:0] partial_sum_i;
+  logic [30:0] partial_sum_q;
+  logic [30:0] partial_carry_i;
+  logic [30:0] partial_carry_q;
 
   assign base_sum_i = first ? 31'd16384 : sum_i;
   assign base_sum_q = first ? 31'd16384 : sum_q;
   assign base_carry_i = first ? 31'd0 : carry_vector_i;
   assign base_carry_q = first ? 31'd0 : carry_vector_q;
-  assign wide_addend_i = 31'(addend_i);
-  assign wide_addend_q = 31'(addend_q);
+
+  assign partial_sum_i = base_sum_i ^ base_carry_i ^ high_i;
+  assign partial_sum_q = base_sum_q ^ base_carry_q ^ high_q;
+  assign partial_carry_i = {(base_sum_i[29:0] & base_carry_i[29:0]) | (base_sum_i[29:0] & high_i[29:0]) | (base_carry_i[29:0] & high_i[29:0]), negate_i};
+  assign partial_carry_q = {(base_sum_q[29:0] & base_carry_q[29:0]) | (base_sum_q[29:0] & high_q[29:0]) | (base_carry_q[29:0] & high_q[29:0]), negate_q};
 
   always_ff @(posedge lane_clk) begin
     if (accumulate) begin
-      sum_i <= base_sum_i ^ base_carry_i ^ wide_addend_i;
-      sum_q <= base_sum_q ^ base_carry_q ^ wide_addend_q;
-      carry_vector_i <= {(base_sum_i[29:0] & base_carry_i[29:0]) | (base_sum_i[29:0] & wide_addend_i[29:0]) | (base_carry_i[29:0] & wide_addend_i[29:0]), carry_i};
-      carry_vector_q <= {(base_sum_q[29:0] & base_carry_q[29:0]) | (base_sum_q[29:0] & wide_addend_q[29:0]) | (base_carry_q[29:0] & wide_addend_q[29:0]), carry_q};
+      sum_i <= partial_sum_i ^ partial_carry_i ^ low_i;
+      sum_q <= partial_sum_q ^ partial_carry_q ^ low_q;
+      carry_vector_i <= {(partial_sum_i[29:0] & partial_carry_i[29:0]) | (partial_sum_i[29:0] & low_i[29:0]) | (partial_carry_i[29:0] & low_i[29:0]), negate_i};
+      carry_vector_q <= {(partial_sum_q[29:0] & partial_carry_q[29:0]) | (partial_sum_q[29:0] & low_q[29:0]) | (partial_carry_q[29:0] & low_q[29:0]), negate_q};
     end
   end
 
