@@ -15,6 +15,13 @@ sdc = ["constraints/chest_func.sdc"]
 name = "shift"
 sdc = ["constraints/chest_shift.sdc"]
 
+# scan ports carry no data in functional mode, but stay timed there with the sample ports' budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]

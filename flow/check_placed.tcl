@@ -1,0 +1,370 @@
+set build $::env(CHEST_BUILD)
+read_db $build/place.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr {double([$tech getDbUnitsPerMicron])}]
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+proc microns {value} {
+  return [expr {$value / $::dbu}]
+}
+
+# targets
+set utilization_limit 50.0
+set arm_utilization_limit 55.0
+set slvt_limit 25.0
+set notch_width_share 0.35
+set notch_height_share 0.40
+set sample_floor_share 0.15
+set top_layer M7
+set core_chains 8
+set allowed_orients {R0 MY}
+
+# outline and notch
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set notch_left [expr {$die_width * (1 - $notch_width_share)}]
+set notch_bottom [expr {$die_height * (1 - $notch_height_share)}]
+puts [format "die %.3f x %.3f um, notch from x %.3f y %.3f" $die_width $die_height $notch_left $notch_bottom]
+
+# the notch as built must match the targets within a row
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {abs([microns [$box xMin]] - $notch_left) < 0.3 && abs([microns [$box yMin]] - $notch_bottom) < 0.3
+      && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+    set blocked 1
+    set notch_left [microns [$box xMin]]
+    set notch_bottom [microns [$box yMin]]
+  }
+}
+if {!$blocked} {
+  fail "no placement blockage covers the notch"
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[microns [$box xMin]] <= $notch_left + 0.2 && [microns [$box yMin]] <= $notch_bottom + 0.2
+      && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {$layer ni $obstructed} {
+    fail "no routing blockage on $layer in the notch"
+  }
+}
+
+proc in_notch {box} {
+  expr {[microns [$box xMax]] > $::notch_left + 0.1 && [microns [$box yMax]] > $::notch_bottom + 0.1}
+}
+
+# nothing placed, no row and no supply wire in the notch
+foreach row [$block getRows] {
+  if {[in_notch [$row getBBox]]} {
+    fail "row [$row getName] reaches into the notch"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[in_notch [$inst getBBox]]} {
+    fail "[$inst getName] lies in the notch"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[in_notch $box]} {
+        fail "supply wire of [$net getName] on [[$box getTechLayer] getName] in the notch"
+        break
+      }
+    }
+  }
+}
+
+# utilization of the L and of each arm: cells, taps and srams over the core
+proc overlap {box left bottom right top} {
+  set width [expr {min([microns [$box xMax]], $right) - max([microns [$box xMin]], $left)}]
+  set height [expr {min([microns [$box yMax]], $top) - max([microns [$box yMin]], $bottom)}]
+  expr {max($width, 0) * max($height, 0)}
+}
+set arms [dict create \
+  west [list $core_left $core_bottom $notch_left $core_top] \
+  east [list $notch_left $core_bottom $core_right $notch_bottom]]
+set total_area 0
+set total_used 0
+set slvt 0
+set cells 0
+dict for {arm bounds} $arms {
+  lassign $bounds left bottom right top
+  set area [expr {($right - $left) * ($top - $bottom)}]
+  set used 0
+  foreach inst [$block getInsts] {
+    set used [expr {$used + [overlap [$inst getBBox] $left $bottom $right $top]}]
+  }
+  set utilization [expr {100 * $used / $area}]
+  puts [format "%s arm: %.0f um2 used of %.0f um2, %.1f%%" $arm $used $area $utilization]
+  if {$utilization > $arm_utilization_limit} {
+    fail [format "%s arm utilization %.1f%% over %.0f%%" $arm $utilization $arm_utilization_limit]
+  }
+  set total_area [expr {$total_area + $area}]
+  set total_used [expr {$total_used + $used}]
+}
+set utilization [expr {100 * $total_used / $total_area}]
+puts [format "utilization: %.1f%% of %.0f um2" $utilization $total_area]
+if {$utilization > $utilization_limit} {
+  fail [format "utilization %.1f%% over %.0f%%" $utilization $utilization_limit]
+}
+
+# threshold voltage mix
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+puts [format "cells: %d, SLVT %d (%.1f%%)" $cells $slvt $slvt_share]
+if {$slvt_share > $slvt_limit} {
+  fail [format "SLVT share %.1f%% over %.0f%%" $slvt_share $slvt_limit]
+}
+
+# supply pins
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  fail "$unconnected supply pins on no net or the wrong one"
+}
+
+# srams: orientation, grid, inside the L, apart
+set grid [expr {max(1, round([$tech getManufacturingGrid]))}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend srams $inst
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni $allowed_orients} {
+    fail "[$inst getName] is [$inst getOrient], not one of $allowed_orients"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid || [microns [$box xMin]] < $core_left - 1e-6 || [microns [$box yMin]] < $core_bottom - 1e-6
+      || [microns [$box xMax]] > $core_right + 1e-6 || [microns [$box yMax]] > $core_top + 1e-6} {
+    fail "[$inst getName] lies off the grid or outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "[$inst getName] is [$inst getPlacementStatus]"
+  }
+}
+for {set first 0} {$first < [llength $srams]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $srams]} {incr second} {
+    set a [[lindex $srams $first] getBBox]
+    set b [[lindex $srams $second] getBBox]
+    if {[overlap $a [microns [$b xMin]] [microns [$b yMin]] [microns [$b xMax]] [microns [$b yMax]]] > 0} {
+      fail "[[lindex $srams $first] getName] overlaps [[lindex $srams $second] getName]"
+    }
+  }
+}
+puts "srams: [llength $srams]"
+if {[llength $srams] != 13} {
+  fail "[llength $srams] srams, 13 expected"
+}
+
+# pins: side, layer
+proc side_of {bterm} {
+  global die_width die_height notch_left notch_bottom
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set left [microns [$box xMin]]
+  set bottom [microns [$box yMin]]
+  set right [microns [$box xMax]]
+  set top [microns [$box yMax]]
+  if {$left < 1e-3} { return west }
+  if {$right > $die_width - 1e-3} { return east }
+  if {$bottom < 1e-3} { return south }
+  if {$top > $die_height - 1e-3} { return north }
+  if {abs($right - $notch_left) < 1e-3 && $bottom >= $notch_bottom} { return notch_west }
+  if {abs($top - $notch_bottom) < 1e-3 && $left >= $notch_left} { return notch_south }
+  return inside
+}
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set pin_sides [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {[lsearch $layer_order $layer] > [lsearch $layer_order $top_layer]} {
+          fail "supply pin $name on $layer, above $top_layer"
+        }
+      }
+    }
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0 || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    fail "$name is not placed"
+    continue
+  }
+  set side [side_of $bterm]
+  dict lappend pin_sides $side $name
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {[lsearch $layer_order $layer] > [lsearch $layer_order $top_layer]} {
+        fail "$name on $layer, above $top_layer"
+      }
+    }
+  }
+  switch -glob $name {
+    rx* {
+      set wanted west
+      if {[microns [$box yMin]] < $sample_floor_share * $die_height} {
+        fail "$name below [expr {int($sample_floor_share * 100)}]% of the height"
+      }
+    }
+    eq_* { set wanted {notch_west notch_south} }
+    ring_clk - ring_rst_n { set wanted north }
+    ring_* { set wanted south }
+    default { set wanted north }
+  }
+  if {$side ni $wanted} {
+    fail "$name on the $side side, wanted $wanted"
+  }
+}
+dict for {side names} $pin_sides {
+  puts "pins on the $side side: [llength $names]"
+}
+foreach side {notch_west notch_south} {
+  if {![dict exists $pin_sides $side]} {
+    fail "no equalizer pin on the $side edge"
+  }
+}
+
+# no signal wire above the top layer
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [odb::dbWire_getShapes $wire] {
+    set layer [[$shape getTechLayer] getName]
+    if {[lsearch $layer_order $layer] > [lsearch $layer_order $top_layer]} {
+      fail "[$net getName] routed on $layer"
+      break
+    }
+  }
+}
+
+# scan chains: the file against the netlist, traced from scan_in to scan_out
+set file [open $build/scan_chains.txt]
+set listed [dict create]
+while {[gets $file line] >= 0} {
+  if {[regexp {^chain (\d+) } $line -> chain]} {
+    dict set listed $chain {}
+  } elseif {[string trim $line] ne ""} {
+    dict lappend listed $chain [string trim $line]
+  }
+}
+close $file
+# the flow may buffer a link, so a net's loads are followed through buffers and inverters
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+set chained [dict create]
+set lengths {}
+dict for {chain names} $listed {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set traced {}
+  while {$net ne "NULL"} {
+    lassign [scan_loads $net] flops ports
+    if {[llength $flops] > 1} {
+      fail "chain $chain forks after [llength $traced] flops"
+      break
+    }
+    if {[llength $flops] == 0} {
+      if {"scan_out\[$chain\]" ni $ports} {
+        fail "chain $chain does not reach scan_out\[$chain\]"
+      }
+      break
+    }
+    set inst [lindex $flops 0]
+    lappend traced [$inst getName]
+    if {[llength $traced] > [llength $names]} {
+      fail "chain $chain runs past its [llength $names] listed flops"
+      break
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$traced ne $names} {
+    fail "chain $chain in the netlist differs from scan_chains.txt ([llength $traced] against [llength $names] flops)"
+  }
+  if {[string match *stage1* [lindex $names end]]} {
+    fail "chain $chain ends on the synchronizer stage [lindex $names end]"
+  }
+  foreach name $names {
+    dict incr chained $name
+  }
+  if {$chain < $core_chains} {
+    lappend lengths [llength $names]
+  }
+  puts "chain $chain: [llength $names] flops"
+}
+if {[dict size $listed] != $core_chains + 1} {
+  fail "[dict size $listed] chains, [expr {$core_chains + 1}] expected"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "core chains range from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [dict get [dict merge [dict create [$inst getName] 0] $chained] [$inst getName]] != 1} {
+    fail "[$inst getName] is not in exactly one chain"
+  }
+}
+
+if {[llength $failures]} {
+  puts "placed design check: [llength $failures] failures"
+  exit 1
+}
+puts "placed design check: passed"
