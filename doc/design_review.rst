@@ -5,9 +5,12 @@ The plan was reviewed twice before design work, each time by reviewers who had
 no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults they could show with a
 failing case. Rows R1 to R18 come from the first review and S1 to S4 from the
-second, made on the fixed plan. Every fix is in the Coltsfoot-CHEST
+second, made on the fixed plan. Row D1 records a change of the architecture
+that the first synthesis forced. Every fix is in the Coltsfoot-CHEST
 specification and interface. A bench run is selected with ``+test=`` and the
-run name.
+run name. In the sign-off run of the lock, design, bench and mutant checks on
+commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
+20 mutants of its control logic (85%).
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +41,12 @@ run name.
        was reversed. The pursuit has priority and the writes wait for free
        cycles, because a stretched iteration would break the 80-cycle limit,
        while a longer pass costs only the correlator side, which has room at
-       24 lanes and above. Worst case 24,644 cycles at any lane count.
+       24 lanes and above. As built, the pursuit and rebuild side at the cap
+       is 23,103 cycles, and at 24 lanes the correlator side of about 23,300
+       sets the interval.
      - bench run ``cap``: the iteration cap on every channel of every frame,
        ``frame_cycles`` under 25,000 and ``iteration_cycles`` at most 80
+       (23,324 and 63 on commit 032c60f)
    * - R3
      - A path one sample early is stored at lag 255 and was rotated as
        ``W^(255k)``, so only bins with ``k`` a multiple of 4 were right.
@@ -53,8 +59,10 @@ run name.
      - Eight lanes finish on each bank at once, and the 8 write cycles a pass
        were missing from the budget.
      - minor
-     - A pass is counted as 520 cycles.
+     - The writes are counted in the pass, which takes 517 + ``LANES``/4
+       cycles (523 at 24 lanes).
      - bench run ``workload``: ``frame_cycles`` of the sustained workload
+       (23,412 on commit 032c60f)
    * - R5
      - At 48 lanes the last pass holds lags 256 to 287, whose addresses for
        channel 3 wrap onto channel 0.
@@ -101,9 +109,9 @@ run name.
        20,480 cycles and the worst interval to about 28,700, and the streams
        fell behind every frame.
      - serious
-     - The specification gives the stall margin (356 cycles with every channel
-       at the cap, 6,956 typical), and beyond it fields wait between packets,
-       never split. Output buffer of four bins.
+     - The specification gives the stall margin (1,897 cycles with every
+       channel at the cap, 6,433 typical, as built), and beyond it fields
+       wait between packets, never split. Output buffer of four bins.
      - bench run ``backpressure``: ``eq_ready`` high 8 cycles in 32 costs
        nothing, and 1 cycle in 40 stretches the interval to at least 20,480
    * - R11
@@ -196,3 +204,17 @@ run name.
      - An early ``tlast`` drops only its own packet.
      - bench run ``capture``: an early ``tlast`` on rx0 followed by a good
        packet that is estimated
+   * - D1
+     - The squared magnitude ``I² + Q²`` of the selection metric needed
+       squaring units and 48-bit compares, and the first synthesis put the
+       pursuit at about 60,000 cells, three times its share of the planned
+       size.
+     - serious
+     - The metric is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 24 bits, at
+       most 12% above the true magnitude, and the stop test is
+       ``m(i) >> 8 < threshold``. The interface, the model and the bench
+       follow it.
+     - bench run ``limits``: a lag with ``m >> 8`` equal to the threshold is
+       taken, and one with ``m >> 8`` one below, its low byte above one
+       half, stops the channel. Bench run ``settings``: thresholds staged and
+       committed during frames, every estimate bit for bit against the model

@@ -35,9 +35,14 @@ in its own clock domain holds the settings and loads the two tables. The
 correlator of one frame overlaps the pursuit and rebuild of the previous one, so
 the frame interval is set by the longer of the two sides (see `Throughput`_).
 
-``LANES``, the number of correlator lanes, is the main size parameter. It is
-planned at 32 and may be set to any multiple of 4 from 24 to 48. The final
-value is chosen from the first synthesis.
+``LANES``, the number of correlator lanes, is the main size parameter. It may
+be any multiple of 4 from 24 to 48, and is set to 24. Below 24 the correlator
+alone would overrun the frame (20 lanes take 13 passes a channel, 27,144
+cycles). The first synthesis at 32 lanes, flat, gave about 67,700 cells, and
+the first placement at 32 lanes about 83,700 placed cells, both far above the
+planned 48,000. ``LANES`` was therefore set to the smallest accepted value,
+which comes nearest the planned size. At 24 lanes the correlator side sets the
+frame interval.
 
 Frame and training field
 ------------------------
@@ -86,10 +91,12 @@ Units and pipeline
      - ``LANES`` complex accumulators on one broadcast sample
      - reads capture 0 and 1, writes banks 0 to 3
    * - pursuit (four lanes)
-     - residual update of the 8 lags of each window that a lane holds
+     - residual update of the 8 lags of each window that a lane holds, one
+       multiplier and one magnitude unit for each pair of lanes
      - bank and row table of the lane, 256x64 and 32x46
    * - selection
-     - block maxima, four-way maximum, stop test, tap merge
+     - eight block maxima, maximum over the blocks, stop test, tap list and
+       merge
      - taps, 64x28
    * - rebuild (two lanes)
      - complex multiply-accumulate over the 64 tap slots of a bin
@@ -124,12 +131,15 @@ adds or subtracts it in a 22-bit complex accumulator. A full-scale field can
 sum to +2^20 (512 terms of 2048), one past the 21-bit range. The sample
 broadcast is registered again for each group of eight lanes.
 
-A pass reads window A and then window B, 512 cycles. Each lane needs the chip
-at ``(224 + k − d0 − l) mod 256`` of the part, so the chip of lane ``l`` at one
-sample is the chip of lane ``l − 1`` one sample earlier. The chip register
+A pass reads window A and then window B, 512 sample cycles, and takes
+517 + ``LANES``/4 cycles with its pipeline and bank writes (523 at 24 lanes).
+Each lane needs the chip at ``(224 + k − d0 − l) mod 256`` of the part, so the
+chip of lane ``l`` at one sample is the chip of lane ``l − 1`` one sample
+earlier. The chip register
 therefore shifts by one lane a cycle. It is loaded in parallel at the first
-sample of each window, so that no lane carries a chip of the other window or the
-previous pass into the sums.
+sample of each window from a second chain, which fills while the previous
+window runs, so that no lane carries a chip of the other window or the previous
+pass into the sums.
 
 At the end of a pass every lane result goes to bank ``lag mod 4`` at address
 ``p·64 + lag/4`` for channel ``p``. ``d0`` is a multiple of 4, so lane ``l`` always writes bank
@@ -146,28 +156,54 @@ channels in its bank, and a copy of the row ``R(−16)`` to ``R(15)`` in its row
 table. The four row tables are written alike. An iteration follows the
 Coltsfoot-CHEST interface, section Matching pursuit.
 
-Each lane keeps in registers, for each aligned block of 32 lags of the channel
-in work, the largest magnitude among its 8 lags of that block and the lag that
-has it. A channel starts with a scan of its 64 words in each lane to fill these
-maxima, about 70 cycles. The selection then takes the largest block maximum of
-each lane and the largest of the four, with the lowest lag winning a tie. The
-compare of 48-bit magnitudes takes two stages. The selected lag ``i`` and
-its residual ``g(i)``, read from the bank of its lane, are registered at the
-selection and again at each lane.
+The lanes work in two pairs, 0 with 1 and 2 with 3. Each pair shares one
+multiplier and one magnitude unit, and the odd lane of a pair runs three cycles
+behind the even one, so their turns never collide. The multiplier is 25 x 24
+bits and forms the complex product ``g(i)·R(δ)`` as three real products::
+
+   k1 = RI·(gI + gQ)    k2 = gI·(RQ − RI)    k3 = gQ·(RI + RQ)
+   pI = k1 − k3         pQ = k1 + k2
+
+It takes three pipeline stages, and the third stage also forms the sums. Three
+products for each of two lanes fill six cycles, which sets the pace of the
+update at one lag a lane every six cycles.
+
+The magnitude is ``m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 24 bits. It is
+never below the true magnitude and at most 12% above it, and it needs only
+absolute values, a compare and an adder. The first version used ``I² + Q²``,
+whose squaring units and 48-bit compares made the pursuit about 60,000 cells in
+its first synthesis, three times its share of the planned size. The unit takes
+two stages. The larger part is found from the signed values beside the
+absolute values, so the compare does not wait for the negation.
+
+The selection keeps one set of eight maxima, one for each aligned block of 32
+lags of the channel in work, each with the lag that holds it. A channel starts
+with a scan in which each lane reads its 64 words, one every two cycles, so the
+two lanes of a pair take turns on their magnitude unit. The scan takes 128
+cycles, and the first iteration starts 18 cycles after it. On a tie the lowest
+lag wins in every compare.
 
 The window ``i − 16`` to ``i + 15`` gives each lane 8 lags. A 32-lag window
-touches at most two aligned blocks, and no other block can change. A lane reads
-the rest of its lags in those two blocks (8 in all), then reads the residuals
-and row entries of its window lags, forms the complex product in a pipelined
-multiplier, subtracts, saturates and writes the residuals back, four lags at a
-time. The magnitudes of the rest and of the new window values rebuild the
-maxima of the two touched blocks, and no other lag is read.
+touches at most two aligned blocks, and no other block can change. For each of
+its 8 window lags a lane reads the row entry, the residual, and one of its 8
+other lags in the two touched blocks (the rest). It writes back the updated
+residual while it reads the next lag. The read of ``g(i)`` in its own lane goes
+to both multipliers. The rest and the written-back values pass through the
+magnitude unit, and each pair keeps the largest of each touched block as they
+go by. The
+pairs are merged into the maxima of the two touched blocks. Meanwhile the six
+untouched blocks are compared one a cycle, and the new selection is the larger
+of the two touched blocks and the best untouched block. The stop test takes
+bits 23:8 of the selected magnitude, so a channel stops when ``m(i) >> 8`` is
+less than the threshold.
+
+The schedule of an iteration is given in `Pursuit and rebuild side`_.
 
 The taps of the channel in work are kept in registers, because the merge of a
 reselected lag compares ``i`` with all 16 lags at once. A channel stops at the
 threshold, at the iteration cap or at a seventeenth distinct lag. Its 16 slots
-are then written to the tap SRAM, unused slots as lag 0 and value 0, because the
-rebuild sums every slot.
+are then written to the tap SRAM in 16 cycles, unused slots as lag 0 and value
+0, because the rebuild sums every slot.
 
 Rebuild
 ~~~~~~~
@@ -178,11 +214,16 @@ both use the same tap read. For each slot a lane forms the low ten bits of
 ``k·τ``, reads its own quarter table at the address ``ph[7:0]``, swaps and
 negates by quadrant and adds the rotated tap to the sum of its channel. One bin
 of one lane takes the 64 slots, so two bins are ready every 64 cycles and a
-whole estimate takes 512 × 64 / 2 = 16,384 cycles. A bin carries all four
-channels, so the equalizer gets its 2x2 matrix in one transfer.
+whole estimate takes 512 × 64 / 2 = 16,384 cycles of tap reads. With its
+pipeline and the output port the rebuild takes 16,397 cycles from its start to
+the last bin when ``eq_ready`` stays high. A bin carries all four channels, so
+the equalizer gets its 2x2 matrix in one transfer.
 
-Finished bins enter an output buffer of four bins, and the rebuild pauses while
-the buffer is full. A bin leaves from that buffer's registers.
+Finished bins enter an output buffer of four bins a pair at a time, and leave
+through the port register. At the last tap read of a bin pair the rebuild
+decides whether the buffer can take the pair, and it waits there while the
+buffer holds more than two bins. A pair therefore always finds room when it
+arrives.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -226,7 +267,7 @@ two channel regions at once.
    * - taps
      - pursuit to rebuild
      - all four channels of a frame
-     - the rebuild has read its last slot
+     - the rebuild's last bin pair is in the output buffer
    * - row tables, quarter tables
      - core link to pursuit or rebuild
      - one table word
@@ -236,13 +277,12 @@ The pursuit of channel ``p`` starts as soon as its region is complete, so it
 runs while the correlator works on channel ``p + 1`` in the next region of the
 same banks. On the bank port the pursuit has priority. The correlator's
 end-of-pass writes wait for cycles in which the pursuit does not use that bank.
-The pursuit iteration then never stretches. A pass grows by a few tens of cycles
-at most, which the correlator side of the budget can carry at 24 lanes and
-above (see `Throughput`_). The correlator waits before it writes a region that
+The pursuit iteration then never stretches. A pass grows by at most six cycles
+at 24 lanes (see `Correlator side`_). The correlator waits before it writes a region that
 the previous frame's pursuit still holds.
 
 The pursuit of a frame starts only when the rebuild of the previous frame is
-done with the tap SRAM. A committed update becomes active at that point (the
+done with the tap SRAM, that is when its last bin pair is in the output buffer. A committed update becomes active at that point (the
 settings point), or at once while the core is idle, so all four channels of a
 frame use the same threshold, cap and shift.
 
@@ -444,10 +484,12 @@ than the flops behind it, by the buffers between them. An SRAM input loses about
 
 The RTL follows these budgets. Every SRAM read is registered before any
 arithmetic, and every SRAM input is driven from registers through at most a 2:1
-multiplexer. Multipliers take two or three stages, and the four-way compare of
-48-bit magnitudes takes two. The correlator's sample broadcast is registered
-for each group of eight lanes, and the selection's index and value are
-registered at the source and again at each lane. ``ring_clk`` paths have 10 ns.
+multiplexer. The pursuit's multipliers take three stages and the rebuild's two.
+The magnitude unit takes two stages, and every compare of the selection, on
+24-bit magnitudes with their lags, one. The correlator's sample broadcast is
+registered for each group of eight lanes. The selected lag is registered at the
+selection and again before it is sent to the lanes, and ``g(i)`` is registered
+in its own lane before it goes to both multipliers. ``ring_clk`` paths have 10 ns.
 
 The port budgets are referred to the clock at the ``clk`` pin. An ``eq_*``
 output path has 1000 − 400 − 30 = 570 ps for the clock insertion delay to its
@@ -460,120 +502,198 @@ placement, and the slack of each run is kept in its run record.
 Throughput
 ----------
 
-The frame interval is the longer of two sides plus the hand-over between them.
-The correlator side is the capture of a field (256 cycles) and the correlator.
-The other side is the pursuit of four channels and the rebuild, which run one
-after the other on the tap SRAM.
+The frame interval is the longer of two sides. The correlator side is the
+capture of a field (256 cycles) and the correlator. The other side is the
+pursuit of four channels and the rebuild, which run one after the other on the
+tap SRAM. At 24 lanes the correlator side is the longer one, both in the
+typical case and when every channel reaches the iteration cap.
 
 Correlator side
 ~~~~~~~~~~~~~~~
 
-A channel takes ``ceil(256 / LANES)`` passes. A pass is 512 sample cycles and the
-bank writes of its results, ``LANES/4`` per bank. The figures use 520 cycles a
-pass, which is exact at 32 lanes. At 24 lanes a pass needs only 6 writes a
-bank and at 48 lanes 12, so the figure is 2 cycles high and 4 cycles low
-respectively, which is small against the margins below.
+A channel takes ``ceil(256 / LANES)`` passes of 517 + ``LANES``/4 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - ``LANES``
      - Passes a channel
-     - Correlator (4 channels x passes x 520)
+     - Pass
+     - Correlator (4 channels x passes x pass)
      - With capture
-     - Bound with bank waits
    * - 24
      - 11
-     - 22,880
-     - 23,136
-     - 24,492
+     - 523
+     - 23,012
+     - 23,268
    * - 32
      - 8
-     - 16,640
-     - 16,896
-     - 17,952
+     - 525
+     - 16,800
+     - 17,056
    * - 48
      - 6
-     - 12,480
-     - 12,736
-     - 13,592
+     - 529
+     - 12,696
+     - 12,952
 
-In an iteration the pursuit holds a bank for one run of about 25 cycles (the
-read of ``g(i)``, block reads, window reads and write-backs), and in the scan that
-starts a channel for 64 cycles. The writes of a pass therefore wait at most
-about 25 cycles, or 64 if they meet a scan. The last column charges 25 cycles to
-every pass and 64 to each of the four scans. This is a loose bound, because the
-pursuit is busy for at most 4 x 1,990 = 7,960 cycles of a frame. Even so the
-correlator side at 24 lanes stays under the worst case of the other side.
+The pursuit uses its bank in at most three cycles of every six during an
+iteration and in every other cycle during a scan. The ``LANES``/4 writes of a
+pass to one bank therefore take at most twice as many cycles, which adds at
+most 6 cycles to a pass at 24 lanes, or 264 to a frame. With these waits and
+the cycles that start each frame, the correlator side comes to about 23,300
+cycles at 24 lanes.
+
+The testbench measures the interval between the ends of successive estimates
+as ``FIGURE frame_cycles`` in the sustained workload (run ``workload``) and in
+the run that reaches the cap on every channel (run ``cap``), and the longest
+iteration as ``FIGURE iteration_cycles``. Both runs keep ``eq_ready`` high, and
+the figure is the longest interval of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run, commit 032c60f
+     - ``frame_cycles``
+     - ``iteration_cycles``
+   * - ``workload``
+     - 23,412
+     - 63
+   * - ``cap``
+     - 23,324
+     - 63
+
+An estimate ends a fixed time after the pursuit of its channel 3, which in the
+workload takes a different number of iterations in every frame. The intervals
+of run ``workload`` therefore spread around the correlator side, from 23,161 to
+23,412 cycles, while those of run ``cap`` are all 23,324.
 
 Pursuit and rebuild side
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An iteration is measured from the first residual read of one window to the
-first of the next, and may take at most 80 cycles. The planned schedule of one
-lane is:
+An iteration is measured from the first window read of one iteration to the
+first of the next, and may take at most 80 cycles. It takes exactly 63 on a
+fixed schedule, which the data cannot change. Because the pursuit has priority
+on the bank port, no correlator write can stretch it either. The schedule of
+one lane pair, with cycle 0 the cycle in which the lanes take the selected lag,
+is:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - read of ``g(i)`` in its lane
+     - Of the iteration
+   * - read of ``g(i)`` in its own lane, and the untouched blocks compared one
+       a cycle from here on
      - 1
-   * - reads of the rest of the two touched blocks
-     - 8
-   * - window reads and write-backs, four of each in turn
-     - 16
-   * - multiplier, saturation and magnitude pipeline after the last access
-     - about 12
-   * - lane maximum, four-way compare and broadcast of ``i``
-     - about 8
+     - 0
+   * - eight lags of the even lane, six cycles each: row entry, rest and window
+       value read, the lag before written back
+     - 48
+     - 1 to 48
+   * - write-back of the even lane's last lag
+     - 4
+     - 49 to 52
+   * - the odd lane's last write-back, three cycles behind
+     - 3
+     - 53 to 55
+   * - SRAM write and magnitude of the last value, pair maximum
+     - 4
+     - 56 to 59
+   * - merge into the maxima of the two touched blocks
+     - 1
+     - 60
+   * - touched blocks against the best untouched block
+     - 1
+     - 61
+   * - selection registered, stop test and tap update
+     - 1
+     - 62
    * - iteration
-     - about 45
+     - 63
+     -
 
-Because the pursuit has priority on the bank port, no correlator write can
-stretch this. A channel costs its scan of about 70 cycles plus its iterations.
-The rebuild takes 16,384 cycles, and the hand-over of a frame (tap writes,
-settings point, pipeline fill and the last bins) about 300.
+A channel starts with its scan and ends with the write-out of its taps, so at
+``n`` iterations it takes 128 + 18 + 63n + 16 + 3 cycles, the last 3 for the
+stop decision and the start of the next channel. The rebuild takes 16,397
+cycles to its last bin. The next frame's pursuit starts as soon as the last bin
+pair is in the output buffer, a cycle before the last bin leaves, and the
+rebuild starts a cycle before a fifth channel would, so the hand-overs overlap
+by 2 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Typical, 6 iterations a channel
+     - Cap, 24 iterations on every channel
+   * - scan
+     - 128
+     - 128
+   * - to the first iteration
+     - 18
+     - 18
+   * - iterations of 63 cycles
+     - 378
+     - 1,512
+   * - tap write-out
+     - 16
+     - 16
+   * - stop and start of the next channel
+     - 3
+     - 3
+   * - channel
+     - 543
+     - 1,677
+   * - four channels
+     - 2,172
+     - 6,708
+   * - rebuild, start to last bin
+     - 16,397
+     - 16,397
+   * - overlap of the hand-overs
+     - −2
+     - −2
+   * - pursuit and rebuild side
+     - 18,567
+     - 23,103
+
+Both cases stay under the correlator side at 24 lanes, so the interval is about
+23,300 cycles in either, as the bench runs above show. At 32 and 48 lanes this
+side would set the interval. Every case stays under the frame budget of 25,000
+cycles. The typical figures agree with the estimate of the Coltsfoot-CHEST
+block implementation specification (section Function), which is 524,288 /
+``LANES`` cycles, or the rebuild's 16,384 if that is longer, plus about 2,000,
+or 23,845 at 24 lanes.
+
+Margin for equalizer stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above assume that ``eq_ready`` is high whenever a bin waits. Each
+cycle in which the rebuild waits for room in the output buffer adds a cycle to
+the rebuild, and so to the pursuit and rebuild side. The correlator side is not
+affected, so the margin is the frame budget less the pursuit and rebuild side
+at every lane count.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Pursuit and rebuild side
-     - Interval at 24 lanes
-     - Interval at 32 and 48 lanes
-   * - typical, 6 iterations of 45 cycles a channel
-     - 16,384 + 4 x (70 + 6 x 45) + 300 = 18,044
-     - about 23,200 (correlator side)
-     - 18,044
-   * - cap, 24 iterations of 80 cycles on every channel
-     - 16,384 + 4 x (70 + 24 x 80) + 300 = 24,644
-     - 24,644
-     - 24,644
+     - Margin for stall cycles
+   * - typical, 6 iterations a channel
+     - 18,567
+     - 25,000 − 18,567 = 6,433
+   * - cap, 24 iterations on every channel
+     - 23,103
+     - 25,000 − 23,103 = 1,897
 
-Every case stays under the frame budget of 25,000 cycles. The typical figures
-agree with the estimate of the Coltsfoot-CHEST block implementation
-specification (section Function), which is 524,288 / ``LANES`` cycles, or the
-rebuild's 16,384 if that is longer, plus about 2,000.
-
-Margin for equalizer stalls
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The figures above assume that ``eq_ready`` is high whenever a bin waits. Each
-cycle in which the output buffer is full adds a cycle to the rebuild, and so to
-the pursuit and rebuild side. The frame can absorb 25,000 − 24,644 = 356 such
-cycles when every channel reaches the cap, and 25,000 − 18,044 = 6,956 in the
-typical case, at every lane count. The correlator side is not affected, so at
-24 lanes the margin is the same. Beyond the margin the interval grows past
-25,000 cycles and the next frame's fields wait between packets with
-``rx*_tready`` low, as the Coltsfoot-CHEST interface states in section Rebuild
-and equalizer link.
-
-The testbench measures the interval as ``FIGURE frame_cycles`` in the sustained
-workload (run ``workload``) and in the run that reaches the cap on every channel
-(run ``cap``), and the longest iteration as ``FIGURE iteration_cycles``. Those
-runs keep ``eq_ready`` high. Run ``backpressure`` checks the stall behaviour.
+At 24 lanes the stalls lengthen the interval only once they bring this side
+past the correlator side. Beyond the margin the interval grows past 25,000
+cycles and the next frame's fields wait between packets with ``rx*_tready``
+low, as the Coltsfoot-CHEST interface states in section Rebuild and equalizer
+link. Run ``backpressure`` checks the stall behaviour.
 
 Floorplan
 ---------
