@@ -1,5 +1,10 @@
 set build $::env(CHEST_BUILD)
-read_db $build/place.odb
+# the placed database by default; CI holds the database after global placement and stitching
+set database place
+if {[info exists ::env(CHEST_DATABASE)]} {
+  set database $::env(CHEST_DATABASE)
+}
+read_db $build/$database.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [expr {double([$tech getDbUnitsPerMicron])}]
