@@ -160,15 +160,18 @@ module chest_pursuit (
   logic [3:0]  update_slot;
   logic        update_fresh;
 
+  logic [3:0]  found_slot;
+  logic        matched;
+
   for (genvar slot = 0; slot < 16; slot++) begin : g_match
     assign tap_match[slot] = tap_used[slot] && (tap_lag[slot] == selection_index);
   end
 
   always_comb begin
-    match_slot = '0;
+    found_slot = '0;
     for (int slot = 0; slot < 16; slot++) begin
       if (tap_match[slot])
-        match_slot = 4'(slot);
+        found_slot = 4'(slot);
     end
   end
 
@@ -176,12 +179,31 @@ module chest_pursuit (
   logic stop_cap;
   logic stop_threshold;
   logic stop_full;
+  logic decision_valid;
+  logic stop;
   logic proceed;
 
   assign stop_cap = iterations >= cap_limit;
   assign stop_threshold = selection_level < threshold;
   assign stop_full = !(|tap_match) && tap_count[4];
-  assign proceed = !(stop_cap || stop_threshold || stop_full);
+
+  // stop and match are registered a cycle ahead of the slot update, the tap list holds still meanwhile
+  always_ff @(posedge clk) begin
+    if (reset)
+      decision_valid <= 1'b0;
+    else
+      decision_valid <= running && selection_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (selection_valid) begin
+      stop <= stop_cap || stop_threshold || stop_full;
+      matched <= |tap_match;
+      match_slot <= found_slot;
+    end
+  end
+
+  assign proceed = !stop;
 
   // channel sequence
   logic [3:0] write_slot;
@@ -210,11 +232,11 @@ module chest_pursuit (
         tap_used <= '0;
         tap_count <= '0;
       end
-      if (running && selection_valid) begin
+      if (running && decision_valid) begin
         if (proceed) begin
           iterate_start <= 1'b1;
           iterations <= iterations + 5'd1;
-          if (!(|tap_match)) begin
+          if (!matched) begin
             tap_used[tap_count[3:0]] <= 1'b1;
             tap_count <= tap_count + 5'd1;
           end
@@ -239,10 +261,10 @@ module chest_pursuit (
   always_ff @(posedge clk) begin
     if (start && !busy)
       pair_active <= pair;
-    if (running && selection_valid && proceed) begin
+    if (running && decision_valid && proceed) begin
       index <= selection_index;
-      update_slot <= (|tap_match) ? match_slot : tap_count[3:0];
-      update_fresh <= !(|tap_match);
+      update_slot <= matched ? match_slot : tap_count[3:0];
+      update_fresh <= !matched;
     end
   end
 
@@ -288,14 +310,20 @@ module chest_pursuit (
     end
   end
 
-  assign held_i = update_fresh ? 10'd0 : tap_i[update_slot];
-  assign held_q = update_fresh ? 10'd0 : tap_q[update_slot];
+  // the slot is read once the decision is made, several cycles before the value arrives
+  always_ff @(posedge clk) begin
+    if (iterate_start) begin
+      held_i <= update_fresh ? 10'd0 : tap_i[update_slot];
+      held_q <= update_fresh ? 10'd0 : tap_q[update_slot];
+    end
+  end
+
   assign sum_i = {shifted_i[10], shifted_i} + {{2{held_i[9]}}, held_i};
   assign sum_q = {shifted_q[10], shifted_q} + {{2{held_q[9]}}, held_q};
 
   // slots are never cleared, a new slot starts from zero and an unused one is written out as zero
   always_ff @(posedge clk) begin
-    if (running && selection_valid && proceed && !(|tap_match))
+    if (running && decision_valid && proceed && !matched)
       tap_lag[tap_count[3:0]] <= selection_index;
     if (value_taken) begin
       tap_i[update_slot] <= saturate(sum_i);

@@ -30,8 +30,11 @@ module chest_select (
   logic [2:0] block_b;
   logic       merge;
 
-  assign block_a = window_block;
-  assign block_b = block_a + 3'd1;
+  // the window is taken a cycle after iterate_start, the scanner reads it no earlier
+  always_ff @(posedge clk) begin
+    block_a <= window_block;
+    block_b <= window_block + 3'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -182,20 +185,30 @@ module chest_select (
     end
   end
 
-  // final round, the touched blocks against the rest
-  logic        final_go;
+  // touched blocks taken at the merge, so the final round needs no block index
   logic [23:0] a_magnitude;
   logic [7:0]  a_lag;
   logic [23:0] b_magnitude;
   logic [7:0]  b_lag;
-  logic        a_wins_b;
-  logic        a_wins_rest;
-  logic        b_wins_rest;
 
-  assign a_magnitude = block_magnitude[block_a];
-  assign a_lag = {block_a, block_key[block_a]};
-  assign b_magnitude = block_magnitude[block_b];
-  assign b_lag = {block_b, block_key[block_b]};
+  always_ff @(posedge clk) begin
+    if (merge && !scanning) begin
+      a_magnitude <= merged_magnitude[block_a[0]];
+      a_lag <= {block_a, merged_key[block_a[0]]};
+      b_magnitude <= merged_magnitude[block_b[0]];
+      b_lag <= {block_b, merged_key[block_b[0]]};
+    end
+  end
+
+  // final round, compare the touched blocks with the rest, then take the winner
+  logic final_go;
+  logic final_take;
+  logic a_wins_b;
+  logic a_wins_rest;
+  logic b_wins_rest;
+  logic take_a;
+  logic take_b;
+
   assign a_wins_b = wins(a_magnitude, a_lag, b_magnitude, b_lag);
   assign a_wins_rest = wins(a_magnitude, a_lag, untouched_magnitude, untouched_lag);
   assign b_wins_rest = wins(b_magnitude, b_lag, untouched_magnitude, untouched_lag);
@@ -203,19 +216,28 @@ module chest_select (
   always_ff @(posedge clk) begin
     if (reset) begin
       final_go <= 1'b0;
+      final_take <= 1'b0;
       selected_valid <= 1'b0;
     end else begin
       final_go <= scanning ? scanner_done : merge;
-      selected_valid <= final_go;
+      final_take <= final_go;
+      selected_valid <= final_take;
     end
   end
 
   always_ff @(posedge clk) begin
     if (final_go) begin
-      if (!scanning && a_wins_b && a_wins_rest) begin
+      take_a <= !scanning && a_wins_b && a_wins_rest;
+      take_b <= !scanning && !a_wins_b && b_wins_rest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_take) begin
+      if (take_a) begin
         selected_level <= a_magnitude[23:8];
         selected_index <= a_lag;
-      end else if (!scanning && !a_wins_b && b_wins_rest) begin
+      end else if (take_b) begin
         selected_level <= b_magnitude[23:8];
         selected_index <= b_lag;
       end else begin
