@@ -76,7 +76,8 @@
    "+test=capture",
    "+test=backpressure",
    "+test=ring",
-   "+test=reset"
+   "+test=reset",
+   "+test=commit"
   ]
  },
  "spec": "doc/interface.rst",

@@ -6,7 +6,7 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults they could show with a
 failing case. Rows R1 to R18 come from the first review and S1 to S4 from the
 second, made on the fixed plan. Row D1 records a change of the architecture
-that the first synthesis forced. Every fix is in the Coltsfoot-CHEST
+that the first synthesis forced, and D2 a fault that a test for a surviving mutant found. Every fix is in the Coltsfoot-CHEST
 specification and interface. A bench run is selected with ``+test=`` and the
 run name. In the sign-off run of the lock, design, bench and mutant checks on
 commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
@@ -218,3 +218,14 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
        taken, and one with ``m >> 8`` one below, its low byte above one
        half, stops the channel. Bench run ``settings``: thresholds staged and
        committed during frames, every estimate bit for bit against the model
+   * - D2
+     - When the correlator wrote the last word of a lone frame, it dropped
+       its busy flag one cycle before channel 3's region was marked full, so
+       the core reported idle for one cycle. A commit held in that cycle was
+       taken at once, and channel 3 of the frame in process ran on the new
+       settings, although a frame must never see part of an update.
+     - serious
+     - The idle flag also waits while a region is being marked full.
+     - bench run ``commit``: a lone frame with a tap-shift change committed
+       while its channels 1 and 2 are correlated, every estimate bit for bit
+       against the model with the settings it started with

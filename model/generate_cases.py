@@ -342,7 +342,7 @@ def case_settings():
     transmitter = Transmitter(rng)
     f = 0
     attempts = 0
-    while f < 5:
+    while f < 6:
         attempts += 1
         check(attempts <= RETRIES, "settings: no frame tells the four thresholds apart")
         channel_paths = [[(d, complex(m, 0)) for d, m in zip(random_delays(rng, 3, 3), rng.sample([56, 100, 184, 210, 120], 3))]
@@ -355,6 +355,23 @@ def case_settings():
         case.both(frame)
         case.expect_frame(frame, NOMINAL_ROW, old if f < 3 else new, "frame %d" % f)
         f += 1
+    return case
+
+
+# commit while a lone frame is correlated, taken only by the next frame
+def case_commit():
+    rng = random.Random(111)
+    case = Case("commit")
+    old = model.Settings(threshold=16, cap=24, shift=11)
+    new = model.Settings(threshold=16, cap=24, shift=10)
+    case.settings = [old, new]
+    transmitter = Transmitter(rng)
+    for f in range(2):
+        frame = transmitter.frame(sparse_channel(rng, [3, 3, 3, 3], 80, 400), noise=2.0)
+        case.both(frame)
+        result = case.expect_frame(frame, NOMINAL_ROW, old if f == 0 else new, "frame %d" % f)
+        other = model.estimate(frame.fields[0], frame.fields[1], NOMINAL_ROW, QUARTER, new if f == 0 else old)
+        check(any((a >> 96) != (b >> 96) for a, b in zip(result.words, other.words)), "commit: channel 3 does not tell the settings apart")
     return case
 
 
@@ -457,7 +474,7 @@ def generate(directory, verbose):
     write_hex(directory, "quarter_nominal.hex", QUARTER, 8)
     write_hex(directory, "row_nominal.hex", NOMINAL_ROW, 12)
     for build in (case_workload, case_cap, case_lags, case_range, case_limits, case_settings,
-                  case_capture, case_backpressure, case_ring, case_reset):
+                  case_capture, case_backpressure, case_ring, case_reset, case_commit):
         build().write(directory, verbose)
 
 

@@ -135,7 +135,7 @@ module chest_frame_control (
     if (reset)
       idle <= 1'b0;
     else
-      idle <= ~|capture_busy & ~|field_full & ~correlator_busy & ~|region_full & ~pursuit_busy & ~rebuild_busy
+      idle <= ~|capture_busy & ~|field_full & ~correlator_busy & ~|region_filled & ~|region_full & ~pursuit_busy & ~rebuild_busy
               & (waiting == 2'b00) & ~paired & ~correlating & ~pursuit_running & ~rebuild_launched & ~settings_point;
   end
 

@@ -746,6 +746,55 @@ module chest_tb;
 
     wait_estimates(5);
     check_counters(0, 0, 0, 5);
+
+    // a lone frame, disabled and given a table write while its estimate is rebuilt
+    estimates_expected = 6;
+    send_both(5);
+    wait_first_bin(5);
+    ring_write(CONTROL, 8'h00);
+    ring_write(COMMIT, 8'h00);
+    ring_drain();
+    expect_register(STATUS, 8'h05, 8'h07, "still enabled and busy while an estimate is rebuilt");
+    ring_write(TABLE_SELECT, 8'h01);
+    ring_write(TABLE_ADDRESS, 8'h40);
+    for (int n = 0; n < 4; n++) ring_write(TABLE_DATA0 + n[7:0], 8'h3C);
+    ring_write(TABLE_WRITE, 8'h00);
+    ring_drain();
+    expect_register(ERROR, 8'h01, 8'hFF, "quarter table write during a rebuild refused");
+    expect_register(TABLE_ADDRESS, 8'h40, 8'hFF, "refused write leaves the address");
+    for (int n = 0; n < 3; n++) begin
+      repeat (200) @(negedge ring_clk);
+      expect_register(STATUS, 8'h05, 8'h07, "still enabled and busy while an estimate is rebuilt");
+    end
+    ring_write(ERROR, 8'h01);
+    wait_estimates(6);
+    wait_status(8'h06, 8'h0F, "disabled once the estimate has left");
+    table_data({16'h0, quarter_words[64]}, 4);
+    ring_drain();
+    expect_register(ERROR, 8'h00, 8'hFF, "table write accepted once disabled and idle");
+    expect_register(TABLE_ADDRESS, 8'h41, 8'hFF, "accepted write moves the address");
+    check_counters(0, 0, 0, 6);
+  endtask
+
+  // a commit that reaches the core after the pursuit of a lone frame has begun waits for the next frame
+  task automatic run_commit();
+    estimates_expected = 2;
+    start_up();
+    configure(0);
+    send_both(0);
+    while (packets_done[0] < 2 || packets_done[1] < 2) @(negedge clk);
+
+    // a channel takes about 5,700 cycles in the correlator, so the commit arrives while channel 1 or 2 is correlated
+    repeat (12000) @(negedge clk);
+    ring_write(TAP_SHIFT, {4'h0, settings_words[1][27:24]});
+    ring_write(COMMIT, 8'h00);
+    ring_drain();
+    expect_register(STATUS, 8'h05, 8'h07, "enabled and busy while a frame is correlated");
+    wait_estimates(1);
+    wait_status(8'h07, 8'h0F, "idle after the estimate");
+    send_both(1);
+    wait_estimates(2);
+    check_counters(0, 0, 0, 2);
   endtask
 
   task automatic run_capture();
@@ -1072,6 +1121,7 @@ module chest_tb;
       "backpressure": run_backpressure();
       "ring": run_ring();
       "reset": run_reset();
+      "commit": run_commit();
       default: check(1'b0, {"unknown test ", test_name});
     endcase
   endtask
