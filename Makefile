@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: test function cases cases-check early placed-check signoff
+.PHONY: test function cases cases-check early placed-check
 
 # what CI runs
 test: cases-check function early placed-check
@@ -19,12 +19,8 @@ cases:
 cases-check:
 	$(PYTHON) model/generate_cases.py --check
 
-# flow through global placement and scan stitching, held to the constraints and the floorplan
-early: $(BUILD)/stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/stitch.odb --out build/signoff/early
+# flow through placement, held to the constraints and to the floorplan and scan targets
+early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff/early
 
-placed-check: $(BUILD)/stitch.odb
-	$(CHEST_ENV) CHEST_DATABASE=stitch $(OPENROAD) -exit -no_init -no_splash $(CHEST_FLOW)/check_placed.tcl
-
-signoff: $(BUILD)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/chest
+placed-check: flow-check

@@ -553,26 +553,26 @@ the figure is the longest interval of the run.
 .. list-table::
    :header-rows: 1
 
-   * - Bench run, commit 032c60f
+   * - Bench run, commit 59ed8a0
      - ``frame_cycles``
      - ``iteration_cycles``
    * - ``workload``
-     - 23,412
-     - 63
+     - 23,413
+     - 65
    * - ``cap``
-     - 23,324
-     - 63
+     - 23,328
+     - 65
 
 An estimate ends a fixed time after the pursuit of its channel 3, which in the
 workload takes a different number of iterations in every frame. The intervals
-of run ``workload`` therefore spread around the correlator side, from 23,161 to
-23,412 cycles, while those of run ``cap`` are all 23,324.
+of run ``workload`` therefore spread around the correlator side, from about 23,160 to
+23,413 cycles, while those of run ``cap`` stay at about 23,330.
 
 Pursuit and rebuild side
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 An iteration is measured from the first window read of one iteration to the
-first of the next, and may take at most 80 cycles. It takes exactly 63 on a
+first of the next, and may take at most 80 cycles. It takes exactly 65 on a
 fixed schedule, which the data cannot change. Because the pursuit has priority
 on the bank port, no correlator write can stretch it either. The schedule of
 one lane pair, with cycle 0 the cycle in which the lanes take the selected lag,
@@ -607,15 +607,21 @@ is:
    * - touched blocks against the best untouched block
      - 1
      - 61
-   * - selection registered, stop test and tap update
+   * - selected lag and level chosen
      - 1
      - 62
-   * - iteration
+   * - selection registered, stop test and slot match
+     - 1
      - 63
+   * - tap update
+     - 1
+     - 64
+   * - iteration
+     - 65
      -
 
 A channel starts with its scan and ends with the write-out of its taps, so at
-``n`` iterations it takes 128 + 18 + 63n + 16 + 3 cycles, the last 3 for the
+``n`` iterations it takes 128 + 18 + 65n + 16 + 3 cycles, the last 3 for the
 stop decision and the start of the next channel. The rebuild takes 16,397
 cycles to its last bin. The next frame's pursuit starts as soon as the last bin
 pair is in the output buffer, a cycle before the last bin leaves, and the
@@ -634,9 +640,9 @@ by 2 cycles.
    * - to the first iteration
      - 18
      - 18
-   * - iterations of 63 cycles
-     - 378
-     - 1,512
+   * - iterations of 65 cycles
+     - 390
+     - 1,560
    * - tap write-out
      - 16
      - 16
@@ -644,11 +650,11 @@ by 2 cycles.
      - 3
      - 3
    * - channel
-     - 543
-     - 1,677
+     - 555
+     - 1,725
    * - four channels
-     - 2,172
-     - 6,708
+     - 2,220
+     - 6,900
    * - rebuild, start to last bin
      - 16,397
      - 16,397
@@ -656,8 +662,8 @@ by 2 cycles.
      - −2
      - −2
    * - pursuit and rebuild side
-     - 18,567
-     - 23,103
+     - 18,615
+     - 23,295
 
 Both cases stay under the correlator side at 24 lanes, so the interval is about
 23,300 cycles in either, as the bench runs above show. At 32 and 48 lanes this
@@ -683,11 +689,11 @@ at every lane count.
      - Pursuit and rebuild side
      - Margin for stall cycles
    * - typical, 6 iterations a channel
-     - 18,567
-     - 25,000 − 18,567 = 6,433
+     - 18,615
+     - 25,000 − 18,615 = 6,385
    * - cap, 24 iterations on every channel
-     - 23,103
-     - 25,000 − 23,103 = 1,897
+     - 23,295
+     - 25,000 − 23,295 = 1,705
 
 At 24 lanes the stalls lengthen the interval only once they bring this side
 past the correlator side. Beyond the margin the interval grows past 25,000
