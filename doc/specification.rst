@@ -731,7 +731,11 @@ The L is about 1.6 times as wide as tall with a north-east notch of 35% of the
 width by 40% of the height, so its area is 1.6 H² (1 − 0.35 x 0.40) = 1.376 H².
 That gives H = 146 µm and W = 234 µm. The bounding box is 234 x 146 µm
 (34,164 µm²) and the notch is 82 x 59 µm (4,838 µm²), which leaves 29,326 µm².
-The floorplan script snaps the outline to the row and track grid. At RTL freeze
+The first placement (run r02) held about 11,400 µm² of cells, taps and repair
+buffers, well above this estimate, and filled that outline to 61.8%. The
+outline in use is therefore 262 x 164 µm with a notch of 91.7 x 65.6 µm, an L
+of about 36,000 µm² (35,433 µm² of core), which the placement of run r04 fills
+to 46.8%. The floorplan script snaps the outline to the row and track grid. At RTL freeze
 the outline is recomputed from the routed area of the first full pass, so that
 revision A routes at 50% with every buffer and tap in.
 

@@ -62,3 +62,12 @@ east end, which the clock-tree and routing stages must still be judged on.
 
 The one-cycle ``idle`` pulse found after this run (see the design review,
 row D2) changed one AND term of the frame control; it was not placed again.
+
+The project's own checks were each seen to fail once on a bad input: the
+placed-design check on a scratch copy with ``rx0_tdata[5]`` moved to the east
+edge (``FAIL rx0_tdata[5] on the east side, wanted west``, exit 1), and the
+case check on a scratch copy with one hex digit of ``lags_eq.hex`` changed
+(``tests/cases/lags_eq.hex: differs from line 3``, exit 1). The flow stops on
+a constraint that matches nothing (``STA-0366 port 'no_such_port' not
+found``) and, before the reset ports had their bound, on two unconstrained
+endpoints at global placement.
