@@ -375,7 +375,7 @@ def case_commit():
     return case
 
 
-# malformed, early, late and missing tlast, lost packets, disabled capture
+# malformed, early, late and missing tlast, lost packets, disabled capture, one-beat packets
 def case_capture():
     rng = random.Random(107)
     case = Case("capture")
@@ -384,8 +384,8 @@ def case_capture():
     transmitter = Transmitter(rng)
     frames = [transmitter.frame(sparse_channel(rng, [2, 3, 2, 3], 80, 400), noise=2.0) for _ in range(9)]
 
-    # rx0 packets: f0, early(f1), f1, f2, f3, f4, f5, f6, f7, f8
-    # rx1 packets: f0, f1, late(f2), f2, f3 without tlast, f4 swallowed, f4, f6, f7, f8
+    # rx0 packets: f0, early(f1), f1, f2, f3, f4, f5, f6, f7, f8, single(f9), f9, single(f10), f10
+    # rx1 packets: f0, f1, late(f2), f2, f3 without tlast, f4 swallowed, f4, f6, f7, f8, single(f9), f9, single(f10), f10
     case.both(frames[0])
     case.expect_frame(frames[0], NOMINAL_ROW, settings, "f0")
 
@@ -413,6 +413,15 @@ def case_capture():
     case.both(frames[7])
     case.both(frames[8])
     case.expect_frame(frames[8], NOMINAL_ROW, settings, "f8 after disabled f7")
+
+    # tlast on beat 0, first while enabled and then while disabled
+    frames += [transmitter.frame(sparse_channel(rng, [2, 3, 2, 3], 80, 400), noise=2.0) for _ in range(2)]
+    for f in (9, 10):
+        for stream in range(2):
+            case.packet(stream, frames[f].beats[stream][:1], 0)
+        case.both(frames[f])
+    case.expect_frame(frames[9], NOMINAL_ROW, settings, "f9 after a one-beat packet")
+    case.expect_frame(frames[10], NOMINAL_ROW, settings, "f10 after a one-beat packet while disabled")
     return case
 
 
@@ -485,7 +494,10 @@ def differences(expected, actual):
         if not os.path.exists(os.path.join(actual, name)):
             found.append("%s: missing" % name)
         elif not os.path.exists(os.path.join(expected, name)):
-            found.append("%s: not produced by the generator" % name)
+            # hand-written inputs of other checks share the folder, so only stale generated files count
+            with open(os.path.join(actual, name), "rb") as handle:
+                if handle.read(len(HEADER)) == HEADER.encode():
+                    found.append("%s: not produced by the generator" % name)
         else:
             with open(os.path.join(expected, name), "rb") as handle:
                 want = handle.read()

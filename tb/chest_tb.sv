@@ -824,6 +824,22 @@ module chest_tb;
     send_both(9);
     wait_estimates(6);
     check_counters(1, 2, 2, 6);
+
+    // tlast on beat 0 while enabled: dropped and counted, the next packet taken
+    estimates_expected = 8;
+    send_both(10);
+    send_both(11);
+    wait_estimates(7);
+    check_counters(2, 3, 2, 7);
+
+    // tlast on beat 0 while disabled: discarded, not counted, nothing skipped
+    disable_when_idle();
+    send_both(12);
+    while (packets_done[0] < 14 || packets_done[1] < 14) @(negedge clk);
+    apply_settings(0);
+    send_both(13);
+    wait_estimates(8);
+    check_counters(2, 3, 2, 8);
   endtask
 
   task automatic run_backpressure();
