@@ -4,13 +4,14 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: test function cases cases-check early placed-check
+.PHONY: test function cases cases-check early placed-check checks checks-fail signoff signoff-run
+.PHONY: scan-check reset-check layout-check clock-check
 
 # what CI runs
-test: cases-check function early placed-check
+test: cases-check function reset-check early placed-check scan-check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # test vectors from the reference model
 cases:
@@ -24,3 +25,40 @@ early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff/early
 
 placed-check: flow-check
+
+# the whole design from a clean checkout to GDS, the sign-off command and the own checks
+signoff: route signoff-run checks
+
+signoff-run: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/chest
+
+# own checks of what the sign-off command does not measure
+CHECKS_BUILD ?= build/checks
+SCAN_DATABASE ?= $(BUILD)/place.odb
+SCAN_ORDER = $(if $(wildcard flow/scan_chains.txt),flow/scan_chains.txt,$(BUILD)/scan_chains.txt)
+
+checks: reset-check
+	$(MAKE) scan-check SCAN_DATABASE=$(BUILD)/final.odb
+	$(MAKE) layout-check
+	$(MAKE) clock-check
+
+# scan shift through every chain
+scan-check:
+	checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift
+
+# no unknown control output after reset
+reset-check:
+	checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state
+
+# floorplan, utilization, SLVT share, pins and chains of the routed design
+layout-check:
+	$(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER)) $(OPENROAD) -exit -no_init -no_splash flow/check_placed.tcl
+
+# skew and insertion delay at the port registers and the srams
+clock-check:
+	$(CHEST_ENV) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl
+
+# each own check on a bad input, where it must fail
+checks-fail:
+	! checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl
+	! checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state_eq_valid --patch tests/cases/reset_eq_valid.patch
