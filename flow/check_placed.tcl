@@ -280,9 +280,14 @@ foreach net [$block getNets] {
 }
 
 # scan chains: the file against the netlist, traced from scan_in to scan_out
-set file [open $build/scan_chains.txt]
+set order_file $build/scan_chains.txt
+if {[info exists ::env(CHEST_SCAN_ORDER)]} {
+  set order_file $::env(CHEST_SCAN_ORDER)
+}
+set file [open $order_file]
 set listed [dict create]
 while {[gets $file line] >= 0} {
+  if {[string match "#*" $line]} continue
   if {[regexp {^chain (\d+) } $line -> chain]} {
     dict set listed $chain {}
   } elseif {[string trim $line] ne ""} {
@@ -343,7 +348,7 @@ dict for {chain names} $listed {
     set net [[$inst findITerm QN] getNet]
   }
   if {$traced ne $names} {
-    fail "chain $chain in the netlist differs from scan_chains.txt ([llength $traced] against [llength $names] flops)"
+    fail "chain $chain in the netlist differs from [file tail $order_file] ([llength $traced] against [llength $names] flops)"
   }
   if {[string match *stage1* [lindex $names end]]} {
     fail "chain $chain ends on the synchronizer stage [lindex $names end]"

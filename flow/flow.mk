@@ -34,7 +34,7 @@ endef
 CHEST_COMMON = $(CHEST_FLOW)/setup.tcl
 CHEST_TIMING = $(CHEST_COMMON) $(CHEST_FLOW)/read_constraints.tcl $(CHEST_FLOW)/../constraints/chest_flow.sdc
 
-.PHONY: synth floorplan place flow-check clean
+.PHONY: synth floorplan place route gds flow-check clean
 
 synth: $(BUILD)/synth.v
 
@@ -74,8 +74,47 @@ $(BUILD)/place.odb: $(BUILD)/stitch.odb $(CHEST_FLOW)/place.tcl $(CHEST_TIMING)
 $(BUILD)/place.png: $(BUILD)/place.odb $(CHEST_FLOW)/picture.py
 	$(CHEST_ENV) $(KLAYOUT_PYTHON) $(CHEST_FLOW)/picture.py
 
+route: $(BUILD)/final.gds $(BUILD)/final.png
+
+$(BUILD)/clock_tree.odb: $(BUILD)/place.odb $(CHEST_FLOW)/clock_tree.tcl $(CHEST_TIMING)
+	$(call chest_stage,clock_tree)
+
+$(BUILD)/cts.odb: $(BUILD)/clock_tree.odb $(CHEST_FLOW)/cts.tcl $(CHEST_TIMING)
+	$(call chest_stage,cts)
+
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(CHEST_FLOW)/global_route.tcl $(CHEST_TIMING)
+	$(call chest_stage,global_route)
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb $(CHEST_FLOW)/detail_route.tcl $(CHEST_COMMON)
+	$(call chest_stage,detail_route)
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(CHEST_FLOW)/final.tcl $(CHEST_TIMING)
+	$(call chest_stage,final)
+
+# the layout is streamed with the platform's layer map, cells kept as instances; the srams have no
+# layout and stay empty
+CHEST_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHEST_LEFS = $(CHEST_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(CHEST_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_64x28 fakeram7_256x32,$(CHEST_PLATFORM)/lef/$(macro).lef)
+CHEST_GDS = $(foreach flavor,R L SL,$(CHEST_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/klayout.lyt:
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CHEST_PLATFORM)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(CHEST_LEFS) --reference-dir $(abspath $(BUILD))
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=chest -rd in_def=final.def \
+		-rd in_files="$(CHEST_GDS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+
+$(BUILD)/final.png: $(BUILD)/final.odb $(CHEST_FLOW)/picture.py
+	$(CHEST_ENV) CHEST_DEF=final $(KLAYOUT_PYTHON) $(CHEST_FLOW)/picture.py
+
 flow-check: $(BUILD)/place.odb $(CHEST_FLOW)/check_placed.tcl
-	$(CHEST_ENV) $(OPENROAD) -exit -no_init -no_splash $(CHEST_FLOW)/check_placed.tcl
+	$(CHEST_ENV) $(if $(wildcard $(CHEST_FLOW)/scan_chains.txt),CHEST_SCAN_ORDER=$(abspath $(CHEST_FLOW)/scan_chains.txt)) $(OPENROAD) -exit -no_init -no_splash $(CHEST_FLOW)/check_placed.tcl
 
 clean:
 	rm -rf $(BUILD)

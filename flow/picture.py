@@ -6,6 +6,7 @@ import klayout.lay as lay
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 build = os.environ["CHEST_BUILD"]
+stage = os.environ.get("CHEST_DEF", "place")
 srams = ("fakeram_256x128", "fakeram_256x64", "fakeram_32x46", "fakeram7_64x28", "fakeram7_256x32")
 
 options = db.LoadLayoutOptions()
@@ -18,7 +19,7 @@ options.lefdef_config.lef_files = (
 )
 
 view = lay.LayoutView()
-view.load_layout(os.path.join(build, "place.def"), options, True)
+view.load_layout(os.path.join(build, stage + ".def"), options, True)
 view.max_hier()
 
 # the supply straps on M5 and above would hide the cells
@@ -32,4 +33,4 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(os.path.join(build, "place.png"), 1600, 1000)
+view.save_image(os.path.join(build, stage + ".png"), 1600, 1000)

@@ -86,16 +86,45 @@ proc stitch {chain order} {
   $scan_out connect $net
 }
 
-# core chains, columns of equal flop count from west to east
-set core_flops [lmap entry [lsort -integer -index 1 [lmap inst $core_flops {list $inst {*}[$inst getLocation]}]] {lindex $entry 0}]
-set chains {}
-set count [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  dict set chains $chain [clear_end [column_order [lrange $core_flops $first $last]]]
+# the committed order, which both revisions keep; without it, the chains are drawn from this placement
+set order_file $::env(CHEST_FLOW)/scan_chains.txt
+set chains [dict create]
+if {[file exists $order_file]} {
+  set file [open $order_file]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[regexp {^chain (\d+) } $line -> chain]} {
+      dict set chains $chain {}
+      continue
+    }
+    set inst [$block findInst [string trim $line]]
+    if {$inst eq "NULL"} {
+      error "[string trim $line] of chain $chain in $order_file is not in the design"
+    }
+    dict lappend chains $chain $inst
+  }
+  close $file
+  set listed [concat {*}[dict values $chains]]
+  foreach inst [concat $core_flops $ring_flops] {
+    if {$inst ni $listed} {
+      error "[$inst getName] is in no chain of $order_file"
+    }
+  }
+  if {[llength $listed] != [llength $core_flops] + [llength $ring_flops]} {
+    error "$order_file lists [llength $listed] flops, the design has [expr {[llength $core_flops] + [llength $ring_flops]}]"
+  }
+  puts "scan order from $order_file"
+} else {
+  # core chains, columns of equal flop count from west to east
+  set core_flops [lmap entry [lsort -integer -index 1 [lmap inst $core_flops {list $inst {*}[$inst getLocation]}]] {lindex $entry 0}]
+  set count [llength $core_flops]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    dict set chains $chain [clear_end [column_order [lrange $core_flops $first $last]]]
+  }
+  dict set chains $ring_chain [clear_end [column_order $ring_flops]]
 }
-dict set chains $ring_chain [clear_end [column_order $ring_flops]]
 
 dict for {chain order} $chains {
   stitch $chain $order
@@ -124,6 +153,7 @@ while {$removed} {
 }
 
 set file [open $build/scan_chains.txt w]
+puts $file "# scan chain order, written by flow/scan_stitch.tcl"
 dict for {chain order} $chains {
   puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
   foreach inst $order {

@@ -2,9 +2,13 @@ include = "signoff/chest.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout judged; stage = "place" serves the logic checks before routing
+[vars]
+stage = "final"
+
 [files]
 synth = "build/chest/synth.v"
-odb = "build/chest/final.odb"
+odb = "build/chest/$stage.odb"
 gds = "build/chest/final.gds"
 
 [[mode]]
@@ -54,3 +58,26 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_link.active_enable", "u_core_link.core_idle", "u_core_link.core_ready", "u_core_link.u_settings.acknowledge", "u_core_link.u_status.request", "u_core_link.u_table.acknowledge", "u_ring.u_registers.u_settings.request", "u_ring.u_registers.u_status.acknowledge", "u_ring.u_registers.u_table.request"]
+reason = "status levels and four-phase request and acknowledge, each into a two-flop synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_link.u_status.word"]
+to = ["u_ring.u_registers.status"]
+reason = "the status word is held while its request is high and is loaded once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.u_table.word"]
+to = ["u_core_link.quarter_address", "u_core_link.quarter_write", "u_core_link.row_data", "u_core_link.row_write"]
+reason = "the table word is held while its request is high and is loaded once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.u_settings.word"]
+to = ["u_core_link.pending_word"]
+reason = "the settings word is held while its request is high and is loaded once the synchronized request arrives"

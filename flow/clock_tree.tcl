@@ -1,0 +1,149 @@
+source $::env(CHEST_FLOW)/setup.tcl
+
+read_db $build/place.odb
+set block [ord::get_db_block]
+source $::env(CHEST_FLOW)/read_constraints.tcl
+
+proc report_to {name body} {
+  utl::redirectFileBegin $::build/reports/$name
+  uplevel 1 $body
+  utl::redirectFileEnd
+}
+
+# the platform's clock wire estimate is M3-like, the trunks are routed on M5
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# sram clock pins come off their nets before the tree and are hung on the register tree after it,
+# because the builder would give them a macro tree of their own that arrives far ahead of the flops
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks $iterm [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
+# clock trees, on SLVT buffers to keep the insertion delay and its derated share short
+set clock_buffers [get_lib_cells {*/BUFx4_ASAP7_75t_SL */BUFx8_ASAP7_75t_SL */BUFx12f_ASAP7_75t_SL */BUFx16f_ASAP7_75t_SL}]
+unset_dont_use $clock_buffers
+set start [clock seconds]
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+puts "clock tree: [expr {[clock seconds] - $start}] s"
+
+# each sram gets a leaf buffer of its own, driven by the net that feeds the nearest leaf buffer of clk,
+# so that it sits at the depth of the flops around it
+proc tree_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend found $inst
+      lappend nets $output
+    }
+  }
+  return $found
+}
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach buffer [tree_buffers $net] {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $buffer
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# a gated net small enough to have no buffer takes the sram as it is
+foreach {iterm net_name} $sram_clocks {
+  set sram [$iterm getInst]
+  set root [$block findNet $net_name]
+  set leaves [leaf_buffers $root]
+  if {![llength $leaves]} {
+    $iterm connect $root
+    puts "[$sram getName] clock on $net_name, which has no tree buffer"
+    continue
+  }
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  set distance inf
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $leaf
+    }
+  }
+  regsub -all {[^A-Za-z0-9_]} [$sram getName] _ name
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$name"]
+  set net [odb::dbNet_create $block "clknet_sram_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x - 2000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from beside %s, %.1f um away" [$sram getName] [$nearest getName] [expr {$distance / 1000.0}]]
+}
+global_connect
+
+# latency of each register group, by the gate that it sits behind
+set ::clock_tree_built 1
+source $::env(CHEST_FLOW)/read_constraints.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+proc clock_group {pin} {
+  set net [$pin net]
+  while {1} {
+    set driver ""
+    foreach candidate [sta::net_driver_pins $net] { set driver $candidate }
+    if {$driver eq ""} { return port }
+    set inst [$driver instance]
+    set cell [[$inst cell] name]
+    if {[string match ICG* $cell]} { return [get_full_name $inst] }
+    if {![regexp {^(BUF|INV|CKINV)} $cell]} { return $cell }
+    set net [[$inst find_pin A] net]
+  }
+}
+set groups [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    dict lappend groups "$clock [clock_group $pin]" [dict get $corners ss]
+  }
+}
+report_to clock_tree_latency.rpt {
+  dict for {group times} $groups {
+    puts [format "%-70s %5d sinks  min %.1f mean %.1f max %.1f ps at ss" $group [llength $times] \
+      [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}] \
+      [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
+  }
+  foreach {iterm net_name} $sram_clocks {
+    set pin [get_pins "[[$iterm getInst] getName]/clk"]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      puts [format "%-70s sram at %.1f ps at ss" [get_full_name $pin] [expr {[dict get $corners ss] * 1e12}]]
+    }
+  }
+}
+
+write_db $build/clock_tree.odb

@@ -1,0 +1,68 @@
+source $::env(CHEST_FLOW)/setup.tcl
+
+read_db $build/cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(CHEST_FLOW)/read_constraints.tcl
+set_propagated_clock [all_clocks]
+unset_dont_use $slvt_cells
+unset_dont_use $hold_cells
+
+proc report_to {name body} {
+  utl::redirectFileBegin $::build/reports/$name
+  uplevel 1 $body
+  utl::redirectFileEnd
+}
+
+# routing resources; M2 loses most to pin access and the rails' vias
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+puts "global route: [expr {[clock seconds] - $start}] s"
+
+# repair with global route parasitics, and route again what moved
+estimate_parasitics -global_routing
+report_to global_route_before_repair.rpt {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+}
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+set unconnected [unconnected_supplies]
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins on no net, first [lindex $unconnected 0]"
+}
+check_placement -verbose
+
+# no antenna rule in this kit's technology LEF, so this is a record only
+check_antennas -report_file $build/reports/global_route_antennas.rpt
+
+estimate_parasitics -global_routing
+report_to global_route_timing.rpt {
+  puts "setup at ss"
+  report_checks -path_delay max -scenes ss -format slack_only
+  puts "hold at ff"
+  report_checks -path_delay min -scenes ff -format slack_only
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout}
+  report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1
+}
+
+write_db $build/global_route.odb
