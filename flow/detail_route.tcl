@@ -3,9 +3,15 @@ source $::env(CHEST_FLOW)/setup.tcl
 read_db $build/global_route.odb
 set block [ord::get_db_block]
 
-# fill goes in before the router, so that no cell is added beside a routed wire
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill goes in before the router, so that no cell is added beside a routed wire; each threshold
+# flavor has its own implant and needs fill of its own
+set fill_masters {}
+foreach flavor {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
 global_connect
 set unconnected [unconnected_supplies]
 if {[llength $unconnected]} {
@@ -13,11 +19,10 @@ if {[llength $unconnected]} {
 }
 check_placement -verbose
 
+set_routing_layers -signal M2-M7 -clock M4-M7
 set start [clock seconds]
 detailed_route \
   -output_drc $build/reports/detail_route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -save_guide_updates \
   -drc_report_iter_step 5 \
   -verbose 1
