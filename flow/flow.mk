@@ -88,7 +88,11 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(CHEST_FLOW)/global_route.tcl $(CHE
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(CHEST_FLOW)/detail_route.tcl $(CHEST_COMMON)
 	$(call chest_stage,detail_route)
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(CHEST_FLOW)/final.tcl $(CHEST_TIMING)
+# the last violations are repaired on the routed database, with extracted wires
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
+	$(call chest_stage,eco)
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(CHEST_FLOW)/final.tcl $(CHEST_TIMING)
 	$(call chest_stage,final)
 
 # the layout is streamed with the platform's layer map, cells kept as instances; the srams have no

@@ -1,0 +1,107 @@
+source $::env(CHEST_FLOW)/setup.tcl
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(CHEST_FLOW)/read_constraints.tcl
+set_propagated_clock [all_clocks]
+unset_dont_use $slvt_cells
+unset_dont_use $hold_cells
+
+proc report_to {name body} {
+  utl::redirectFileBegin $::build/reports/$name
+  uplevel 1 $body
+  utl::redirectFileEnd
+}
+
+# parasitics of the routed wires at both corners
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/route.spef
+}
+report_to eco_before.rpt {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+}
+
+# the placement as routed, so that only new and resized cells move
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed $inst
+  }
+}
+
+# pin positions before the edits, to find the nets that must be routed again
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+
+# setup, then hold, on the extracted wires
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+
+foreach inst $fixed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# fill again before the router, so that no cell is added beside a routed wire
+set fill_masters {}
+foreach flavor {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+
+# wires of every net whose pins changed or moved go, and the router draws them again
+set after [net_pins]
+set rerouted 0
+dict for {name terms} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $build/reports/eco_route_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+
+global_connect
+set unconnected [unconnected_supplies]
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins on no net, first [lindex $unconnected 0]"
+}
+check_placement -verbose
+
+write_db $build/eco.odb
