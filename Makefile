@@ -52,7 +52,7 @@ reset-check:
 
 # floorplan, utilization, SLVT share, pins and chains of the routed design
 layout-check:
-	$(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER)) $(OPENROAD) -exit -no_init -no_splash flow/check_placed.tcl
+	$(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER)) CHEST_PINS=$(abspath flow/pins.txt) $(OPENROAD) -exit -no_init -no_splash flow/check_placed.tcl
 
 # skew and insertion delay at the port registers and the srams
 clock-check:
@@ -62,3 +62,6 @@ clock-check:
 checks-fail:
 	! checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl
 	! checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state_eq_valid --patch tests/cases/reset_eq_valid.patch
+	! $(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER)) CHEST_PINS=$(abspath tests/cases/pins_swapped.txt) \
+		$(OPENROAD) -exit -no_init -no_splash flow/check_placed.tcl
+	! $(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl

@@ -32,6 +32,7 @@ set allowed_orients {R0 MY}
 
 # outline and notch
 set die [$block getDieArea]
+set die_bottom [microns [$die yMin]]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set core [$block getCoreArea]
@@ -196,7 +197,7 @@ if {[llength $srams] != 13} {
 
 # pins: side, layer
 proc side_of {bterm} {
-  global die_width die_height notch_left notch_bottom
+  global die_bottom die_width die_height notch_left notch_bottom
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set left [microns [$box xMin]]
   set bottom [microns [$box yMin]]
@@ -204,7 +205,7 @@ proc side_of {bterm} {
   set top [microns [$box yMax]]
   if {$left < 1e-3} { return west }
   if {$right > $die_width - 1e-3} { return east }
-  if {$bottom < 1e-3} { return south }
+  if {$bottom < $die_bottom + 1e-3} { return south }
   if {$top > $die_height - 1e-3} { return north }
   if {abs($right - $notch_left) < 1e-3 && $bottom >= $notch_bottom} { return notch_west }
   if {abs($top - $notch_bottom) < 1e-3 && $left >= $notch_left} { return notch_south }
@@ -263,6 +264,106 @@ foreach side {notch_west notch_south} {
   if {![dict exists $pin_sides $side]} {
     fail "no equalizer pin on the $side edge"
   }
+}
+
+# committed pin order
+set recorded [dict create]
+if {[info exists ::env(CHEST_PINS)]} {
+  set pins_file $::env(CHEST_PINS)
+  set pins_name [file tail $pins_file]
+  if {![file isfile $pins_file] || ![file readable $pins_file]} {
+    fail "$pins_file cannot be read"
+  } else {
+    set file [open $pins_file]
+    set number 0
+    while {[gets $file line] >= 0} {
+      incr number
+      if {[string match "#*" $line]} continue
+      if {![regexp {^(\S+) (west|north|east|south|notch_west|notch_south) (M\d) (-?\d+\.\d{3}) (-?\d+\.\d{3})$} $line -> name side layer x y]} {
+        fail "$pins_name line $number is malformed: $line"
+      } elseif {[dict exists $recorded $name]} {
+        fail "$name is listed twice in $pins_name"
+      } else {
+        dict set recorded $name [list $side $layer $x $y]
+      }
+    }
+    close $file
+    if {![dict size $recorded]} {
+      fail "$pins_name lists no pins"
+    }
+  }
+}
+
+# pins against the committed order
+if {[dict size $recorded]} {
+  # revision B raises the south edge by the band it cedes, so its south pins keep layer and x and
+  # move up by exactly that much
+  set south_offset 0
+  if {[info exists ::env(CHEST_PINS_SOUTH_OFFSET)]} {
+    set south_offset $::env(CHEST_PINS_SOUTH_OFFSET)
+  }
+  if {![string is double -strict $south_offset]} {
+    fail "south pin offset $south_offset is not a number"
+    set south_offset 0
+  }
+
+  set placed [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $recorded $name]} {
+      fail "$name is missing from $pins_name"
+      continue
+    }
+    if {[llength [$bterm getBPins]] == 0 || [$bterm getFirstPinPlacementStatus] eq "NONE"} continue
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [$bpin getBBox]
+    set side [side_of $bterm]
+    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    lassign [dict get $recorded $name] wanted_side wanted_layer wanted_x wanted_y
+    if {$wanted_side eq "south"} {
+      set wanted_y [expr {$wanted_y + $south_offset}]
+    }
+    if {$side ne $wanted_side} {
+      fail "$name on the $side side, $wanted_side in $pins_name"
+    }
+    if {$layer ne $wanted_layer} {
+      fail "$name on $layer, $wanted_layer in $pins_name"
+    }
+    if {abs($x - $wanted_x) > 0.001 + 1e-6 || abs($y - $wanted_y) > 0.001 + 1e-6} {
+      fail [format "%s at %.3f %.3f um, %.3f %.3f in %s" $name $x $y $wanted_x $wanted_y $pins_name]
+    }
+    dict set placed $name [list $side [expr {$side in {west east notch_west} ? $y : $x}]]
+  }
+  dict for {name pin} $recorded {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      fail "$name in $pins_name is not a signal pin of the block"
+    }
+  }
+
+  # order along each side, of the pins that kept their side
+  foreach side {west north east south notch_west notch_south} {
+    set placed_order {}
+    set recorded_order {}
+    dict for {name pin} $recorded {
+      lassign $pin wanted_side wanted_layer wanted_x wanted_y
+      if {$wanted_side ne $side || ![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne $side} continue
+      lappend placed_order [list $name [lindex [dict get $placed $name] 1]]
+      lappend recorded_order [list $name [expr {$side in {west east notch_west} ? $wanted_y : $wanted_x}]]
+    }
+    set placed_order [lmap pin [lsort -real -index 1 $placed_order] {lindex $pin 0}]
+    set recorded_order [lmap pin [lsort -real -index 1 $recorded_order] {lindex $pin 0}]
+    for {set index 0} {$index < [llength $recorded_order]} {incr index} {
+      if {[lindex $placed_order $index] ne [lindex $recorded_order $index]} {
+        fail "$side pins out of order from [lindex $placed_order $index], [lindex $recorded_order $index] in $pins_name"
+        break
+      }
+    }
+  }
+  puts "pins against $pins_name: [dict size $placed] of [dict size $recorded]"
 }
 
 # no signal wire above the top layer

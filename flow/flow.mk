@@ -34,7 +34,7 @@ endef
 CHEST_COMMON = $(CHEST_FLOW)/setup.tcl
 CHEST_TIMING = $(CHEST_COMMON) $(CHEST_FLOW)/read_constraints.tcl $(CHEST_FLOW)/../constraints/chest_flow.sdc
 
-.PHONY: synth floorplan place route gds flow-check clean
+.PHONY: synth floorplan place route gds pins flow-check clean
 
 synth: $(BUILD)/synth.v
 
@@ -117,8 +117,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 $(BUILD)/final.png: $(BUILD)/final.odb $(CHEST_FLOW)/picture.py
 	$(CHEST_ENV) CHEST_DEF=final $(KLAYOUT_PYTHON) $(CHEST_FLOW)/picture.py
 
+# the pin order that both revisions keep, from the placed database
+pins:
+	$(CHEST_ENV) $(OPENROAD) -exit -no_init -no_splash $(CHEST_FLOW)/write_pins.tcl
+
 flow-check: $(BUILD)/place.odb $(CHEST_FLOW)/check_placed.tcl
-	$(CHEST_ENV) $(if $(wildcard $(CHEST_FLOW)/scan_chains.txt),CHEST_SCAN_ORDER=$(abspath $(CHEST_FLOW)/scan_chains.txt)) $(OPENROAD) -exit -no_init -no_splash $(CHEST_FLOW)/check_placed.tcl
+	$(CHEST_ENV) $(if $(wildcard $(CHEST_FLOW)/scan_chains.txt),CHEST_SCAN_ORDER=$(abspath $(CHEST_FLOW)/scan_chains.txt)) \
+		$(if $(wildcard $(CHEST_FLOW)/pins.txt),CHEST_PINS=$(abspath $(CHEST_FLOW)/pins.txt)) $(OPENROAD) -exit -no_init -no_splash $(CHEST_FLOW)/check_placed.tcl
 
 clean:
 	rm -rf $(BUILD)
