@@ -861,17 +861,29 @@ output comes from a register and every input goes to a register near its pin.
 Clocking
 --------
 
-``clk`` enters at the north edge and the clock tree is built by the flow's CTS.
-Its sinks are the flops, the clock gates and the clock pins of all 13 macros.
-The macro clock pins are ungated sinks of the same tree as the registers, and
-are balanced with them, because the budgets from and into an SRAM assume no
-skew between the macro and its registers. An idle SRAM is held by its enable,
-so it needs no gate.
+``clk`` enters at the north edge. The flow builds its tree with TritonCTS on
+SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``, a ``BUFx16f`` root), with
+leaf clusters of at most 20 sinks within 40 µm, and estimates the clock wires
+on M5 (``set_wire_rc -clock -layer M5``) because the trunks are routed there.
+SLVT costs about 500 cells, which is well inside the SLVT limit, and shortens
+the insertion delay and with it the share that the 5% derate takes from each
+path.
 
-Clock gates are only the ``chest_clock_gate`` wrapper, an ``ICGx1`` whose SE pin
-is ``scan_en``. They gate the correlator lanes, the pursuit lanes and the
+The sinks are the flops, the clock gates and the clock pins of the 13 macros.
+The tree builder would give the macros a tree of their own, which in this kit
+arrives well ahead of the flops. The clock tree script therefore takes the
+macro clock pins off their nets before CTS, and afterwards gives each macro a
+leaf buffer of its own, fed from the net that feeds the nearest leaf buffer of
+the same clock net. A macro then sits at the depth of the flops around it. The
+budgets from and into an SRAM assume no skew between the macro and its
+registers.
+
+Clock gates are only the ``chest_clock_gate`` wrapper, an ``ICGx1`` whose SE
+pin is ``scan_en``. They gate the correlator lanes, the pursuit lanes and the
 rebuild lanes while those are idle. Each enable comes from a register, within
-the 700 ps of `Timing budget`_. In ``shift`` every gate passes the clock.
+the 700 ps of `Timing budget`_. The row SRAM of each pursuit lane is clocked
+behind its lane's gate, and the other macros hang on the ungated tree. In
+``shift`` every gate passes the clock.
 
 The sign-off modes hold ``scan_en`` by case analysis, 0 in ``func`` and 1 in
 ``shift``. The flow's own SDC leaves ``scan_en`` free. With SE held at 1 the
@@ -879,8 +891,31 @@ timer passes no clock through the gates and the flow would repair no shift hold
 on the flops behind them.
 
 ``ring_clk`` has its own small tree over the ring node and the ring side of the
-link. Skew and insertion delay of both trees are measured by the project's
-scripts after CTS.
+link. After the tree the SDC is read again with the tree marked as built, so
+that the port budgets count from the registers' mean arrival, and timing and
+hold are repaired on the propagated clocks. The insertion delay of each gated
+group and of every macro is written to ``clock_tree_latency.rpt``, and the
+project's clock arrival check measures skew and insertion delay at the port
+registers and the macros on the routed design.
+
+.. list-table:: Clock insertion delay at SS after CTS (run r05, placement parasitics)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Insertion delay (ps)
+   * - ``clk``, ungated flops
+     - 4,077
+     - 336 to 371, mean 348
+   * - ``clk``, behind the 14 clock gates
+     - 2,965
+     - 325 to 367
+   * - ``clk``, the 13 macros
+     - 13
+     - 348 to 371
+   * - ``ring_clk``
+     - 288
+     - 166 to 177
 
 Power grid
 ----------

@@ -28,6 +28,29 @@ report_to eco_before.rpt {
   report_tns -min
 }
 
+# every port that switches needs a buffer of its own; the clock ports have their tree's root
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
+}
+set unbuffered [unbuffered_ports]
+puts "eco: [llength $unbuffered] ports without a buffer"
+
+# nothing to repair leaves the routed database as it is
+if {![llength $unbuffered] && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "eco: no violation, the routed database stands"
+  write_db $build/eco.odb
+  exit
+}
+
 # the placement as routed, so that only new and resized cells move
 set fixed {}
 foreach inst [$block getInsts] {
@@ -54,6 +77,10 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+
+if {[llength $unbuffered]} {
+  buffer_ports -inputs -outputs
+}
 
 # setup, then hold, on the extracted wires
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap

@@ -11,6 +11,9 @@ proc report_to {name body} {
   utl::redirectFileEnd
 }
 
+# a buffer at every port that switches, by the port; the scan ports are connected only at stitching
+buffer_ports -inputs -outputs
+
 # electrical repair, then setup repair with SLVT allowed
 estimate_parasitics -placement
 set start [clock seconds]
