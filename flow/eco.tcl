@@ -35,7 +35,7 @@ proc unbuffered_ports {} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || ![string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       lappend found [$bterm getName]
     }
   }
@@ -94,14 +94,6 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
-# fill again before the router, so that no cell is added beside a routed wire
-set fill_masters {}
-foreach flavor {R L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_masters
 check_placement -verbose
 
 # wires of every net whose pins changed or moved go, and the router draws them again

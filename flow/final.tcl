@@ -12,6 +12,13 @@ proc report_to {name body} {
   utl::redirectFileEnd
 }
 
+# rows that the ECO emptied are filled again, with plain fill only, since a decap's metal could
+# come too close to a routed wire
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
 # database, DEF and netlist first, since extraction drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def

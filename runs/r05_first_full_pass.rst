@@ -1,0 +1,73 @@
+r05: first full pass of revision A
+==================================
+
+RTL of commit 59ed8a0, ``LANES`` = 24, outline 262 x 164 µm, flow scripts of
+the commits up to the one that adds this record, 8 threads. Every stage ran
+from the previous stage's database: placement, clock tree, repair on the
+built tree, global route with repair, fill and detailed route, ECO, final
+views and GDS.
+
+Placement
+---------
+
+Placement repaired to +1.1 ps of setup at SS with ideal clocks, and hold
+stood at −8.4 ps at FF before any hold repair::
+
+   placed cells without taps: 76472
+   SLVT cells: 1996 (2.6%)
+
+The stitch wrote the chain order that is now committed in
+``flow/scan_chains.txt``: eight core chains of 878 or 879 flops and the ring
+chain of 288.
+
+Clock tree
+----------
+
+TritonCTS on SLVT buffers built 502 clock buffers in 38 s. The tree builder
+takes the 14 clock gates as macro sinks of a short tree of their own, so the
+SRAM clock pins were taken off before the tree and hung on leaf buffers
+afterwards (see the specification, section Clocking). Insertion delay at SS
+with placement parasitics, from ``clock_tree_latency.rpt``::
+
+   clk chest                                    4077 sinks  min 336.3 mean 347.8 max 371.3 ps at ss
+   clk u_rebuild.u_lane_gate.u_gate             1216 sinks  min 338.9 mean 343.0 max 351.0 ps at ss
+   clk u_correlator.g_group[1].u_group/u_accumulator_gate.u_gate
+                                                 352 sinks  min 325.4 mean 327.9 max 332.4 ps at ss
+   g_capture_ram[0].u_ram.u_macro/clk                       sram at 371.3 ps at ss
+   ring_clk chest                                288 sinks  min 166.4 mean 168.5 max 176.9 ps at ss
+
+A trial of the same stage on the previous placement with LVT clock buffers
+gave a mean of about 395 ps; SLVT took it to about 370 ps there.
+
+On the built tree 2,592 endpoints missed hold at FF, nearly all of them scan
+links from a flop's QN to the next SI. Hold repair with the ``HB1xp67`` and
+``HB2xp67`` delay cells freed added about 3,150 ``HB2xp67`` cells. A first trial
+with ``HB4xp67`` freed as well put 5,014 of them in, at about 130 ps each at SS,
+and some of them sat on a QN net that also fed a setup-critical path, which cost
+that trial 30 ps of setup. The larger delay cells stay barred.
+
+Routing
+-------
+
+Global route had no overflow on any layer (M2 at 36.9% of its resources, the
+highest). Repair on global-route parasitics took setup from −44.6 to −11.2 ps
+and left hold at +9.3 ps, with 80,706 cells in all.
+
+Detailed route took 88 minutes on 8 threads, with 122,000 fill and decap
+instances placed ahead of it. Violations after each iteration::
+
+   19175, 2009, 1225, 27, 0
+
+Total wire length 421,310 µm and 793,601 vias. ASAP7's technology LEF has no
+antenna rule, so ``check_antennas`` found nothing to repair.
+
+ECO
+---
+
+With OpenRCX parasitics of the routed wires the design had +2.7 ps of setup
+and +1.5 ps of hold over both corners in the flow's constraints. The ports had
+no buffers of their own, which the electrical check of sign-off requires; the
+ECO stage added 363 of them (the clock ports already had their tree's root),
+repaired setup again (−4.6 to +2.7 ps, on the equalizer output registers),
+inserted 4 hold buffers and routed the changed nets again. The placement stage
+now inserts the port buffers itself, after stitching.
