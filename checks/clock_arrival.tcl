@@ -39,12 +39,12 @@ proc fail {message} {
 set port_registers {}
 foreach port [get_ports -filter "direction == input"] {
   if {[get_name $port] in {clk ring_clk}} continue
-  foreach cell [all_fanout -from $port -endpoints_only -flat -only_cells] {
+  foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
     dict set port_registers [get_full_name $cell] 1
   }
 }
 foreach port [get_ports -filter "direction == output"] {
-  foreach cell [all_fanin -to $port -startpoints_only -flat -only_cells] {
+  foreach cell [get_fanin -to $port -startpoints_only -flat -only_cells] {
     dict set port_registers [get_full_name $cell] 1
   }
 }

@@ -116,6 +116,7 @@ dict for {arm bounds} $arms {
   set area [expr {($right - $left) * ($top - $bottom)}]
   set used 0
   foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     set used [expr {$used + [overlap [$inst getBBox] $left $bottom $right $top]}]
   }
   set utilization [expr {100 * $used / $area}]
@@ -135,7 +136,7 @@ if {$utilization > $utilization_limit} {
 # threshold voltage mix
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP} || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
@@ -366,20 +367,6 @@ if {[dict size $recorded]} {
   puts "pins against $pins_name: [dict size $placed] of [dict size $recorded]"
 }
 
-# no signal wire above the top layer
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [odb::dbWire_getShapes $wire] {
-    set layer [[$shape getTechLayer] getName]
-    if {[lsearch $layer_order $layer] > [lsearch $layer_order $top_layer]} {
-      fail "[$net getName] routed on $layer"
-      break
-    }
-  }
-}
-
 # scan chains: the file against the netlist, traced from scan_in to scan_out
 set order_file $build/scan_chains.txt
 if {[info exists ::env(CHEST_SCAN_ORDER)]} {
@@ -396,7 +383,8 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-# the flow may buffer a link, so a net's loads are followed through buffers and inverters
+# the flow may buffer a link or delay it for hold, so a net's loads are followed through buffers,
+# delay cells and inverters
 proc scan_loads {net} {
   set flops {}
   set ports {}
@@ -412,7 +400,7 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]

@@ -14,10 +14,7 @@ proc report_to {name body} {
   utl::redirectFileEnd
 }
 
-# parasitics of the routed wires at both corners
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
+# parasitics of the routed wires at both corners, extracted in a session of their own
 foreach corner {ss ff} {
   read_spef -corner $corner $build/route.spef
 }
@@ -28,7 +25,8 @@ report_to eco_before.rpt {
   report_tns -min
 }
 
-# every port that switches needs a buffer of its own; the clock ports have their tree's root
+# every port that switches needs a buffer of its own, which placement inserts; the clock ports have
+# their tree's root
 proc unbuffered_ports {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -43,20 +41,16 @@ proc unbuffered_ports {} {
 }
 set unbuffered [unbuffered_ports]
 puts "eco: [llength $unbuffered] ports without a buffer"
-
-# nothing to repair leaves the routed database as it is
-if {![llength $unbuffered] && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: no violation, the routed database stands"
-  write_db $build/eco.odb
-  exit
+report_to eco_ports.rpt {
+  puts "ports without a buffer: [llength $unbuffered]"
+  puts [join $unbuffered \n]
 }
 
-# the placement as routed, so that only new and resized cells move
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
-  }
+# nothing to repair leaves the routed database as it is
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "eco: no violation, the routed database stands"
+  file copy -force $build/route.odb $build/eco.odb
+  exit
 }
 
 # pin positions before the edits, to find the nets that must be routed again
@@ -78,21 +72,12 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
-if {[llength $unbuffered]} {
-  buffer_ports -inputs -outputs
-}
-
 # setup, then hold, on the extracted wires
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 
-foreach inst $fixed {
-  $inst setPlacementStatus LOCKED
-}
+# the legalizer keeps legal cells where they are; any cell that it moves is routed again below
 detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
 
 check_placement -verbose
 

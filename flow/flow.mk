@@ -89,14 +89,18 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(CHEST_FLOW)/detail_route.tcl $(C
 	$(call chest_stage,detail_route)
 
 # the last violations are repaired on the routed database, with extracted wires
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
+$(BUILD)/route.spef: $(BUILD)/route.odb $(CHEST_FLOW)/extract.tcl $(CHEST_COMMON)
+	$(call chest_stage,extract)
+
+$(BUILD)/eco.odb: $(BUILD)/route.spef $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
 	$(call chest_stage,eco)
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(CHEST_FLOW)/final.tcl $(CHEST_TIMING)
 	$(call chest_stage,final)
 
 # the layout is streamed with the platform's layer map, cells kept as instances; the srams have no
-# layout and stay empty
+# layout and stay empty. Wires are read as joined paths, because the DEF reader otherwise drops the
+# router's 3 nm end segments (eight wires went missing in run r05)
 CHEST_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHEST_LEFS = $(CHEST_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(CHEST_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -108,6 +112,7 @@ gds: $(BUILD)/final.gds
 $(BUILD)/klayout.lyt:
 	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CHEST_PLATFORM)/KLayout/asap7.lyt \
 		--output $@ --lef-files $(CHEST_LEFS) --reference-dir $(abspath $(BUILD))
+	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $@
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=chest -rd in_def=final.def \
