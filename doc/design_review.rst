@@ -6,7 +6,9 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults they could show with a
 failing case. Rows R1 to R18 come from the first review and S1 to S4 from the
 second, made on the fixed plan. Row D1 records a change of the architecture
-that the first synthesis forced, and D2 a fault that a test for a surviving mutant found. Every fix is in the Coltsfoot-CHEST
+that the first synthesis forced, D2 a fault that a test for a surviving mutant
+found, and D3 to D6 faults that the first full pass of revision A (run r05)
+showed. Every fix is in the Coltsfoot-CHEST
 specification and interface. A bench run is selected with ``+test=`` and the
 run name. In the sign-off run of the lock, design, bench and mutant checks on
 commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
@@ -229,3 +231,34 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
      - bench run ``commit``: a lone frame with a tap-shift change committed
        while its channels 1 and 2 are correlated, every estimate bit for bit
        against the model with the settings it started with
+   * - D3
+     - The clock tree builder takes macros and clock gates as sinks of a
+       separate tree that is balanced only at their own pins. In a trial on
+       the r04 placement it did so for the 14 clock gates. An SRAM on that
+       tree would be clocked well ahead of its registers, whose budgets
+       assume no skew to it.
+     - serious
+     - The SRAM clock pins are taken off before the tree and each gets a leaf
+       buffer of its own beside the nearest leaf of its clock net. In r05
+       they lie within +22.5 ps of the register mean at SS.
+     - ``make clock-check`` on the routed design, sign-off ``clocks``
+   * - D4
+     - Hold repair with every delay cell freed put 5,014 ``HB4xp67`` (about
+       130 ps at SS) on scan links, some on a QN net that also fed a
+       setup-critical path, which lost 30 ps of setup.
+     - minor
+     - Only ``HB1xp67`` and ``HB2xp67`` are freed for hold repair.
+     - run r05, sign-off ``slack`` in both modes
+   * - D5
+     - No port had a buffer of its own; 22 ports meet logic directly, which
+       sign-off's electrical check refuses.
+     - minor
+     - Placement inserts a buffer at every port after stitching. The routed
+       database of r05 predates it.
+     - sign-off ``electrical`` at the next pass
+   * - D6
+     - KLayout's DEF reader split 11 wires whose end segments are 3 nm long
+       and lost 8 of those pieces, so the GDS of r05 missed them.
+     - serious
+     - The GDS is streamed with joined paths, which gives no such warning.
+     - sign-off ``lvs`` and ``drc`` on the GDS streamed again

@@ -733,11 +733,38 @@ That gives H = 146 µm and W = 234 µm. The bounding box is 234 x 146 µm
 (34,164 µm²) and the notch is 82 x 59 µm (4,838 µm²), which leaves 29,326 µm².
 The first placement (run r02) held about 11,400 µm² of cells, taps and repair
 buffers, well above this estimate, and filled that outline to 61.8%. The
-outline in use is therefore 262 x 164 µm with a notch of 91.7 x 65.6 µm, an L
-of about 36,000 µm² (35,433 µm² of core), which the placement of run r04 fills
-to 46.8%. The floorplan script snaps the outline to the row and track grid. At RTL freeze
-the outline is recomputed from the routed area of the first full pass, so that
-revision A routes at 50% with every buffer and tap in.
+outline of the first full pass is therefore 262 x 164 µm with a notch of
+91.7 x 65.6 µm, an L of about 36,000 µm² (35,433 µm² of core), which run r05
+fills to 48.1% after routing.
+
+At RTL freeze the outline is derived again from the routed area of run r05,
+so that revision A routes at 50% with every buffer and tap in. The core keeps
+a margin of 2.16 µm on every side, its height is a whole number of 0.27 µm
+rows, and its width a multiple of 0.432 µm (sites and M4 and M5 tracks).
+
+.. list-table:: Routed instance area of run r05
+   :header-rows: 1
+
+   * - Item
+     - Area (µm²)
+   * - 80,706 cells: logic, scan flops, clock tree (502 buffers), about 3,190
+       hold delay cells and repair buffers
+     - 10,189
+   * - 5,404 tap cells
+     - 158
+   * - 13 macros
+     - 6,680
+   * - instance area, fill and decap cells aside
+     - 17,027
+   * - L core at 50% utilization
+     - 34,054
+
+With W = 1.6 H, the core of the L is (W − 4.32)(H − 4.32) − (0.35 W − 2.16)
+(0.40 H − 2.16). It reaches 34,054 µm² at H = 160.65 µm (579 rows and the two
+margins) and W = 257.04 µm, with a notch of 90.0 x 64.3 µm. That L holds the
+routed instance area of r05 at 50.0%. The 368 port buffers that placement now
+adds take about 30 µm², or 0.1 points. The floorplan script keeps 262 x 164 µm
+until the next pass of revision A is placed on the derived outline.
 
 .. code-block:: text
 
@@ -964,18 +991,22 @@ chains of about equal length on ``scan_in[7:0]`` and one ring chain on
 first stage drives only its second stage and a short scan link, so no chain
 ends on one, where it would also drive a port.
 
-The stitched order is written to a committed chain order file at RTL freeze.
-Both revisions stitch from that file, so B has A's chains although its cells are
-placed elsewhere. The project's chain check compares each revision's chains
-with the file, and a shift simulation runs through every chain.
+The order of run r05 is committed in ``flow/scan_chains.txt``. Both revisions
+stitch from that file, so B has A's chains although its cells are placed
+elsewhere. The placed-design check traces each revision's chains from
+``scan_in`` to ``scan_out`` and compares them with the file, and a shift
+simulation of the layout's netlist runs a pattern through all nine chains at
+once and checks its delay and polarity at each ``scan_out``. The flow repairs
+hold on the scan links with ``HB1xp67`` and ``HB2xp67`` delay cells, about 3,150
+of them in r05.
 
 Revision B
 ----------
 
 Revision B cedes a band along the whole south edge of H/20, rounded up to whole
-rows of 0.27 µm. At the starting outline that is 146 / 20 = 7.3 µm, rounded up
-to 28 rows or 7.56 µm. The band is recomputed by the same rule when the outline
-is fixed at RTL freeze.
+rows of 0.27 µm. On the outline derived at RTL freeze that is 160.65 / 20 =
+8.03 µm, rounded up to 30 rows or 8.10 µm, so B's die is 257.04 x 152.55 µm with
+the notch of A at the same place.
 
 .. list-table::
    :header-rows: 1
@@ -997,7 +1028,8 @@ is fixed at RTL freeze.
    * - cells
      - re-placed, and resized or added where timing or hold needs it
 
-The band takes 234 x 7.56 = 1,769 µm², which leaves 27,557 µm² for B. With A at
-50% the utilization of B is 50% x 29,326 / 27,557, about 53%, below its limit of
-56%. The east arm shrinks to 82 x 79.4 µm and rises to about 55%, which is the
-arm closest to the limit. B is signed off to the same limits as A.
+The band takes 8.10 x 252.72 = 2,047 µm² of core, which leaves 32,008 µm² for B.
+With A's routed instance area of run r05 (17,027 µm²) the utilization of B is
+53.2%, below its limit of 56%. The east arm, 87.8 µm wide, shrinks from 94.2 to
+86.1 µm in height; with r05's 3,667 µm² in it, it rises from 44.3% to 48.5%.
+B is signed off to the same limits as A.

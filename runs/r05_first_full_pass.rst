@@ -65,9 +65,48 @@ ECO
 ---
 
 With OpenRCX parasitics of the routed wires the design had +2.7 ps of setup
-and +1.5 ps of hold over both corners in the flow's constraints. The ports had
-no buffers of their own, which the electrical check of sign-off requires; the
-ECO stage added 363 of them (the clock ports already had their tree's root),
-repaired setup again (−4.6 to +2.7 ps, on the equalizer output registers),
-inserted 4 hold buffers and routed the changed nets again. The placement stage
-now inserts the port buffers itself, after stitching.
+and +1.5 ps of hold over both corners in the flow's constraints, so the ECO
+stage left the routed database as it was::
+
+   worst slack max 2.69
+   worst slack min 1.49
+   tns max 0.00
+   tns min 0.00
+
+The ports had no buffer of their own, which the electrical check of sign-off
+asks for at every port that switches. A first version of the ECO stage added
+the 363 buffers with ``buffer_ports`` on the routed database, repaired setup
+(−4.6 to +2.7 ps, on the equalizer output registers) and 4 hold endpoints,
+and routed the 370 changed nets again. Two things went wrong there. With
+``global_route -start_incremental`` active, filler placement slowed to minutes
+a thousand cells (stopped after 15 minutes, inside ``dbInst::create``), and
+after the fill was moved to the final stage, the incremental detailed route
+reported 790,122 violations at 40% of its first pass and was stopped. The
+ports of r05 therefore stay unbuffered. The placement stage now inserts the
+port buffers itself after stitching (368 buffers in a trial on r05's stitched
+database, followed by a clean ``repair_design``), and the ECO stage reports
+unbuffered ports in ``eco_ports.rpt`` instead of adding them.
+
+Final views, first attempt
+--------------------------
+
+The first final database came from an ECO session that had run
+``extract_parasitics`` before it wrote the database, and extraction drops the
+router's patches. Sign-off then found what those patches cover::
+
+   fail rule/V1.M2.EN.2: 28361 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail rule/M3.S.6: 2016 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   fail rule/M2.S.6: 265 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+   fail rule/V1.S.3: 16 of ..., fail rule/M4.S.2: 2 of ...
+
+and the router's own checker about 12,000 markers a tile, most of them
+corner spacing on M3. Independently, KLayout's DEF reader split 11 wires whose
+end segments are 3 nm long and lost 8 of their pieces::
+
+   fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS
+
+Extraction for the ECO now runs in a session of its own (``flow/extract.tcl``)
+that writes no database, the ECO copies the routed database when it has
+nothing to repair, and the GDS is streamed with joined paths. The final
+database of r05 is the routed one with the patches in place, and its GDS
+streams with no joined-path warning.
