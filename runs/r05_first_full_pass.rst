@@ -110,3 +110,86 @@ that writes no database, the ECO copies the routed database when it has
 nothing to repair, and the GDS is streamed with joined paths. The final
 database of r05 is the routed one with the patches in place, and its GDS
 streams with no joined-path warning.
+
+Own checks
+----------
+
+``make checks`` on the final database passed, and ``make checks-fail`` saw
+each check fail on its bad input in ``tests/cases/``::
+
+   chain 0: 878 flops, true, pass   ...   chain 8: 288 flops, true, pass
+   scan shift: passed
+   reset state: passed
+   west arm: 13360 um2 used of 26833 um2, 49.8%
+   east arm: 3667 um2 used of 8601 um2, 42.6%
+   utilization: 48.1% of 35433 um2
+   cells: 80706, SLVT 3187 (3.9%)
+   pins against pins.txt: 370 of 370
+   placed design check: passed
+   clk at ss: 7029 registers, insertion mean 291.8 ps, min 271.9, max 316.7, skew 44.8
+     388 port registers from 286.0 to 314.0 ps, worst 22.2 ps off the mean
+   ring_clk at ss: 288 registers, insertion mean 124.4 ps, skew 6.9
+   SRAM clock pins from +2.0 to +22.5 ps off the register mean at SS
+   clock arrival check: passed
+
+On the bad inputs: chain 3 with one flop bypassed (878 flops found against
+879 listed), ``eq_valid`` without its reset (unknown at every check point),
+two west pins swapped in the pin file, and a capture SRAM clocked from the
+root (−234.5 ps off the register mean at SS).
+
+Sign-off
+--------
+
+The checks ran as one ``signoff run --only`` per group on the final database
+and GDS (``build/signoff/r05_timing``, ``_logic``, ``_layout``, ``_power``,
+``_decks``), and lock, design, bench, coverage, mutants and goals in one more
+on the same RTL and bench. All passed except two::
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 22 ports meet logic with no buffer or pad between: eq_ready, ring_in_data[0], ...
+   ERROR record       runs/signoff.csv not yet recorded
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``func``
+     - ``shift``
+   * - setup slack at SS / TT / FF
+     - +2.7 / +213.8 / +292.7 ps
+     - +763.3 / +836.9 / +882.0 ps
+   * - hold slack at SS / TT / FF
+     - +23.6 / +15.0 / +1.5 ps
+     - +23.6 / +15.0 / +1.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r05
+   * - clock latency, skew, slew (sign-off ``clocks``)
+     - 291.8 ps at SS, 44.8 ps, 39.6 ps
+   * - port registers off the mean arrival
+     - 23.1 ps
+   * - placed cells, cell area, macro area
+     - 80,706, 10,189 µm², 6,680 µm²
+   * - wire length, vias, router markers
+     - 421,311 µm, 793,601, 0
+   * - DRC markers judged, markers of stock rules
+     - 0, 30,717 (92 of 459 windows)
+   * - LVS
+     - clean, SRAMs as black boxes
+   * - power on the sustained workload at TT
+     - 102.8 mW (83.4 mW SRAMs, estimate; 1.78 mW leakage)
+   * - static IR drop
+     - 2.74% (19.2 mV)
+   * - synthesized cells
+     - 75,120
+
+Sign-off's utilization (41.4%) counts the notch as core. Over the L it is
+48.1% (own check). The slack figures touching an SRAM are estimates, since the
+SRAM views are typical only.
+
+Not run: a whole ``signoff run`` in one invocation with ``--record``, and
+``make signoff`` from a clean checkout. The stages of r05 ran one by one from
+the same scripts.

@@ -3,4 +3,4 @@ r01,f3d701a,32,global placement,-1.768,-3364.2,,,,,16153,,scan_en timed at one c
 r02,f3d701a,32,placement,-0.0706,-6.585,-0.0104,,,83736,17320,61.8,outline 234 x 146 um
 r03,2274411,24,placement,0.0056,0,-0.0093,,,76634,16632,46.9,outline 262 x 164 um; pursuit and rebuild pipelined
 r04,293554d,24,placement,-0.0115,-0.0122,-0.0085,,,75950,16587,46.8,selection and tap list registered; iteration 65 cycles
-r05,59ed8a0,24,routed and signed off in groups,0.0027,0,0.0015,0,see r05 record,80706,17027,48.1,first full pass; SLVT clock tree; srams on the register tree; ports unbuffered
+r05,59ed8a0,24,routed and signed off in groups,0.0027,0,0.0015,0,0,80706,17027,48.1,first full pass; SLVT clock tree; srams on the register tree; ports unbuffered

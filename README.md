@@ -35,13 +35,14 @@ The design is **not signed off**: the checks that fail are listed in
 | clock skew, insertion delay, clock slew | sign-off `clocks` | 44.8 ps, 292 ps at SS, 39.6 ps | r05 |
 | port registers off the mean arrival | 30 ps | 23.1 ps | r05, sign-off `clocks` and `make clock-check` |
 | SRAM clock pins off the register mean | 50 ps | +22.5 ps at SS | r05, `make clock-check` |
-| utilization, revision A | 50% | 48.1% (west arm 49.8%, east arm 42.6%) | r05, `make layout-check` |
+| utilization, revision A | 50% | 48.1% of the L (west arm 49.8%, east arm 42.6%); sign-off's 41.4% counts the notch as core | r05, `make layout-check`, sign-off `placement` |
 | SLVT share of cells | 25% | 3.9% | r05, `make layout-check` |
 | placed cells | about 48,000 planned | 80,706 (75,120 synthesized) | r05 |
-| static IR drop per rail | 3% | 2.74% (19.2 mV) | r05, sign-off `ir` |
+| static IR drop per rail | 3% | 2.74% (19.2 mV), SRAM currents estimated | r05, sign-off `ir` |
 | power, sustained workload at TT | none | 102.8 mW, of which 83.4 mW in the SRAMs (estimate) | r05, sign-off `power` |
-| DRC | no marker beyond a stock block's | see Status | r05, sign-off `drc` |
-| LVS | clean | see Status | r05, sign-off `lvs` |
+| routing | no router marker, open or short | 0 markers, 421,310 µm of wire | r05, sign-off `routing` |
+| DRC | no marker beyond a stock block's | none judged (30,717 in the 14 rules that stock blocks break, 92 of 459 windows) | r05, sign-off `drc` |
+| LVS | clean | clean (SRAMs as black boxes) | r05, sign-off `lvs` |
 | lines and branches covered | 90% | 100% and 100% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | sign-off `mutants` |
 
@@ -103,10 +104,10 @@ change. The scan chain order of r05 is committed in `flow/scan_chains.txt`,
 and both revisions stitch from it.
 
 Passed in r05: lock, design, bench, coverage, mutants, goals, size, structure,
-crossings, equiv, rtl, gatesim, placement, macros, grid, power, ir, corners,
-parasitics, slack, clocks, sdc, constrained and exceptions; antenna has
-nothing to judge, since the kit has no antenna rules. The own checks passed on
-the routed database.
+crossings, equiv, rtl, gatesim, placement, macros, grid, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, sdc, constrained and exceptions; antenna
+has nothing to judge, since the kit has no antenna rules. The own checks
+passed on the routed database.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -114,8 +115,6 @@ Open, each in `signoff/pending` with its figure:
   inserts a buffer at every port after stitching, which takes effect at the
   next pass; an attempt to add them by ECO on the routed database failed (see
   the run record).
-- drc and lvs: see `signoff/pending` for the markers of the GDS as streamed in
-  r05 and after it was streamed again with joined paths.
 - record: `runs/signoff.csv` is written by a whole sign-off run with
   `--record`, which has not been made yet.
 - `make signoff` has not yet been run from a clean checkout; r05 ran its
