@@ -143,11 +143,13 @@ Sign-off
 The checks ran as one ``signoff run --only`` per group on the final database
 and GDS (``build/signoff/r05_timing``, ``_logic``, ``_layout``, ``_power``,
 ``_decks``), and lock, design, bench, coverage, mutants and goals in one more
-on the same RTL and bench. All passed except two::
+on the same RTL and bench. The record check ran in a group of its own, where
+no other check gave it a figure. All passed except two::
 
    FAIL  electrical   12 of 13 items passed
          fail port_buffers: 22 ports meet logic with no buffer or pad between: eq_ready, ring_in_data[0], ...
-   ERROR record       runs/signoff.csv not yet recorded
+   ERROR record       0 of 1 items passed
+         error run: the checks that ran gave no figure
 
 .. list-table::
    :header-rows: 1
