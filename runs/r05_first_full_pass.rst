@@ -1,11 +1,12 @@
 r05: first full pass of revision A
 ==================================
 
-RTL of commit 59ed8a0, ``LANES`` = 24, outline 262 x 164 µm, flow scripts of
-the commits up to the one that adds this record, 8 threads. Every stage ran
-from the previous stage's database: placement, clock tree, repair on the
-built tree, global route with repair, fill and detailed route, ECO, final
-views and GDS.
+RTL of commit 59ed8a0, ``LANES`` = 24, outline 262 x 164 µm, 8 threads.
+Synthesis to placement ran with the scripts of commit aa1d8ae (placement then
+inserted no port buffers), the clock tree to the final views with those of
+commit 24388c8. Every stage ran from the previous stage's database:
+placement, clock tree, repair on the built tree, global route with repair,
+fill and detailed route, extraction, ECO, final views and GDS.
 
 Placement
 ---------
