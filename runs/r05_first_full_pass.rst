@@ -112,6 +112,11 @@ nothing to repair, and the GDS is streamed with joined paths. The final
 database of r05 is the routed one with the patches in place, and its GDS
 streams with no joined-path warning.
 
+The ECO attempt above ran in a session that had also extracted, so the
+router's patches were gone there as well, which likely explains most of its
+790,122 violations. The repair branch of the ECO stage has not run since
+extraction moved to a session of its own.
+
 Own checks
 ----------
 
