@@ -118,7 +118,9 @@ Open, each in `signoff/pending` with its figure:
 - record: `runs/signoff.csv` is written by a whole sign-off run with
   `--record`, which has not been made yet.
 - `make signoff` has not yet been run from a clean checkout; r05 ran its
-  stages one by one from the placement of the same scripts.
+  stages one by one with the same scripts. The ECO stage found nothing to
+  repair in r05, and its repair branch has not run since extraction moved to
+  a session of its own.
 - revision B is not started. Its outline is derived in the specification,
   section Revision B.
 - the placed cell count is far above the planned 48,000 even at the smallest
