@@ -69,3 +69,8 @@ max = 25000
 [[goal]]
 figure = "bench_max_iteration_cycles"
 max = 80
+
+# outline of revision A at RTL freeze, 257.04 x 160.65 um, from 50% utilization of the L
+[[goal]]
+figure = "die_area_um2"
+max = 41294
