@@ -2,9 +2,9 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-SIGNOFF_CONFIG = signoff/chest.toml
 SIGNOFF_NAME = $(notdir $(BUILD))
-SIGNOFF_VARIANT = -D build=$(BUILD) -D design=$(SIGNOFF_NAME)
+SIGNOFF_CONFIG = signoff/$(if $(filter B,$(REVISION)),chest-b,chest).toml
+SIGNOFF_VARIANT = -D build=$(BUILD)
 
 .PHONY: test function cases cases-check early placed-check checks checks-fail signoff signoff-run
 .PHONY: scan-check reset-check layout-check clock-check

@@ -3,15 +3,8 @@ source $::env(CHEST_FLOW)/setup.tcl
 read_db $build/global_route.odb
 set block [ord::get_db_block]
 
-# fill goes in before the router, so that no cell is added beside a routed wire; each threshold
-# flavor has its own implant and needs fill of its own
-set fill_masters {}
-foreach flavor {R L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_masters
+# fill comes after routing, in the final stage, so that the router sees only the logic cells; with
+# 117,651 fill and decap cells in place, routing took 86 minutes and 29 GB
 global_connect
 set unconnected [unconnected_supplies]
 if {[llength $unconnected]} {

@@ -47,7 +47,10 @@ report_to eco_ports.rpt {
 }
 
 # nothing to repair leaves the routed database as it is
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [string trim [utl::teeStringEnd]]
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $electrical eq ""} {
   puts "eco: no violation, the routed database stands"
   file copy -force $build/route.odb $build/eco.odb
   exit
@@ -83,9 +86,12 @@ set_global_routing_layer_adjustment M4-M7 0.20
 global_route -congestion_iterations 100
 global_route -start_incremental
 
-# setup, then hold, on the extracted wires; setup by sizing and threshold voltage only, since the
-# resizer's buffer trees along global routes fail on nets that the router has drawn (RSZ-0074, and a
-# crash without global routes)
+# slew and capacitance, setup, then hold, on the extracted wires; setup by sizing and threshold
+# voltage only, since the resizer's buffer trees along global routes fail on nets that the router
+# has drawn (RSZ-0074, and a crash without global routes)
+if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
+  puts "eco: electrical repair stopped: $message"
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5

@@ -12,8 +12,8 @@ proc report_to {name body} {
   utl::redirectFileEnd
 }
 
-# rows that the ECO emptied are filled again, with plain fill only, since a decap's metal could
-# come too close to a routed wire
+# fill after routing, plain fill of each threshold flavor for its implant; no decap, since a decap's
+# metal could come too close to a routed wire
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -33,7 +33,9 @@ report_to global_route_before_repair.rpt {
 }
 set start [clock seconds]
 global_route -start_incremental
-repair_design
+
+# extracted wires gave up to 2% more slew than these estimates (run r06), hence the margin
+repair_design -slew_margin 10 -cap_margin 10
 
 # a net that the repair itself has just buffered has no global route yet, and rebuffering it again
 # stops the repair (RSZ-0074, seen on revision B); the repair then goes on by sizing alone
