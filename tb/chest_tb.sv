@@ -267,6 +267,8 @@ module chest_tb;
   logic hold_last;
   bit monitor_on = 1'b0;
   bit cut_pending = 1'b0;
+  int cut_count = 0;
+  int cut_bins = 0;
 
   function automatic bit ready_pattern(input longint at);
     case (ready_mode)
@@ -291,7 +293,9 @@ module chest_tb;
 
   function automatic void close_estimate(input bit cut);
     if (cut) begin
-      check(estimate_errors == 0, $sformatf("estimate %0d cut by core reset after %0d bins, bins so far match", estimate_index, estimate_bin));
+      check(estimate_errors == 0, $sformatf("estimate %0d cut by core reset after %0d bins, bins so far match and none has eq_last", estimate_index, estimate_bin));
+      cut_count++;
+      cut_bins = estimate_bin;
     end else begin
       check(estimate_errors == 0, $sformatf("estimate %0d matches the model in all 512 bins (%0d differ)", estimate_index, estimate_errors));
     end
@@ -412,9 +416,11 @@ module chest_tb;
   endtask
 
   task automatic ring_read(input logic [7:0] address, output logic [7:0] value);
-    int index;
+    ring_read_reply(ring_packet('{8'hC2, address, 8'h00}, 1'b1), address, value);
+  endtask
+
+  task automatic ring_read_reply(input int index, input logic [7:0] address, output logic [7:0] value);
     int header_cycle;
-    index = ring_packet('{8'hC2, address, 8'h00}, 1'b1);
     ring_wait_tag(index, header_cycle);
     ring_wait_cycle(header_cycle + RING_EDGES + 3);
     value = out_data[(header_cycle + RING_EDGES + 2) % HISTORY];
@@ -1062,6 +1068,30 @@ module chest_tb;
     end
   endtask
 
+  // a commit that the core cannot take, with STATUS read back to back behind it so that a busy crossing is seen
+  task automatic refused_commit(input bit at_release, input string what);
+    int commit_index;
+    int read_index [3];
+    int header_cycle;
+    logic [7:0] value [3];
+    commit_index = ring_packet('{8'hC1, COMMIT, 8'h00}, 1'b1);
+    foreach (read_index[n]) read_index[n] = ring_packet('{8'hC2, STATUS, 8'h00}, 1'b1);
+    ring_wait_tag(commit_index, header_cycle);
+
+    // release after the data byte, so the commit ends before the ready flag has crossed to the ring
+    if (at_release) begin
+      ring_wait_cycle(header_cycle + 2);
+      core_reset_release();
+    end
+
+    foreach (read_index[n]) ring_read_reply(read_index[n], STATUS, value[n]);
+    check(value[0][3] === 1'b0 && value[1][3] === 1'b0 && value[2][3] === 1'b0,
+          $sformatf("commit %s refused, STATUS bit 3 low 2 to 10 ring cycles after it (STATUS 0x%02h 0x%02h 0x%02h)",
+                    what, value[0], value[1], value[2]));
+    ring_drain();
+    expect_register(ERROR, 8'h08, 8'hFF, {"commit ", what, " refused with ERROR bit 3"});
+  endtask
+
   task automatic run_reset();
     estimates_expected = 3;
     start_up();
@@ -1074,6 +1104,8 @@ module chest_tb;
     background_on = 1'b1;
     core_reset_assert();
     repeat (150) @(negedge ring_clk);
+    check(cut_count == 1 && estimate_index == 1 && estimate_bin == 0,
+          $sformatf("estimate 0 cut by core reset after %0d bins, eq_valid low since", cut_bins));
     expect_register(STATUS, 8'h00, 8'h05, "disabled and in reset");
     ring_write(TABLE_SELECT, 8'h00);
     ring_write(TABLE_ADDRESS, 8'd7);
@@ -1082,29 +1114,39 @@ module chest_tb;
     expect_register(ERROR, 8'h01, 8'hFF, "table write during core reset refused");
     expect_register(TABLE_ADDRESS, 8'd7, 8'hFF, "refused write leaves the address");
     ring_write(ERROR, 8'h01);
+
+    // commit during core reset refused, ERROR bit 3 cleared by writing 1 to it alone
     stage_settings(1);
-    ring_write(COMMIT, 8'h00);
     ring_drain();
-    repeat (20) @(negedge ring_clk);
-    expect_register(STATUS, 8'h00, 8'h0D, "commit during core reset completes on the ring side within 10 ring cycles");
-    expect_register(ERROR, 8'h00, 8'hFF, "no error from a commit during core reset");
+    refused_commit(1'b0, "during core reset");
+    expect_register(STATUS, 8'h00, 8'h0D, "disabled and in reset after a refused commit");
+    ring_write(ERROR, 8'h07);
+    ring_drain();
+    expect_register(ERROR, 8'h08, 8'hFF, "writing 1 to bits 0 to 2 leaves bit 3");
+    ring_write(ERROR, 8'h08);
+    ring_drain();
+    expect_register(ERROR, 8'h00, 8'hFF, "writing 1 to bit 3 clears it");
     send_both(2);
     repeat (50) @(negedge ring_clk);
     check(packets_done[0] == 3 && packets_done[1] == 3 && reset_violations == 0, "no beat taken and no bin sent in core reset");
     background_on = 1'b0;
-    core_reset_release();
+
+    // commit that ends just after rst_n rises, while STATUS bit 2 is still low
+    refused_commit(1'b1, "as the core reset ends");
+    ring_write(ERROR, 8'h08);
     check(background_errors == 0 && background_reads > 0,
           $sformatf("ring forwards and keeps its registers while the core resets (%0d of %0d reads wrong)", background_errors, background_reads));
 
     // the field presented in the first cycle after release is discarded
     wait_counters();
-    expect_register(STATUS, 8'h04, 8'h05, "disabled after core reset until a commit");
+    expect_register(STATUS, 8'h04, 8'h05, "disabled after core reset, refused commits not taken");
     check(packets_done[0] == 4 && packets_done[1] == 4, "packets after core reset taken");
     check_counters(0, 0, 0, 0);
     expect_register(ITERATION_MAX, 8'h00, 8'hFF, "cleared by core reset");
-    check(estimate_index == 1, "nothing estimated after core reset before a commit");
+    check(estimate_index == 1 && estimate_bin == 0, "no bin leaves after core reset before a commit");
     ring_write(COMMIT, 8'h00);
     ring_drain();
+    expect_register(ERROR, 8'h00, 8'hFF, "commit out of reset accepted");
     wait_status(8'h05, 8'h0D, "enabled by a commit after core reset");
     send_both(3);
     wait_estimates(2);
@@ -1116,6 +1158,7 @@ module chest_tb;
     beat_spacing = 8;
     repeat (300) @(negedge clk);
     core_reset_release();
+    wait_status(8'h04, 8'h04, "out of reset before the commit");
     ring_write(COMMIT, 8'h00);
     send_both(5);
     while (packets_done[0] < 6) @(negedge clk);
