@@ -269,6 +269,7 @@ module chest_tb;
   bit cut_pending = 1'b0;
   int cut_count = 0;
   int cut_bins = 0;
+  int bins_wrong [0:63];
 
   function automatic bit ready_pattern(input longint at);
     case (ready_mode)
@@ -299,6 +300,7 @@ module chest_tb;
     end else begin
       check(estimate_errors == 0, $sformatf("estimate %0d matches the model in all 512 bins (%0d differ)", estimate_index, estimate_errors));
     end
+    bins_wrong[estimate_index] = estimate_errors;
     estimate_index++;
     estimate_bin = 0;
     estimate_errors = 0;
@@ -1100,10 +1102,15 @@ module chest_tb;
     send_both(1);
 
     // core reset while an estimate leaves and the ring is busy
-    while (!(estimate_index == 0 && estimate_bin >= 200)) @(negedge clk);
+    // eq_ready is slowed first, so the reset finds the buffer full and an odd bin waiting at the port
+    while (!(estimate_index == 0 && estimate_bin >= 190)) @(negedge clk);
+    ready_mode = 2;
+    while (!(estimate_index == 0 && estimate_bin >= 201)) @(negedge clk);
     background_on = 1'b1;
     core_reset_assert();
+    check(eq_valid === 1'b1 && !eq_ready, $sformatf("bin k=%0d waits for eq_ready as rst_n falls", estimate_bin - 256));
     repeat (150) @(negedge ring_clk);
+    ready_mode = 0;
     check(cut_count == 1 && estimate_index == 1 && estimate_bin == 0,
           $sformatf("estimate 0 cut by core reset after %0d bins, eq_valid low since", cut_bins));
     expect_register(STATUS, 8'h00, 8'h05, "disabled and in reset");
@@ -1150,6 +1157,7 @@ module chest_tb;
     wait_status(8'h05, 8'h0D, "enabled by a commit after core reset");
     send_both(3);
     wait_estimates(2);
+    check(bins_wrong[1] == 0, $sformatf("estimate after the cut starts at bin k=-256 and is whole, eq_last on bin 255 alone (%0d bins wrong)", bins_wrong[1]));
 
     // core reset released in the middle of a packet, commit while it is discarded
     send_both(4);
