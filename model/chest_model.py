@@ -269,8 +269,12 @@ class PursuitResult:
         self.tap_saturations = 0
 
 
-def pursue(corr_i, corr_q, row_words, settings):
-    """Thin one channel to at most 16 taps; slots hold [lag, value I, value Q]."""
+def pursue(corr_i, corr_q, row_words, settings, exact_select=False, exact_stop=False):
+    """Thin one channel to at most 16 taps; slots hold [lag, value I, value Q].
+
+    exact_select selects on I^2 + Q^2 and exact_stop compares the integer square
+    root of I^2 + Q^2 with the threshold. The block does neither, and both are
+    kept only to measure what m(d) costs (model/magnitude_cost.py)."""
     residual_i = list(corr_i)
     residual_q = list(corr_q)
     row = [unpack_row_word(word) for word in row_words]
@@ -281,11 +285,19 @@ def pursue(corr_i, corr_q, row_words, settings):
             result.stop = "cap"
             break
 
-        magnitudes = [magnitude(residual_i[d], residual_q[d]) for d in range(LAGS)]
-        best = max(magnitudes)
-        chosen = magnitudes.index(best)
+        if exact_select:
+            metrics = [residual_i[d] ** 2 + residual_q[d] ** 2 for d in range(LAGS)]
+        else:
+            metrics = [magnitude(residual_i[d], residual_q[d]) for d in range(LAGS)]
+        chosen = metrics.index(max(metrics))
+        g_i = residual_i[chosen]
+        g_q = residual_q[chosen]
+        if exact_stop:
+            level = math.isqrt(g_i ** 2 + g_q ** 2)
+        else:
+            level = magnitude(g_i, g_q)
 
-        if (best >> 8) < settings.threshold:
+        if (level >> 8) < settings.threshold:
             result.stop = "threshold"
             break
 
@@ -294,8 +306,6 @@ def pursue(corr_i, corr_q, row_words, settings):
             result.stop = "taps"
             break
 
-        g_i = residual_i[chosen]
-        g_q = residual_q[chosen]
         step_i = g_i >> settings.shift
         step_q = g_q >> settings.shift
         if chosen in lags:
@@ -486,6 +496,14 @@ def self_check():
     assert pursue([0] * 256, [0] * 256, row, Settings(threshold=0, cap=3)).selected == [0, 0, 0]
     assert magnitude(-7, 4) == 9 and magnitude(3, -(1 << 23)) == (1 << 23) + 1
     assert magnitude(-(1 << 23), -(1 << 23)) == 3 << 22
+    ranked = [0] * 256
+    ranked_q = [0] * 256
+    ranked[3], ranked_q[3] = 100 << 8, 50 << 8
+    ranked[7] = 118 << 8
+    assert pursue(ranked, ranked_q, row, Settings(threshold=112, cap=1)).selected == [3]
+    assert pursue(ranked, ranked_q, row, Settings(threshold=112, cap=1), exact_select=True).selected == [7]
+    assert pursue(ranked, ranked_q, row, Settings(threshold=112, cap=1), exact_stop=True).stop == "threshold"
+    assert pursue(ranked, ranked_q, row, Settings(threshold=112, cap=1), True, True).selected == [7]
     boundary = [0] * 256
     boundary[9] = 511 << 8
     assert pursue(boundary, [0] * 256, row, Settings(threshold=511, cap=1)).selected == [9]
