@@ -166,7 +166,8 @@ Matching pursuit
 Each channel is thinned to at most 16 taps. The residual ``g(d)`` is complex
 with 24-bit I and Q, and starts as ``corr(d)``. Its magnitude is
 ``m(d) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 24 bits unsigned, which is
-within 12% of the true magnitude and needs no multiplier. The active settings (see `Settings`_)
+at most 11.8% above the true magnitude, less than half an LSB below it, and
+needs no multiplier. The active settings (see `Settings`_)
 give ``threshold`` (16 bits), ``cap`` (the iteration cap, limited to 24) and
 ``shift`` (4 bits). Each channel starts with no taps and repeats the
 following iteration.

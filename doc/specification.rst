@@ -169,8 +169,8 @@ products for each of two lanes fill six cycles, which sets the pace of the
 update at one lag a lane every six cycles.
 
 The magnitude is ``m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 24 bits. It is
-never below the true magnitude and at most 12% above it, and it needs only
-absolute values, a compare and an adder. The first version used ``I² + Q²``,
+at most 11.8% above the true magnitude (see `Magnitude error`_), and it needs
+only absolute values, a compare and an adder. The first version used ``I² + Q²``,
 whose squaring units and 48-bit compares made the pursuit about 60,000 cells in
 its first synthesis, three times its share of the planned size. The unit takes
 two stages. The larger part is found from the signed values beside the
@@ -204,6 +204,81 @@ reselected lag compares ``i`` with all 16 lags at once. A channel stops at the
 threshold, at the iteration cap or at a seventeenth distinct lag. Its 16 slots
 are then written to the tap SRAM in 16 cycles, unused slots as lag 0 and value
 0, because the rebuild sums every slot.
+
+Magnitude error
+~~~~~~~~~~~~~~~
+
+Let ``a = max(|I|, |Q|)`` and ``t = min(|I|, |Q|) / a``, so that ``t`` runs
+from 0 to 1 as the phase of ``g`` goes from an axis to a diagonal. Without the
+truncation the magnitude is ``a·(1 + t/2)`` and the true magnitude is
+``|g| = a·√(1 + t²)``. Their ratio is 1 on the axes. Its derivative is zero only
+at ``t = 1/2`` (26.57° from an axis), where the ratio has its largest value
+√5/2 = 1.1180, and at 45° it is 3/(2√2) = 1.0607. The shift of the smaller part
+drops at most half an LSB, and ``a·(1 + t/2)`` is never below ``|g|``, so::
+
+   |g| − 1/2  <  m  ≤  (√5/2)·|g|
+
+The upper bound, +11.80%, is reached exactly when the larger part is twice the
+smaller and the smaller is even (``m(4, 2) = 5 = (√5/2)·√20``). The lower bound
+matters only for small values. The worst case is ``I = Q = ±1``, where ``m`` is
+1 against 1.414. A residual that passes a threshold of 1 or more has ``m`` of at
+least 256 and ``|g|`` of at least 229, so there the truncation costs less than
+0.22%. For the pursuit the bounds have two consequences:
+
+* The selection can take a lag whose true magnitude is up to 10.6% below that
+  of another lag (1/1.118 = 0.894).
+* The stop test passes a residual whose true magnitude is as low as
+  ``256·threshold / 1.118``. Against the true magnitude, the threshold
+  therefore acts as a value from ``229·threshold`` to ``256·threshold``,
+  depending on the phase of ``g(i)``.
+
+``model/magnitude_cost.py`` checks these bounds over 3.6 million phases, every
+pair of parts below 2^11 and 4 million random 24-bit pairs. It also runs the
+model's pursuit on 1,000 channels built as in the bench run ``workload`` (250
+frames from that run's seed, the first six being its own frames), once as the
+block does it and twice with ``I² + Q²`` in its place. The error is the energy
+of the difference between the 512 bins and the bins of the true paths, divided
+by the energy of the latter. A true path's tap is its gain times the pulse's
+correlation at lag 0, over ``2^shift``. The figures are from run r08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Selection, stop test
+     - Iterations a channel
+     - Paths without a tap, of 3,534
+     - Bin error, mean
+     - Median
+     - Worst channel
+   * - ``m(d)``, ``m(i)`` (the block)
+     - 3.535
+     - 36
+     - −29.19 dB
+     - −32.58 dB
+     - −14.26 dB
+   * - ``I² + Q²``, ``m(i)``
+     - 3.536
+     - 35
+     - −29.07 dB
+     - −32.58 dB
+     - −13.31 dB
+   * - ``I² + Q²``, ``|g(i)|``
+     - 3.516
+     - 53
+     - −28.06 dB
+     - −32.55 dB
+     - −10.15 dB
+
+With exact selection 40 channels start on another lag, and 165 of 3,533
+iterations select another lag, but the taps end on other lags in only 3
+channels, because a lag that is passed over is taken in a later iteration. The
+bin error changes by more than 0.1 dB in 4 channels, each with two paths two
+lags apart. One of them is 7.8 dB worse with ``m(d)`` and three are better by up
+to 7.5 dB. With the exact magnitude in the stop test as well, 17 more paths go
+without a tap, because the weakest path of a channel falls below the threshold
+that ``m(i)`` lets it pass. On these channels the approximation therefore costs
+no accuracy. The Coltsfoot-CHEST requirements set no accuracy limit for the
+estimate.
 
 Rebuild
 ~~~~~~~

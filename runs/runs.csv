@@ -6,3 +6,4 @@ r04,293554d,24,placement,-0.0115,-0.0122,-0.0085,,,75950,16587,46.8,selection an
 r05,59ed8a0,24,routed and signed off in groups,0.0027,0,0.0015,0,0,80706,17027,48.1,first full pass; SLVT clock tree; srams on the register tree; ports unbuffered
 r06,375a672,24,routed and signed off by make signoff,-0.0086,-0.0234,0.0033,0,0,80600,17016,50.0,derived outline 257.04 x 160.65 um; port buffers; ECO by sizing; 10 pins over the slew limit
 r07,375a672,24,revision B global route,-0.0505,-0.3486,0.0045,0,,80296,,53.1,revision B trial; not routed in detail
+r08,766232b,,reference model,,,,,,,,,m(d) against exact magnitude on 1000 workload channels; bin error -29.19 dB against -29.07 (exact selection) and -28.06 (exact selection and stop)

@@ -102,7 +102,7 @@ connection is written element by element.
 | `rtl/` | SystemVerilog, one module per file, top `chest` |
 | `macros/` | behavioural models of the five SRAM macros |
 | `tb/` | self-checking top-level bench, eleven runs selected by `+test=` |
-| `model/` | bit-exact reference model and the generator of `tests/cases` |
+| `model/` | bit-exact reference model, the generator of `tests/cases`, and the cost of the approximate magnitude (run r08) |
 | `constraints/` | sign-off SDC for `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS synthesis settings, the flow's own Tcl stages, the committed chain order and pin order |
 | `checks/` | own checks of the routed design |
