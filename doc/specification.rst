@@ -222,14 +222,14 @@ The upper bound, +11.80%, is reached exactly when the larger part is twice the
 smaller and the smaller is even (``m(4, 2) = 5 = (√5/2)·√20``). The lower bound
 matters only for small values. The worst case is ``I = Q = ±1``, where ``m`` is
 1 against 1.414. A residual that passes a threshold of 1 or more has ``m`` of at
-least 256 and ``|g|`` of at least 229, so there the truncation costs less than
+least 256 and ``|g|`` above 228, so there the truncation costs less than
 0.22%. For the pursuit the bounds have two consequences:
 
 * The selection can take a lag whose true magnitude is up to 10.6% below that
   of another lag (1/1.118 = 0.894).
 * The stop test passes a residual whose true magnitude is as low as
   ``256·threshold / 1.118``. Against the true magnitude, the threshold
-  therefore acts as a value from ``229·threshold`` to ``256·threshold``,
+  therefore acts as a value from about ``229·threshold`` to ``256·threshold``,
   depending on the phase of ``g(i)``.
 
 ``model/magnitude_cost.py`` checks these bounds over 3.6 million phases, every
