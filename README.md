@@ -107,7 +107,7 @@ connection is written element by element.
 | `flow/` | ORFS synthesis settings, the flow's own Tcl stages, the committed chain order and pin order |
 | `checks/` | own checks of the routed design |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration manual with its pin tables, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Status
