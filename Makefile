@@ -69,10 +69,25 @@ layout-check:
 clock-check:
 	$(CHEST_ENV) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl
 
-# each own check on a bad input, where it must fail
+# each own check on a bad input, where it must fail, and for the reason given
+CHEST_PLACED_CHECK = $(OPENROAD) -exit -no_init -no_splash flow/check_placed.tcl
+CHEST_PLACED_ENV = $(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER))
+CHEST_WRONG_BAND = $(if $(filter B,$(REVISION)),0,8.10)
+
+# $(1) log name, $(2) command, $(3) text that the failure must print
+define expect_failure
+	mkdir -p $(CHECKS_BUILD)
+	! $(2) > $(CHECKS_BUILD)/$(1).log 2>&1
+	grep -q -- '$(3)' $(CHECKS_BUILD)/$(1).log || { tail -20 $(CHECKS_BUILD)/$(1).log; echo "$(1): failed for another reason"; exit 1; }
+	echo "$(1): failed as it must"
+endef
+
 checks-fail:
-	! checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl
-	! checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state_eq_valid --patch tests/cases/reset_eq_valid.patch
-	! $(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER)) CHEST_PINS=$(abspath tests/cases/pins_swapped.txt) \
-		$(OPENROAD) -exit -no_init -no_splash flow/check_placed.tcl
-	! $(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl
+	$(call expect_failure,scan_broken_link,checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl,)
+	$(call expect_failure,reset_eq_valid,checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state_eq_valid --patch tests/cases/reset_eq_valid.patch,)
+	$(call expect_failure,pins_swapped,$(CHEST_PLACED_ENV) CHEST_PINS=$(abspath tests/cases/pins_swapped.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) $(CHEST_PLACED_CHECK),FAIL rx0_tdata\[3\] at)
+	$(call expect_failure,south_band_wrong,$(CHEST_PLACED_ENV) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(CHEST_WRONG_BAND) $(CHEST_PLACED_CHECK),FAIL ring_in_valid at)
+	$(call expect_failure,west_arm_crowded,$(CHEST_PLACED_ENV) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) CHEST_PLACED_EDIT=$(abspath tests/cases/placed_west_arm_crowded.tcl) $(CHEST_PLACED_CHECK),FAIL west arm utilization)
+	sed -f tests/cases/scan_order_swap.sed $(SCAN_ORDER) > $(CHECKS_BUILD)/scan_chains_swapped.txt
+	$(call expect_failure,scan_order_swapped,$(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(CHECKS_BUILD)/scan_chains_swapped.txt) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) $(CHEST_PLACED_CHECK),FAIL chain 0 in the netlist differs)
+	$(call expect_failure,clock_sram_on_root,$(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl,)

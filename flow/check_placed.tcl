@@ -6,6 +6,11 @@ if {[info exists ::env(CHEST_DATABASE)]} {
 }
 read_db $build/$database.odb
 set block [ord::get_db_block]
+
+# a bad input for the check's own test, an edit of the database in memory
+if {[info exists ::env(CHEST_PLACED_EDIT)]} {
+  source $::env(CHEST_PLACED_EDIT)
+}
 set tech [ord::get_db_tech]
 set dbu [expr {double([$tech getDbUnitsPerMicron])}]
 set failures {}
@@ -28,12 +33,12 @@ proc microns {value} {
 
 # targets
 # revision A's outline is sized for 50% once routed, so the routed L must land within a point of it
-# revision B, a band shorter, may fill its L to 56%, and its sample pins must also clear the southern
-# tenth of its own outline
+# revision B, a band shorter, may fill its L and each arm to 56%, and its sample pins must also clear
+# the southern tenth of its own outline
 set utilization_target 50.0
 set utilization_tolerance 1.0
 set revision_b_utilization_limit 56.0
-set arm_utilization_limit 55.0
+set arm_utilization_limit [expr {$revision eq "B" ? 56.0 : 55.0}]
 set slvt_limit 25.0
 set notch_width_share 0.35
 set notch_height_share 0.40
