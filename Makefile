@@ -7,10 +7,10 @@ SIGNOFF_NAME = $(notdir $(BUILD))
 SIGNOFF_VARIANT = -D build=$(BUILD) -D design=$(SIGNOFF_NAME)
 
 .PHONY: test function cases cases-check early placed-check checks checks-fail signoff signoff-run
-.PHONY: scan-check reset-check layout-check clock-check
+.PHONY: scan-check reset-check layout-check clock-check stamps-check
 
 # what CI runs: the flow through global placement and scan stitching, then the early sign-off
-test: cases-check function reset-check early placed-check scan-check
+test: cases-check stamps-check function reset-check early placed-check scan-check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -69,8 +69,13 @@ layout-check:
 clock-check:
 	$(CHEST_ENV) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl
 
+# stages remade on a change of their inputs' content, and only then, on a stand-in build
+stamps-check:
+	tests/make_stamps.sh --build $(CHECKS_BUILD)/make_stamps
+
 # each own check on a bad input, where it must fail
 checks-fail:
+	! tests/make_stamps.sh --build $(CHECKS_BUILD)/make_stamps_by_date --patch tests/cases/stamps_eco_by_date.patch
 	! checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl
 	! checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state_eq_valid --patch tests/cases/reset_eq_valid.patch
 	! $(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER)) CHEST_PINS=$(abspath tests/cases/pins_swapped.txt) \

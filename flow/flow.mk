@@ -11,6 +11,8 @@ endif
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
 KLAYOUT_PYTHON ?= python3
 RTL_DIR ?= rtl
 
@@ -29,95 +31,128 @@ CHEST_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(CHEST_DONT_USE)"
 
+# Each stage has a stamp in BUILD/stamps with its settings and the text of every file that it reads.
+# A stamp is rewritten only when that changes, so a checkout that dates every file anew remakes nothing.
+CHEST_STAMPS = $(BUILD)/stamps
+CHEST_STAMP = $(CHEST_FLOW)/stamp.sh$(if $(STAMPS_ACCEPT), --accept)
+
 CHEST_ENV = env CHEST_REVISION=$(REVISION) CHEST_BUILD=$(abspath $(BUILD)) CHEST_FLOW=$(abspath $(CHEST_FLOW)) \
 	CHEST_CONSTRAINTS=$(abspath $(CHEST_FLOW)/../constraints) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
 
 # run one stage, its log in BUILD/logs
 define chest_stage
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	cp $(CHEST_STAMPS)/$(1).sha $(CHEST_STAMPS)/$(1).built
 	$(CHEST_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) $(CHEST_FLOW)/$(1).tcl \
 		> $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 	grep -E '^(global placement|repair|scan chain|scan flops|notch)' $(BUILD)/logs/$(1).log || true
 endef
 
+# every sdc file sources the sign-off command's helper procedures
+CHEST_SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
 CHEST_COMMON = $(CHEST_FLOW)/setup.tcl
-CHEST_TIMING = $(CHEST_COMMON) $(CHEST_FLOW)/read_constraints.tcl $(CHEST_FLOW)/../constraints/chest_flow.sdc
+CHEST_TIMING = $(CHEST_COMMON) $(CHEST_FLOW)/read_constraints.tcl $(CHEST_FLOW)/../constraints/chest_flow.sdc $(CHEST_SIGNOFF_SDC)
 
-.PHONY: synth floorplan place route gds pins flow-check clean
+.PHONY: synth floorplan place route gds pins flow-check clean stamps-accept FORCE
 
 synth: $(BUILD)/synth.v
 
 ifeq ($(REVISION),B)
-# revision B takes revision A's netlist as it stands
+# revision B takes revision A's netlist as it stands and is remade only when its content changes;
+# A's own make decides whether A's netlist is up to date
 CHEST_NETLIST_A = build/chest/synth.v
 
-$(BUILD)/synth.v: $(CHEST_NETLIST_A)
-	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	cp $< $@
+$(CHEST_NETLIST_A): FORCE
+	$(MAKE) synth REVISION=A BUILD=build/chest STAMPS_ACCEPT=
 
-$(CHEST_NETLIST_A): $(wildcard $(RTL_DIR)/*.sv) $(CHEST_FLOW)/config.mk $(CHEST_FLOW)/synth_keep.tcl
-	$(MAKE) synth REVISION=A BUILD=build/chest
-else
-# the netlist takes the time at which synthesis started, so that an RTL edit made meanwhile is seen
-$(BUILD)/synth.v: $(wildcard $(RTL_DIR)/*.sv) $(CHEST_FLOW)/config.mk $(CHEST_FLOW)/synth_keep.tcl
+$(CHEST_STAMPS)/synth.sha: $(CHEST_NETLIST_A)
+
+$(BUILD)/synth.v: $(CHEST_STAMPS)/synth.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	touch $(BUILD)/synth.start
-	$(CHEST_ORFS) synth > $(BUILD)/logs/synth.log 2>&1 || { tail -40 $(BUILD)/logs/synth.log; exit 1; }
+	cp $(CHEST_STAMPS)/synth.sha $(CHEST_STAMPS)/synth.built
+	cp $(CHEST_NETLIST_A) $@
+else
+$(CHEST_STAMPS)/synth.sha: $(sort $(wildcard $(RTL_DIR)/*.sv)) $(CHEST_FLOW)/config.mk $(CHEST_FLOW)/synth_keep.tcl
+$(CHEST_STAMPS)/synth.sha: private CHEST_SETTINGS = 'DONT_USE_CELLS=$(CHEST_DONT_USE)'
+
+# the ORFS make follows dates and knows neither synth_keep.tcl nor the dont-use list, so its
+# synthesis results are cleared before every run
+$(BUILD)/synth.v: $(CHEST_STAMPS)/synth.sha
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	cp $(CHEST_STAMPS)/synth.sha $(CHEST_STAMPS)/synth.built
+	$(CHEST_ORFS) clean_synth > $(BUILD)/logs/synth.log 2>&1 || { tail -40 $(BUILD)/logs/synth.log; exit 1; }
+	$(CHEST_ORFS) synth >> $(BUILD)/logs/synth.log 2>&1 || { tail -40 $(BUILD)/logs/synth.log; exit 1; }
 	cp $(CHEST_ORFS_BUILD)/reports/asap7/chest/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
 	cp $(CHEST_ORFS_RESULTS)/1_2_yosys.v $@
-	touch -r $(BUILD)/synth.start $@
 endif
 
 floorplan: $(BUILD)/pdn.odb
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(CHEST_FLOW)/floorplan.tcl $(CHEST_COMMON)
+# revision B places its pins from the committed pin order, or from CHEST_PINS
+CHEST_PINS_B = $(if $(filter B,$(REVISION)),$(or $(CHEST_PINS),$(CHEST_FLOW)/pins.txt))
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(CHEST_STAMPS)/floorplan.sha
 	$(call chest_stage,floorplan)
+$(CHEST_STAMPS)/floorplan.sha: $(CHEST_FLOW)/floorplan.tcl $(CHEST_COMMON) $(CHEST_PINS_B)
 
-$(BUILD)/scan.odb: $(BUILD)/floorplan.odb $(CHEST_FLOW)/scan_swap.tcl $(CHEST_COMMON)
+$(BUILD)/scan.odb: $(BUILD)/floorplan.odb $(CHEST_STAMPS)/scan_swap.sha
 	$(call chest_stage,scan_swap)
+$(CHEST_STAMPS)/scan_swap.sha: $(CHEST_FLOW)/scan_swap.tcl $(CHEST_COMMON)
 
-$(BUILD)/pdn.odb: $(BUILD)/scan.odb $(CHEST_FLOW)/pdn.tcl $(CHEST_COMMON)
+$(BUILD)/pdn.odb: $(BUILD)/scan.odb $(CHEST_STAMPS)/pdn.sha
 	$(call chest_stage,pdn)
+$(CHEST_STAMPS)/pdn.sha: $(CHEST_FLOW)/pdn.tcl $(CHEST_COMMON)
 
 place: $(BUILD)/place.odb $(BUILD)/place.png
 
-$(BUILD)/global.odb: $(BUILD)/pdn.odb $(CHEST_FLOW)/global_place.tcl $(CHEST_TIMING)
+$(BUILD)/global.odb: $(BUILD)/pdn.odb $(CHEST_STAMPS)/global_place.sha
 	$(call chest_stage,global_place)
+$(CHEST_STAMPS)/global_place.sha: $(CHEST_FLOW)/global_place.tcl $(CHEST_TIMING)
 
 # stitching edits the netlist, and repair_design crashed (dbModITerm::getParent) when it ran in the
 # same session afterwards, so the repair starts from the saved database
-$(BUILD)/stitch.odb: $(BUILD)/global.odb $(CHEST_FLOW)/scan_stitch.tcl $(CHEST_TIMING)
+$(BUILD)/stitch.odb: $(BUILD)/global.odb $(CHEST_STAMPS)/scan_stitch.sha
 	$(call chest_stage,scan_stitch)
+$(CHEST_STAMPS)/scan_stitch.sha: $(CHEST_FLOW)/scan_stitch.tcl $(CHEST_TIMING) $(wildcard $(CHEST_FLOW)/scan_chains.txt)
 
-$(BUILD)/place.odb: $(BUILD)/stitch.odb $(CHEST_FLOW)/place.tcl $(CHEST_TIMING)
+$(BUILD)/place.odb: $(BUILD)/stitch.odb $(CHEST_STAMPS)/place.sha
 	$(call chest_stage,place)
+$(CHEST_STAMPS)/place.sha: $(CHEST_FLOW)/place.tcl $(CHEST_TIMING)
 
-$(BUILD)/place.png: $(BUILD)/place.odb $(CHEST_FLOW)/picture.py
+$(BUILD)/place.png: $(BUILD)/place.odb $(CHEST_STAMPS)/place_picture.sha
+	cp $(CHEST_STAMPS)/place_picture.sha $(CHEST_STAMPS)/place_picture.built
 	$(CHEST_ENV) $(KLAYOUT_PYTHON) $(CHEST_FLOW)/picture.py
 
 route: $(BUILD)/final.gds $(BUILD)/final.png
 
-$(BUILD)/clock_tree.odb: $(BUILD)/place.odb $(CHEST_FLOW)/clock_tree.tcl $(CHEST_TIMING)
+$(BUILD)/clock_tree.odb: $(BUILD)/place.odb $(CHEST_STAMPS)/clock_tree.sha
 	$(call chest_stage,clock_tree)
+$(CHEST_STAMPS)/clock_tree.sha: $(CHEST_FLOW)/clock_tree.tcl $(CHEST_TIMING)
 
-$(BUILD)/cts.odb: $(BUILD)/clock_tree.odb $(CHEST_FLOW)/cts.tcl $(CHEST_TIMING)
+$(BUILD)/cts.odb: $(BUILD)/clock_tree.odb $(CHEST_STAMPS)/cts.sha
 	$(call chest_stage,cts)
+$(CHEST_STAMPS)/cts.sha: $(CHEST_FLOW)/cts.tcl $(CHEST_TIMING)
 
-$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(CHEST_FLOW)/global_route.tcl $(CHEST_TIMING)
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(CHEST_STAMPS)/global_route.sha
 	$(call chest_stage,global_route)
+$(CHEST_STAMPS)/global_route.sha: $(CHEST_FLOW)/global_route.tcl $(CHEST_TIMING)
 
-$(BUILD)/route.odb: $(BUILD)/global_route.odb $(CHEST_FLOW)/detail_route.tcl $(CHEST_COMMON)
+$(BUILD)/route.odb: $(BUILD)/global_route.odb $(CHEST_STAMPS)/detail_route.sha
 	$(call chest_stage,detail_route)
+$(CHEST_STAMPS)/detail_route.sha: $(CHEST_FLOW)/detail_route.tcl $(CHEST_COMMON)
 
 # the last violations are repaired on the routed database, with extracted wires
-$(BUILD)/route.spef: $(BUILD)/route.odb $(CHEST_FLOW)/extract.tcl $(CHEST_COMMON)
+$(BUILD)/route.spef: $(BUILD)/route.odb $(CHEST_STAMPS)/extract.sha
 	$(call chest_stage,extract)
+$(CHEST_STAMPS)/extract.sha: $(CHEST_FLOW)/extract.tcl $(CHEST_COMMON)
 
-$(BUILD)/eco.odb: $(BUILD)/route.spef $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
+$(BUILD)/eco.odb: $(BUILD)/route.spef $(CHEST_STAMPS)/eco.sha
 	$(call chest_stage,eco)
+$(CHEST_STAMPS)/eco.sha: $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(CHEST_FLOW)/final.tcl $(CHEST_TIMING)
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(CHEST_STAMPS)/final.sha
 	$(call chest_stage,final)
+$(CHEST_STAMPS)/final.sha: $(CHEST_FLOW)/final.tcl $(CHEST_TIMING)
 
 # the layout is streamed with the platform's layer map, cells kept as instances; the srams have no
 # layout and stay empty. Wires are read as joined paths, because the DEF reader otherwise drops the
@@ -130,18 +165,27 @@ CHEST_GDS = $(foreach flavor,R L SL,$(CHEST_PLATFORM)/gds/asap7sc7p5t_28_$(flavo
 
 gds: $(BUILD)/final.gds
 
-$(BUILD)/klayout.lyt:
+# the LEF paths in the technology file are relative to the build folder as klayout sees it, which is
+# the physical folder when build/ is a link
+$(BUILD)/klayout.lyt: $(CHEST_STAMPS)/klayout_tech.sha
+	cp $(CHEST_STAMPS)/klayout_tech.sha $(CHEST_STAMPS)/klayout_tech.built
 	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CHEST_PLATFORM)/KLayout/asap7.lyt \
-		--output $@ --lef-files $(CHEST_LEFS) --reference-dir $(abspath $(BUILD))
+		--output $@ --lef-files $(CHEST_LEFS) --reference-dir $(realpath $(BUILD))
 	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $@
+$(CHEST_STAMPS)/klayout_tech.sha: $(CHEST_STAMPS)/klayout_tools.sha
+$(CHEST_STAMPS)/klayout_tech.sha: private CHEST_SETTINGS = reference=$(realpath $(BUILD))
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
-	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=chest -rd in_def=final.def \
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(CHEST_STAMPS)/gds.sha
+	cp $(CHEST_STAMPS)/gds.sha $(CHEST_STAMPS)/gds.built
+	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=chest -rd in_def=final.def \
 		-rd in_files="$(CHEST_GDS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+$(CHEST_STAMPS)/gds.sha: $(CHEST_STAMPS)/klayout_tools.sha
 
-$(BUILD)/final.png: $(BUILD)/final.odb $(CHEST_FLOW)/picture.py
+$(BUILD)/final.png: $(BUILD)/final.odb $(CHEST_STAMPS)/final_picture.sha
+	cp $(CHEST_STAMPS)/final_picture.sha $(CHEST_STAMPS)/final_picture.built
 	$(CHEST_ENV) CHEST_DEF=final $(KLAYOUT_PYTHON) $(CHEST_FLOW)/picture.py
+$(CHEST_STAMPS)/place_picture.sha $(CHEST_STAMPS)/final_picture.sha: $(CHEST_FLOW)/picture.py $(CHEST_STAMPS)/klayout_tools.sha
 
 # the pin order that both revisions keep, from the placed database
 pins:
@@ -154,5 +198,27 @@ flow-check: $(BUILD)/$(CHECK_DATABASE).odb $(CHEST_FLOW)/check_placed.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# the tools, the platform and the settings that every stage shares
+$(CHEST_STAMPS)/tools.sha: FORCE
+	+@openroad=$$($(OPENROAD) -version) && yosys=$$($(YOSYS) -V) && \
+	$(CHEST_STAMP) $@ "openroad $$openroad" "yosys $$yosys" REVISION=$(REVISION) SOUTH_BAND=$(SOUTH_BAND) NUM_CORES=$(NUM_CORES) \
+		FLOW_HOME=$(FLOW_HOME) -- $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/util $(CHEST_PLATFORM)
+
+$(CHEST_STAMPS)/klayout_tools.sha: FORCE
+	+@klayout=$$($(KLAYOUT) -v) && module=$$($(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)') && \
+	$(CHEST_STAMP) $@ "klayout $$klayout" "klayout module $$module"
+
+# a stage's stamp holds the shared stamp, the files given as its prerequisites and its own settings;
+# it is made under make -n too, so that a dry run tells what a changed input remakes
+$(CHEST_STAMPS)/%.sha: $(CHEST_STAMPS)/tools.sha FORCE
+	+@$(CHEST_STAMP) $@ $(CHEST_SETTINGS) -- $(filter-out FORCE,$^)
+
+FORCE:
+
+# the present results count as made from the present sources, after an edit known to change no
+# result or on a build made before the stamps; a missing result is still listed as to be made
+stamps-accept:
+	$(MAKE) -n place route views STAMPS_ACCEPT=yes
 
 include $(CHEST_FLOW)/views.mk

@@ -58,10 +58,10 @@ project's sign-off, which the project needs and does not contain),
 OpenROAD-flow-scripts and OpenROAD, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
 
-    make test          # what CI runs: vectors against their generator; lock, design, bench,
-                       # coverage and mutants; the reset check; the flow through global
-                       # placement and scan stitching, early sign-off, the placed-design check
-                       # and the scan shift
+    make test          # what CI runs: vectors against their generator; the stage stamps on a
+                       # stand-in build; lock, design, bench, coverage and mutants; the reset
+                       # check; the flow through global placement and scan stitching, early
+                       # sign-off, the placed-design check and the scan shift
     make cases         # regenerate tests/cases from the reference model
     make place         # flow stages up to the legal placement, in build/chest
     make route         # clock tree, repair, routing, ECO, final database, GDS and picture
@@ -72,14 +72,28 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make checks        # own checks on the routed design
     make checks-fail   # each own check on its bad input, where it must fail
     make pins          # rewrite flow/pins.txt from revision A's placed database
+    make stamps-check  # the stage stamps on a stand-in build, in seconds
+    make stamps-accept # take the results in build/chest as made from the present sources
 
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
 revision B in `build/chest-b` from revision A's netlist, with the pins of
 `flow/pins.txt` and the south band ceded, and signs it off as `chest-b`.
 
 `build/` may be a link to a cache folder. Every stage writes its database,
-reports and log under `build/chest`. The flow's rules follow file dates, so an
-edit of a shared script remakes every stage after it.
+reports and log under `build/chest`. A stage is remade when the content of its
+inputs changes, not their dates. Its stamp in `build/chest/stamps` lists the
+text of every script, constraint and order file that the stage reads, the
+platform, the tool versions and the settings (revision, `NUM_CORES`, the
+dont-use list), and is rewritten only when that list changes. A fresh checkout
+over a kept build folder therefore remakes nothing, while an edit remakes its
+stage and every stage after it, since the databases still pass from stage to
+stage by date. `NUM_CORES` is part of every stamp because the tools repeat a
+result exactly only at the same thread count. Revision B's netlist follows the
+content of revision A's. `make -n` writes the stamps too, so it shows what would
+run, and a stamp that returns to the inputs of its stage's last run takes that
+run's date again. After an edit known to change no result, or on a build made
+before the stamps, `make stamps-accept` takes the present results as made from
+the present sources.
 
 The own checks cover what the sign-off command does not measure:
 
@@ -91,6 +105,8 @@ The own checks cover what the sign-off command does not measure:
 | skew and insertion delay at the port registers and the SRAMs | 30 ps and 50 ps from the register mean | `checks/clock_arrival.tcl` |
 
 Each was seen to fail on its bad input in `tests/cases/` (`make checks-fail`).
+The same target runs the stamp test (`tests/make_stamps.sh`, stand-in tools in
+`tests/stamps/`) with the ECO stage made date-based again, where it must fail.
 Icarus cannot compile one port connection of `rtl/chest_pursuit.sv` (a slice of
 an unpacked array), so the reset check simulates a copy in which that
 connection is written element by element.
