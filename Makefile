@@ -6,14 +6,19 @@ SIGNOFF_CONFIG = signoff/chest.toml
 SIGNOFF_NAME = $(notdir $(BUILD))
 SIGNOFF_VARIANT = -D build=$(BUILD) -D design=$(SIGNOFF_NAME)
 
+# cores of the function checks and the early sign-off; the command takes every core when none is given
+SIGNOFF_CORES ?=
+SIGNOFF_CI_RUN = signoff run$(if $(SIGNOFF_CORES), -j $(SIGNOFF_CORES))
+
 .PHONY: test function cases cases-check early placed-check checks checks-fail signoff signoff-run
 .PHONY: scan-check reset-check layout-check clock-check stamps-check
 
-# what CI runs: the flow through global placement and scan stitching, then the early sign-off
+# what CI runs: the flow through global placement and scan stitching, then the early sign-off; the
+# parts may run side by side (make -j), the checks of the stitched database after the flow
 test: cases-check stamps-check function reset-check early placed-check scan-check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF_CI_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # test vectors from the reference model
 cases:
@@ -25,9 +30,9 @@ cases-check:
 # flow through global placement and stitching, held to the constraints and to the floorplan and
 # scan targets
 early: $(BUILD)/stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/stitch.odb --out build/signoff/early
+	$(SIGNOFF_CI_RUN) $(SIGNOFF_CONFIG) --early $(BUILD)/stitch.odb --out build/signoff/early
 
-placed-check:
+placed-check: $(BUILD)/stitch.odb
 	$(MAKE) flow-check CHECK_DATABASE=stitch
 
 # the whole design from a clean checkout to GDS, the sign-off command, the own checks and the
@@ -53,7 +58,7 @@ checks: reset-check
 	$(MAKE) clock-check
 
 # scan shift through every chain
-scan-check:
+scan-check: $(if $(filter test,$(MAKECMDGOALS)),$(BUILD)/stitch.odb)
 	checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift
 
 # no unknown control output after reset

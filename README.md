@@ -95,6 +95,11 @@ run's date again. After an edit known to change no result, or on a build made
 before the stamps, `make stamps-accept` takes the present results as made from
 the present sources.
 
+CI (`.ci/run`) runs the parts of `make test` side by side with `make -j 4 -k
+-O`, so a failing part does not stop the others and each part's output stays
+together. The function checks and the early sign-off keep to four cores there
+(`SIGNOFF_CORES=4`), and the flow runs with its usual settings.
+
 The own checks cover what the sign-off command does not measure:
 
 | Check | Target | Script |
