@@ -72,7 +72,7 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make checks        # own checks on the routed design
     make checks-fail   # each own check on its bad input, where it must fail
     make pins          # rewrite flow/pins.txt from revision A's placed database
-    make stamps-check  # the stage stamps on a stand-in build, in seconds
+    make stamps-check  # the stage stamps on a stand-in build, in under a minute
     make stamps-accept # take the results in build/chest as made from the present sources
 
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
@@ -90,10 +90,11 @@ stage and every stage after it, since the databases still pass from stage to
 stage by date. `NUM_CORES` is part of every stamp because the tools repeat a
 result exactly only at the same thread count. Revision B's netlist follows the
 content of revision A's. `make -n` writes the stamps too, so it shows what would
-run, and a stamp that returns to the inputs of its stage's last run takes that
-run's date again. After an edit known to change no result, or on a build made
-before the stamps, `make stamps-accept` takes the present results as made from
-the present sources.
+run. A stamp that returns to the inputs of its stage's last run takes that
+run's date again, so an edit and its undo remake nothing. After an edit known to
+change no result, or on a build made before the stamps, `make stamps-accept`
+takes the present results as made from the present sources. `make clean`
+followed by `make signoff` rebuilds every result from the committed files alone.
 
 CI (`.ci/run`) runs the parts of `make test` side by side with `make -j 4 -k
 -O`, so a failing part does not stop the others and each part's output stays
