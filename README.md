@@ -98,8 +98,9 @@ followed by `make signoff` rebuilds every result from the committed files alone.
 
 CI (`.ci/run`) runs the parts of `make test` side by side with `make -j 4 -k
 -O`, so a failing part does not stop the others and each part's output stays
-together. The function checks and the early sign-off keep to four cores there
-(`SIGNOFF_CORES=4`), and the flow runs with its usual settings.
+together. The function checks and the early sign-off keep to four cores while
+the flow runs beside them (`SIGNOFF_CORES=4`), and take every core when a kept
+build is up to date. The flow runs with its usual settings.
 
 The own checks cover what the sign-off command does not measure:
 
