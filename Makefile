@@ -6,14 +6,19 @@ SIGNOFF_NAME = $(notdir $(BUILD))
 SIGNOFF_CONFIG = signoff/$(if $(filter B,$(REVISION)),chest-b,chest).toml
 SIGNOFF_VARIANT = -D build=$(BUILD)
 
-.PHONY: test function cases cases-check early placed-check checks checks-fail signoff signoff-run
-.PHONY: scan-check reset-check layout-check clock-check
+# cores of the function checks and the early sign-off; the command takes every core when none is given
+SIGNOFF_CORES ?=
+SIGNOFF_CI_RUN = signoff run$(if $(SIGNOFF_CORES), -j $(SIGNOFF_CORES))
 
-# what CI runs: the flow through global placement and scan stitching, then the early sign-off
-test: cases-check function reset-check early placed-check scan-check
+.PHONY: test function cases cases-check early placed-check checks checks-fail signoff signoff-run
+.PHONY: scan-check reset-check layout-check clock-check stamps-check
+
+# what CI runs: the flow through global placement and scan stitching, then the early sign-off; the
+# parts may run side by side (make -j), the checks of the stitched database after the flow
+test: cases-check stamps-check function reset-check early placed-check scan-check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF_CI_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # test vectors from the reference model
 cases:
@@ -25,21 +30,51 @@ cases-check:
 # flow through global placement and stitching, held to the constraints and to the floorplan and
 # scan targets
 early: $(BUILD)/stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/stitch.odb --out build/signoff/early
+	$(SIGNOFF_CI_RUN) $(SIGNOFF_CONFIG) --early $(BUILD)/stitch.odb --out build/signoff/early
 
-placed-check:
+placed-check: $(BUILD)/stitch.odb
 	$(MAKE) flow-check CHECK_DATABASE=stitch
 
 # the whole design from a clean checkout to GDS, the sign-off command, the own checks and the
-# hand-off views; a failing step does not keep the later ones from running
-signoff: route
+# hand-off views; a failing step does not keep the later ones from running. Without REVISION on the
+# command line both levels are built: A's netlist first, then both layouts side by side, each on its
+# own cores, then both sign-offs
+CORES_A ?= 8
+CORES_B ?= 6
+
+ifeq ($(origin REVISION),file)
+.PHONY: route-A route-B level-A level-B
+
+signoff:
+	$(MAKE) synth REVISION=A NUM_CORES=$(CORES_A)
+	$(MAKE) -j 2 -k route-A route-B
+	$(MAKE) -j 2 -k level-A level-B
+
+route-A:
+	$(MAKE) route REVISION=A NUM_CORES=$(CORES_A)
+
+route-B:
+	$(MAKE) route REVISION=B NUM_CORES=$(CORES_B)
+
+level-A:
+	$(MAKE) level REVISION=A NUM_CORES=$(CORES_A)
+
+level-B:
+	$(MAKE) level REVISION=B NUM_CORES=$(CORES_B)
+else
+signoff: level
+endif
+
+.PHONY: level
+level: route
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
-signoff-run: $(BUILD)/final.gds
+# revision B is judged against revision A's final layout
+signoff-run: $(BUILD)/final.gds $(if $(filter B,$(REVISION)),build/chest/final.odb)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) --out build/signoff/$(SIGNOFF_NAME)
 
 # own checks of what the sign-off command does not measure
@@ -53,7 +88,7 @@ checks: reset-check
 	$(MAKE) clock-check
 
 # scan shift through every chain
-scan-check:
+scan-check: $(if $(filter test,$(MAKECMDGOALS)),$(BUILD)/stitch.odb)
 	checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift
 
 # no unknown control output after reset
@@ -82,7 +117,12 @@ define expect_failure
 	echo "$(1): failed as it must"
 endef
 
+# stages remade on a change of their inputs' content, and only then, on a stand-in build
+stamps-check:
+	tests/make_stamps.sh --build $(CHECKS_BUILD)/make_stamps
+
 checks-fail:
+	$(call expect_failure,stamps_eco_by_date,tests/make_stamps.sh --build $(CHECKS_BUILD)/make_stamps_by_date --patch tests/cases/stamps_eco_by_date.patch,)
 	$(call expect_failure,scan_broken_link,checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl,)
 	$(call expect_failure,reset_eq_valid,checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state_eq_valid --patch tests/cases/reset_eq_valid.patch,)
 	$(call expect_failure,pins_swapped,$(CHEST_PLACED_ENV) CHEST_PINS=$(abspath tests/cases/pins_swapped.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) $(CHEST_PLACED_CHECK),FAIL rx0_tdata\[3\] at)
