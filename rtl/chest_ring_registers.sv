@@ -59,7 +59,7 @@ module chest_ring_registers (
   logic [7:0]  table_address;
   logic [47:0] table_data;
 
-  logic [2:0]  error;
+  logic [3:0]  error;
   logic [7:0]  ring_drops;
   logic [39:0] status;
 
@@ -72,6 +72,8 @@ module chest_ring_registers (
   logic        status_take;
 
   logic        commit;
+  logic        commit_refused_core;
+  logic        commit_accept;
   logic        table_write;
   logic        table_refused_core;
   logic        table_refused_busy;
@@ -88,6 +90,8 @@ module chest_ring_registers (
   // commands
   assign commit = write & (write_address == ADDRESS_COMMIT);
   assign table_write = write & (write_address == ADDRESS_TABLE_WRITE);
+  assign commit_refused_core = ~flag_ready;
+  assign commit_accept = commit & ~commit_refused_core;
   assign table_refused_core = flag_enabled | ~flag_idle | ~flag_ready;
   assign table_refused_busy = settings_busy | table_busy;
   assign table_accept = table_write & ~table_refused_core & ~table_refused_busy;
@@ -143,10 +147,10 @@ module chest_ring_registers (
   // refusals, cleared by writing ones
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      error <= 3'd0;
+      error <= 4'd0;
     end else begin
       if (write && write_address == ADDRESS_ERROR) begin
-        error <= error & ~write_data[2:0];
+        error <= error & ~write_data[3:0];
       end
       if (table_write && table_refused_core) begin
         error[0] <= 1'b1;
@@ -156,6 +160,9 @@ module chest_ring_registers (
       end
       if (table_write && table_refused_busy) begin
         error[2] <= 1'b1;
+      end
+      if (commit && commit_refused_core) begin
+        error[3] <= 1'b1;
       end
     end
   end
@@ -175,7 +182,7 @@ module chest_ring_registers (
   ) u_settings (
     .clk         (ring_clk),
     .reset       (ring_reset),
-    .start       (commit),
+    .start       (commit_accept),
     .word_in     ({shift, cap, threshold, enable}),
     .busy        (settings_busy),
     .request     (settings_request),
@@ -223,7 +230,7 @@ module chest_ring_registers (
       ADDRESS_ITERATION_CAP: read_data = {3'd0, cap};
       ADDRESS_TAP_SHIFT:     read_data = {4'd0, shift};
       ADDRESS_STATUS:        read_data = {3'd0, table_busy, settings_busy, flag_ready, flag_idle, flag_enabled};
-      ADDRESS_ERROR:         read_data = {5'd0, error};
+      ADDRESS_ERROR:         read_data = {4'd0, error};
       ADDRESS_TABLE_SELECT:  read_data = {7'd0, table_select};
       ADDRESS_TABLE_ADDRESS: read_data = table_address;
       ADDRESS_TABLE_DATA0:   read_data = table_data[7:0];
