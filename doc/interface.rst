@@ -237,7 +237,8 @@ with ``2^15`` standing for 1.0. For the nominal table,
 ``C[a] = round(32768·cos(2πa/1024))`` and ``S[a] = round(32768·sin(2πa/1024))``.
 
 The bins of an estimate leave in the order ``k = −256, −255, …, 255``, one bin a
-transfer, with ``eq_last`` on bin 255. Channel ``p`` sits in
+transfer, with ``eq_last`` on bin 255. An estimate cut by a core reset ends
+without ``eq_last`` (see `Resets`_). Channel ``p`` sits in
 ``eq_data[32p+31:32p]``, I in the low half and Q in the high half.
 
 The rebuild produces two bins every 64 cycles into a buffer of four bins,
@@ -413,7 +414,7 @@ ignore writes.
      - 0x00
      - bit 0: table write refused (core not disabled, idle and out of
        reset), bit 1: commit refused (busy), bit 2: table write refused
-       (busy)
+       (busy), bit 3: commit refused (core in reset)
    * - 0x09
      - ``TABLE_SELECT``
      - RW
@@ -468,8 +469,11 @@ ignore writes.
 A table write goes to all four row tables or to both quarter tables. It is
 accepted only while ``STATUS`` shows the core disabled, idle and out of reset,
 and no commit or table write is busy. Otherwise it is dropped and sets its
-``ERROR`` bit. A commit written while a commit is busy is dropped and sets
-``ERROR`` bit 1. Every crossing completes in under 10 ring cycles, so a
+``ERROR`` bit. A commit is accepted only while ``STATUS`` shows the core out
+of reset (bit 2) and no commit is busy. A commit written while ``STATUS`` bit 2
+is low is dropped, starts no transfer and sets ``ERROR`` bit 3. One written
+while a commit is busy is dropped and sets ``ERROR`` bit 1. Both bits are set
+when both hold. Every crossing completes in under 10 ring cycles, so a
 controller that writes the data bytes of each table word never meets a busy
 refusal.
 
@@ -490,9 +494,21 @@ A core reset alone drops every frame in flight, holds ``rx*_tready`` and
 ``eq_valid`` low, returns the active settings to disabled (``STATUS`` bit 0
 low) and clears the core's counters. The ring registers, the staged settings
 and the SRAM contents stay as they are. Estimation resumes only after a new
-commit. A commit that was in flight when the core reset is completed on the
-ring side but not taken by the core. After the reset each capture discards
-beats up to and including the next ``tlast``.
+commit. ``STATUS`` bit 2 falls within three ring cycles after the core reset
+starts and rises within three ring cycles after it ends, and a commit or table
+write while it is low is refused (see `Registers`_). A commit or table write
+accepted before bit 2 falls can still meet the reset. It is completed on the
+ring side but not taken by the core, and sets no ``ERROR`` bit. After the reset
+each capture discards beats up to and including the next ``tlast``.
+
+A core reset during an estimate cuts it on the equalizer link, which has no
+abort marker. The bins already sent stand, ``eq_last`` is not sent for the cut
+estimate, and ``eq_valid`` stays low during the reset. The next estimate comes
+only after a new commit, starts at bin −256 and is whole, with 512 bins and
+``eq_last`` on its last. The system controller must commit again after every
+core reset (``STATUS`` bit 0 low), and at the same time it must reset or
+re-frame the equalizer link, so that the equalizer discards the bins of the cut
+estimate.
 
 A ring reset alone returns every ring register to its reset value and
 forwards nothing, so a packet passing through is cut short. After the reset

@@ -384,6 +384,22 @@ not take its word. A commit or a table word in flight is therefore completed on
 the ring side and has no effect in the core. The ring registers, the staged
 settings and the SRAM contents are kept.
 
+No port accepts a transfer while the logic behind it is in reset, so the ring
+side refuses a commit while the synchronized "core out of reset" flag
+(``STATUS`` bit 2) is low. The refused commit starts no settings transfer and
+sets ``ERROR`` bit 3, as a table write sets bit 0. The flag falls within three
+ring cycles after the core reset starts. A commit or table write accepted
+before then is the in-flight case above and sets no ``ERROR`` bit.
+
+A core reset during an estimate cuts it on the equalizer link. The rebuild's
+pair counter and the output buffer with the port register are cleared by the
+core reset, so the bins already sent stand, ``eq_last`` is not sent for the cut
+estimate and ``eq_valid`` stays low. The next estimate follows a new commit and
+a new frame, starts at bin −256 and is whole, with 512 bins and ``eq_last`` on
+its last. The fixed interface has no abort marker. The system controller must
+commit again after a core reset in any case (``STATUS`` bit 0), and it must
+reset or re-frame the equalizer link at the same time.
+
 A ring reset returns the ring registers to their reset values, clears the delay
 line and drops the ring side's requests. The core keeps running with its active
 settings. The counter copies read 0 until the next status transfer, well within
@@ -446,8 +462,9 @@ word settled well before its request has passed the two destination flops.
 The three status flags cross one bit each without a handshake. This is safe
 because the enable only changes through a commit, which the ring side already
 sees as busy, and the core can leave the idle state only while it is enabled.
-The only flag that can change under a table write is "out of reset", and a
-table word that meets a core reset is acknowledged without effect. The core
+The only flag that can change under a table write or a commit is "out of
+reset", and a table word or settings word that meets a core reset is
+acknowledged without effect. The core
 also checks that it is still disabled and idle before it writes a table word.
 
 Timing budget
