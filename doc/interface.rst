@@ -165,8 +165,10 @@ Matching pursuit
 
 Each channel is thinned to at most 16 taps. The residual ``g(d)`` is complex
 with 24-bit I and Q, and starts as ``corr(d)``. Its magnitude is
-``m(d) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 24 bits unsigned, which is
-within 12% of the true magnitude and needs no multiplier. The active settings (see `Settings`_)
+``m(d) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 24 bits unsigned, which needs
+no multiplier. It is at most 12% above the true magnitude ``|g|``. Because the
+halving rounds down, it can be up to 1/2 below ``|g|`` (I = Q = 1 gives 1
+against 1.414). The active settings (see `Settings`_)
 give ``threshold`` (16 bits), ``cap`` (the iteration cap, limited to 24) and
 ``shift`` (4 bits). Each channel starts with no taps and repeats the
 following iteration.

@@ -169,7 +169,8 @@ products for each of two lanes fill six cycles, which sets the pace of the
 update at one lag a lane every six cycles.
 
 The magnitude is ``m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 24 bits. It is
-never below the true magnitude and at most 12% above it, and it needs only
+at most 12% above the true magnitude, and because the halving rounds down it
+can be up to 1/2 below it (I = Q = 1 gives 1 against 1.414). It needs only
 absolute values, a compare and an adder. The first version used ``I² + Q²``,
 whose squaring units and 48-bit compares made the pursuit about 60,000 cells in
 its first synthesis, three times its share of the planned size. The unit takes
