@@ -973,10 +973,17 @@ each at a 5.4 µm pitch. Above them, pairs of M7 straps 0.544 µm wide at a
 level. Every macro gets M5 straps at a 1.08 µm pitch over its M4 supply bars,
 joined to the M6 straps above.
 
-Static IR drop is held to 3% of the 0.63 V supply on each rail, 18.9 mV on VDD
-and 18.9 mV on VSS. It is counted from the block's M7 pins, and the top level's
-drop down to those pins is budgeted at the top, because the two add. The macro
-powers are those of the block implementation specification, section Targets.
+Static IR drop is limited to 3% of the supply on each rail. The sign-off ir
+check takes the workload's power at the typical corner and counts the drop as a
+share of that corner's 0.7 V supply, so 3% is 21 mV. The drops of the levels of
+the hierarchy add, so the limit is shared between them. The block takes 2.5%
+(17.5 mV on each rail), counted from its M7 pins to the cells. That is the drop
+measured in run r06, 2.34% (16.4 mV) on VDD and 2.30% (16.1 mV) on VSS, rounded
+up. The level above must keep its own drop, from its supply down to the block's
+M7 pins, within the remaining 0.5% (3.5 mV) on each rail. The sign-off bar
+stays at the whole 3%, so the block's share is held by comparing the ir check's
+figure with 2.5%. The macro powers are those of the block implementation
+specification, section Targets.
 
 .. list-table::
    :header-rows: 1
