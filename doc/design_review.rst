@@ -8,8 +8,11 @@ failing case. Rows R1 to R18 come from the first review and S1 to S4 from the
 second, made on the fixed plan. Row D1 records a change of the architecture
 that the first synthesis forced, D2 a fault that a test for a surviving mutant
 found, and D3 to D6 faults that the first full pass of revision A (run r05)
-showed. Every fix is in the Coltsfoot-CHEST
-specification and interface. A bench run is selected with ``+test=`` and the
+showed. Rows F1 to F4 and the minor points M1 to M3 come from a review of the
+requirements and the specification by reading, made after the changes to the
+architecture (the magnitude of D1, the pursuit priority of R2, the windows and
+lag range of S1 and R3, the derived outline and B's band). Every fix is in the
+Coltsfoot-CHEST specification and interface. A bench run is selected with ``+test=`` and the
 run name. In the sign-off run of the lock, design, bench and mutant checks on
 commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
 20 mutants of its control logic (85%).
@@ -262,3 +265,78 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
      - serious
      - The GDS is streamed with joined paths, which gives no such warning.
      - sign-off ``lvs`` and ``drc`` on the GDS streamed again
+   * - F1
+     - The hand-off LEF of revision B gave the same box as A, 257.04 x
+       160.65 µm from the origin, with B's south band inside it, and neither
+       revision marked the notch except by obstructions. A top level that
+       placed the grown LDPC decoder in the band, or the equalizer in the
+       notch, got an instance overlap.
+     - serious
+     - The hand-off LEF gives the L as ``OVERLAP`` rectangles and
+       obstructions, and revision B is written with its own origin, so its
+       box excludes the band.
+     - ``make views-check``: the read-back of the hand-off views of both
+       revisions
+   * - F2
+     - A commit written over the ring while ``rst_n`` was low started the
+       settings transfer, which the core's side acknowledged in reset without
+       taking the word. The commit was lost with no ``ERROR`` bit, and the
+       core stayed disabled after the reset, although no port may accept a
+       transfer while the logic behind it is in reset.
+     - serious
+     - A commit is refused while ``STATUS`` bit 2 (core out of reset) is low.
+       It starts no transfer and sets ``ERROR`` bit 3, cleared by writing a
+       one. A commit or table write accepted in the ring cycles before bit 2
+       falls still meets the reset without an ``ERROR`` bit, as the interface
+       states.
+     - bench run ``reset``: a commit written while ``rst_n`` is low sets
+       ``ERROR`` bit 3 and leaves the settings inactive
+   * - F3
+     - A core reset after bin 100 of an estimate ended it without ``eq_last``.
+       An equalizer that frames on ``eq_last`` then saw a 612-bin estimate,
+       and one that counts 512 bins stayed 100 bins out of step.
+     - serious
+     - None in the RTL, because the fixed interface has no abort marker. The
+       interface and specification state what the link does: the bins sent
+       stand, the cut estimate gets no ``eq_last``, ``eq_valid`` stays low in
+       reset, and the next estimate, after a new commit, starts at bin −256
+       and is whole. The system controller, which must commit again after a
+       core reset, resets or re-frames the equalizer link at the same time.
+     - bench run ``reset``: a core reset in the middle of an estimate, and the
+       next estimate whole with ``eq_last`` on its last bin
+   * - F4
+     - The block took the whole 3% IR-drop limit from its M7 pins, so any drop
+       in the top grid above those pins took the cells over the limit,
+       although the drops of the levels add and the limit is shared.
+     - serious
+     - The block's share is 2.5% of the 0.7 V supply (17.5 mV on each rail),
+       r06's 2.34% on VDD and 2.30% on VSS rounded up. The level above keeps
+       its own drop to the block's M7 pins within the remaining 0.5%.
+     - sign-off ``ir`` against the block's 2.5% (r06: 2.34% and 2.30%), and
+       the integration notes
+   * - M1
+     - The magnitude was said to be never below the true magnitude, and
+       within 12% of it. Halving rounds down, so for small values it is
+       below (I = Q = 1 gives 1 against 1.414).
+     - minor
+     - The wording states the floor: at most 12% above and up to 1/2 below.
+       The metric itself is defined exactly, so the RTL and the model stay as
+       they are.
+     - wording only, and the model uses the same rounded formula, against
+       which every bench run compares bit for bit
+   * - M2
+     - In revision B the west arm reached 53.9% at global route in run r07,
+       close to the 55% cap on each arm, with hold repair and an ECO still to
+       come.
+     - minor
+     - Not changed. It is not shown to fail, and each arm of B is held to 55%
+       on the routed database.
+     - ``make layout-check`` on B's routed database
+   * - M3
+     - A commit refused as busy still leaves the ring marked done (0xC9), so
+       the marking does not mean that the commit was taken.
+     - minor
+     - Not changed. The marking says that the node executed the write, as for
+       every register, and a refusal is reported in ``ERROR``.
+     - bench run ``settings``: two back-to-back commits, the second accepted
+       or refused with ``ERROR`` bit 1
