@@ -39,8 +39,7 @@ placed-check: $(BUILD)/stitch.odb
 # hand-off views; a failing step does not keep the later ones from running. Without REVISION on the
 # command line both levels are built: A's netlist first, then both layouts side by side, each on its
 # own cores, then both sign-offs
-CORES_A ?= 8
-CORES_B ?= 6
+CORES_B ?= 4
 
 ifeq ($(origin REVISION),file)
 .PHONY: route-A route-B level-A level-B

@@ -9,6 +9,9 @@ BUILD ?= build/chest
 SOUTH_BAND = 0
 endif
 NUM_CORES ?= 8
+
+# revision A's thread count, with which its netlist is made also when revision B asks for it
+CORES_A ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -63,9 +66,13 @@ ifeq ($(REVISION),B)
 CHEST_NETLIST_A = build/chest/synth.v
 
 $(CHEST_NETLIST_A): FORCE
-	$(MAKE) synth REVISION=A BUILD=build/chest STAMPS_ACCEPT=
+	$(MAKE) synth REVISION=A BUILD=build/chest NUM_CORES=$(CORES_A) STAMPS_ACCEPT=
 
 $(CHEST_STAMPS)/synth.sha: $(CHEST_NETLIST_A)
+
+# B's sign-off holds it to A's final layout
+build/chest/final.odb: FORCE
+	$(MAKE) route REVISION=A BUILD=build/chest NUM_CORES=$(CORES_A) STAMPS_ACCEPT=
 
 $(BUILD)/synth.v: $(CHEST_STAMPS)/synth.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
