@@ -38,8 +38,8 @@ placed-check: $(BUILD)/stitch.odb
 # the whole design from a clean checkout to GDS, the sign-off command, the own checks and the
 # hand-off views; a failing step does not keep the later ones from running. Without REVISION on the
 # command line both levels are built: A's netlist first, then both layouts side by side, each on its
-# own cores, then both sign-offs
-CORES_B ?= 4
+# own cores and taking turns in detailed routing, then both sign-offs
+CORES_B ?= 8
 
 ifeq ($(origin REVISION),file)
 .PHONY: route-A route-B level-A level-B

@@ -13,6 +13,7 @@ if {[llength $unconnected]} {
 check_placement -verbose
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+route_lock
 set start [clock seconds]
 detailed_route \
   -output_drc $build/reports/detail_route_drc.rpt \
@@ -20,6 +21,7 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
+route_unlock
 
 # no antenna rule in this kit's technology LEF, so this is a record only
 check_antennas -report_file $build/reports/detail_route_antennas.rpt

@@ -129,10 +129,12 @@ puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+route_lock
 detailed_route \
   -output_drc $build/reports/eco_route_drc.rpt \
   -save_guide_updates \
   -verbose 1
+route_unlock
 
 global_connect
 set unconnected [unconnected_supplies]

@@ -51,3 +51,32 @@ proc unconnected_supplies {} {
   }
   return $found
 }
+
+# detailed routing takes about 26 GB whatever the thread count, so when both revisions are built at
+# once their routers take turns on a lock file, which names the process that holds it
+proc route_lock {} {
+  set path [expr {[info exists ::env(CHEST_ROUTE_LOCK)] ? $::env(CHEST_ROUTE_LOCK) : "/tmp/chest-detail-route.lock"}]
+  set ::route_lock_path $path
+  set waited 0
+  while {[catch {open $path {WRONLY CREAT EXCL}} file]} {
+    if {![catch {open $path} holder_file]} {
+      set holder [string trim [read $holder_file]]
+      close $holder_file
+      if {[string is integer -strict $holder] && ![file exists /proc/$holder]} {
+        file delete $path
+        continue
+      }
+    }
+    if {!$waited} {
+      puts "waiting for the router lock $path"
+    }
+    set waited 1
+    after 30000
+  }
+  puts $file [pid]
+  close $file
+}
+
+proc route_unlock {} {
+  file delete $::route_lock_path
+}
