@@ -37,8 +37,8 @@ placed-check: $(BUILD)/stitch.odb
 
 # the whole design from a clean checkout to GDS, the sign-off command, the own checks and the
 # hand-off views; a failing step does not keep the later ones from running. Without REVISION on the
-# command line both levels are built: A's netlist first, then both layouts side by side, each on its
-# own cores and taking turns in detailed routing, then both sign-offs
+# command line both levels are built: A's netlist first, then A's level beside B's layout, each on
+# its own cores and taking turns in detailed routing, then B's sign-off, which compares with A
 CORES_B ?= 8
 
 ifeq ($(origin REVISION),file)
@@ -46,8 +46,10 @@ ifeq ($(origin REVISION),file)
 
 signoff:
 	$(MAKE) synth REVISION=A NUM_CORES=$(CORES_A)
-	$(MAKE) -j 2 -k route-A route-B
-	$(MAKE) -j 2 -k level-A level-B
+	status=0; \
+	$(MAKE) -j 2 -k level-A route-B || status=1; \
+	$(MAKE) level-B || status=1; \
+	exit $$status
 
 route-A:
 	$(MAKE) route REVISION=A NUM_CORES=$(CORES_A)
