@@ -74,9 +74,12 @@ level: route
 	$(MAKE) views || status=1; \
 	exit $$status
 
-# revision B is judged against revision A's final layout
+# revision B is judged against revision A's final layout; the whole run applies the release bars and
+# renews its level's rows of runs/signoff.csv
+SIGNOFF_FLAGS ?= --release --record
+
 signoff-run: $(BUILD)/final.gds $(if $(filter B,$(REVISION)),build/chest/final.odb)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) --out build/signoff/$(SIGNOFF_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME)
 
 # own checks of what the sign-off command does not measure
 CHECKS_BUILD ?= build/checks
