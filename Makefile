@@ -31,12 +31,13 @@ placed-check:
 	$(MAKE) flow-check CHECK_DATABASE=stitch
 
 # the whole design from a clean checkout to GDS, the sign-off command, the own checks and the
-# hand-off views; a failing step does not keep the later ones from running
+# hand-off views, read back; a failing step does not keep the later ones from running
 signoff: route
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 signoff-run: $(BUILD)/final.gds
@@ -76,3 +77,4 @@ checks-fail:
 	! $(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER)) CHEST_PINS=$(abspath tests/cases/pins_swapped.txt) \
 		$(OPENROAD) -exit -no_init -no_splash flow/check_placed.tcl
 	! $(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl
+	$(MAKE) views-check-fail

@@ -1,45 +1,57 @@
 set build $::env(CHEST_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set constraints $::env(CHEST_CONSTRAINTS)
-set corner [expr {[info exists ::env(CHEST_VIEW_CORNER)] ? $::env(CHEST_VIEW_CORNER) : ""}]
+set view $::env(CHEST_VIEW)
 set_thread_count $::env(NUM_CORES)
 set views $build/views
 file mkdir $views
 
-if {$corner ni {ss tt ff none}} {
-  error "CHEST_VIEW_CORNER: $corner is none of ss tt ff none"
+if {$view ni {layout func shift ss tt ff}} {
+  error "CHEST_VIEW: $view is none of layout func shift ss tt ff"
 }
 read_db $build/final.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_text {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
 
 # the die less its notches, the hard blockages on its edge, in microns
 proc outline_rects {} {
-  set die [$::block getDieArea]
-  set outline [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set outline [odb::newSetFromRect [$::die xMin] [$::die yMin] [$::die xMax] [$::die yMax]]
   foreach blockage [$::block getBlockages] {
     set box [$blockage getBBox]
     if {[$blockage isSoft]} continue
-    if {[$box xMin] > [$die xMin] && [$box yMin] > [$die yMin] && [$box xMax] < [$die xMax] && [$box yMax] < [$die yMax]} continue
+    if {[$box xMin] > [$::die xMin] && [$box yMin] > [$::die yMin] && [$box xMax] < [$::die xMax] && [$box yMax] < [$::die yMax]} continue
     set outline [odb::subtractSet $outline [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
   }
-  set dbu [$::block getDbUnitsPerMicron]
   lmap rect [odb::getRectangles $outline] {
-    lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {expr {double($value) / $dbu}}
+    lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {microns $value}
   }
 }
 
 # each obstruction over the whole die becomes one over the outline
 proc obstruct_outline {lef} {
-  set die [$::block getDieArea]
-  set dbu [$::block getDbUnitsPerMicron]
-  set whole [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+  set whole [lmap value [list [$::die xMin] [$::die yMin] [$::die xMax] [$::die yMax]] {microns $value}]
   set rects [outline_rects]
-  set file [open $lef]
-  set lines [split [string trimright [read $file] "\n"] "\n"]
-  close $file
-  set file [open $lef w]
+  set lines {}
   set in_obs 0
-  foreach line $lines {
+  foreach line [split [string trimright [read_text $lef] "\n"] "\n"] {
     if {$line eq "  OBS"} {
       set in_obs 1
     } elseif {$line eq "  END"} {
@@ -48,20 +60,82 @@ proc obstruct_outline {lef} {
     if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
         && [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value)}}] eq $whole} {
       foreach rect $rects {
-        puts $file [format "%sRECT  %.10g %.10g %.10g %.10g ;" $indent {*}$rect]
+        lappend lines [format "%sRECT  %.10g %.10g %.10g %.10g ;" $indent {*}$rect]
       }
     } else {
-      puts $file $line
+      lappend lines $line
     }
   }
-  close $file
+  write_text $lef "[join $lines \n]\n"
 }
 
-if {$corner eq "none"} {
-  write_abstract_lef -bloat_occupied_layers $views/chest.lef
-  obstruct_outline $views/chest.lef
+# write_abstract_lef keeps the database's coordinates and sizes the macro from (0, 0), which is
+# wrong for revision B, whose die starts 8.10 um up. The macro is moved to start at its die's
+# corner, and FOREIGN gives the offset of the GDS, which keeps the database's coordinates.
+proc move_to_die_corner {lef} {
+  set x0 [$::die xMin]
+  set y0 [$::die yMin]
+  set shift {{value origin} {format %.10g [microns [expr {round($value * $::dbu) - $origin}]]}}
+  set lines {}
+  foreach line [split [string trimright [read_text $lef] "\n"] "\n"] {
+    if {[regexp {^\s*(POLYGON|ORIGIN)\M} $line]} {
+      error "[file tail $lef]: $line is not handled"
+    }
+    if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> indent left bottom right top]} {
+      set line [format "%sRECT  %s %s %s %s ;" $indent [apply $shift $left $x0] [apply $shift $bottom $y0] \
+        [apply $shift $right $x0] [apply $shift $top $y0]]
+    } elseif {[regexp {^(\s*)SIZE\s} $line -> indent]} {
+      set line [format "%sSIZE %.10g BY %.10g ;" $indent [microns [$::die dx]] [microns [$::die dy]]]
+    } elseif {[regexp {^(\s*)FOREIGN\s+(\S+)} $line -> indent name]} {
+      set line [format "%sFOREIGN %s %.10g %.10g ;" $indent $name [microns [expr {-$x0}]] [microns [expr {-$y0}]]]
+    }
+    lappend lines $line
+  }
+  write_text $lef "[join $lines \n]\n"
+}
 
-  # fill, decap, taps and other physical-only cells stay out of the netlist
+# cell views of one corner
+proc read_corner {corner} {
+  set tag [string toupper $corner]
+  set cell_libraries $::platform/lib/NLDM
+  foreach flavor {LVT RVT SLVT} {
+    read_liberty -corner $corner $cell_libraries/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $cell_libraries/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $cell_libraries/asap7sc7p5t_OA_${flavor}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $cell_libraries/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $cell_libraries/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_64x28 fakeram7_256x32} {
+    read_liberty -corner $corner $cell_libraries/$macro.lib
+  }
+}
+
+# constraints; a name that matches nothing stops the view
+proc read_constraints {path} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $path} message]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    error "[file tail $path]: $message"
+  }
+  if {[regexp -line {^.*(not found|matched nothing).*$} $messages unmatched]} {
+    error "[file tail $path]: $unmatched"
+  }
+}
+
+suppress_message STA 1212
+suppress_message STA 1111
+
+# abstract and netlists
+if {$view eq "layout"} {
+  # the layout's shapes in the notch are added after this session (flow/lef_notch.py)
+  set abstract $build/views_raw/chest.lef
+  file mkdir [file dirname $abstract]
+  write_abstract_lef -bloat_occupied_layers $abstract
+  obstruct_outline $abstract
+  move_to_die_corner $abstract
+
+  # fill, decap, taps and other physical-only cells stay out of the timing netlist
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -74,50 +148,66 @@ if {$corner eq "none"} {
     }
   }
   write_verilog -remove_cells $physical $views/chest.v
-
-  # copies dated now, for make
-  exec cp $build/final.spef $views/chest.spef
-  foreach mode {func shift} {
-    exec cp $constraints/chest_$mode.sdc $views/chest_$mode.sdc
-  }
+  write_verilog -include_pwr_gnd $views/chest_physical.v
   exit
 }
 
-# one corner a session: with several loaded, every model gets the slow clock-to-output
-suppress_message STA 1212
-define_corners $corner
-set tag [string toupper $corner]
-set cell_libraries $platform/lib/NLDM
-foreach flavor {LVT RVT SLVT} {
-  read_liberty -corner $corner $cell_libraries/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz
-  read_liberty -corner $corner $cell_libraries/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
-  read_liberty -corner $corner $cell_libraries/asap7sc7p5t_OA_${flavor}_${tag}_nldm_211120.lib.gz
-  read_liberty -corner $corner $cell_libraries/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
-  read_liberty -corner $corner $cell_libraries/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_64x28 fakeram7_256x32} {
-  read_liberty -corner $corner $cell_libraries/$macro.lib
+# stand-alone constraints of one mode, written by OpenSTA from the mode's file on the routed tree.
+# Every corner is loaded, so that each port's reference register is the one nearest the mean
+# arrival at all of them.
+if {$view in {func shift}} {
+  define_corners ss tt ff
+  foreach corner {ss tt ff} {
+    read_corner $corner
+  }
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/final.spef
+  }
+  set ::clock_tree_built 1
+  read_constraints $constraints/chest_$view.sdc
+  set written $build/views_raw/chest_$view.sdc
+  file mkdir [file dirname $written]
+  write_sdc -no_timestamp $written
+
+  # units stated, repeated derates dropped (one for each corner's copy of a macro library)
+  set lines [list \
+    "# mode $view of chest, written by flow/views.tcl (write_sdc) from constraints/chest_$view.sdc" \
+    "# on the routed database; times in ps, capacitances in fF"]
+  set seen {}
+  foreach line [split [string trimright [read_text $written] "\n"] "\n"] {
+    if {[string match set_timing_derate* $line]} {
+      if {[dict exists $seen $line]} continue
+      dict set seen $line 1
+    }
+    lappend lines $line
+    if {$line eq "current_design chest"} {
+      lappend lines "set_units -time ps -capacitance fF"
+    }
+  }
+  write_text $views/chest_$view.sdc "[join $lines \n]\n"
+  exit
 }
 
-# functional constraints on the built tree, without their outside driver, whose delay the model
-# would add to every arc; the ports get a plain edge instead (ps)
+# timing model of one corner, alone in its session: with several loaded, every model gets the
+# slow clock-to-output
+define_corners $view
+read_corner $view
+read_spef -corner $view $build/final.spef
+
+# functional constraints without their outside driver, whose delay the model would add to every
+# arc; the ports get a plain edge instead (ps)
 set port_slew 20
-set ::clock_tree_built 1
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {}
-utl::teeStringBegin
-set failed [catch {read_sdc $constraints/chest_func.sdc} message]
-set sdc_messages [utl::teeStringEnd]
+set failed [catch {read_constraints $views/chest_func.sdc} message]
 rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 if {$failed} {
-  error "chest_func.sdc: $message"
-}
-if {[regexp -line {^.*(not found|matched nothing).*$} $sdc_messages unmatched]} {
-  error "chest_func.sdc: $unmatched"
+  error $message
 }
 set_input_transition $port_slew [all_inputs]
-set_propagated_clock [all_clocks]
-read_spef -corner $corner $build/final.spef
 
-write_timing_model -scene $corner -library_name chest_$corner -cell_name chest $views/chest_$corner.lib
+# supplies become pg_pins after this session (flow/liberty_supplies.tcl)
+set model $build/views_raw/chest_$view.lib
+file mkdir [file dirname $model]
+write_timing_model -scene $view -library_name chest_$view -cell_name chest $model
