@@ -106,7 +106,7 @@ def main():
         file.write("\n".join(result) + "\n")
 
     count = sum(len(boxes) for boxes in added.values())
-    print(f"{args.output}: {count} shapes on {' '.join(sorted(added))} reach into the notch, at most "
+    print(f"{args.output}: {count} rectangles on {' '.join(sorted(added))} reach into the notch, at most "
           f"{depth * dbu * 1000:.0f} nm past its edges, added to the obstruction")
 
 

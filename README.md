@@ -67,10 +67,11 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make route         # clock tree, repair, routing, ECO, final database, GDS and picture
     make signoff       # the whole design to GDS, the sign-off command, the own checks and
                        # the hand-off views
-    make views         # hand-off views in build/chest/views: LEF, netlist, SPEF, SDC and a
-                       # Liberty model for each of SS, TT and FF
+    make views         # hand-off views in build/chest/views: GDS, LEF, both netlists, SPEF,
+                       # SDC, pin order and a Liberty model for each of SS, TT and FF
+    make views-check   # each view read back by the tool that uses it
     make checks        # own checks on the routed design
-    make checks-fail   # each own check on its bad input, where it must fail
+    make checks-fail   # each own check and view read-back on its bad input, where it must fail
     make pins          # rewrite flow/pins.txt from revision A's placed database
 
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
@@ -94,6 +95,73 @@ Each was seen to fail on its bad input in `tests/cases/` (`make checks-fail`).
 Icarus cannot compile one port connection of `rtl/chest_pursuit.sv` (a slice of
 an unpacked array), so the reset check simulates a copy in which that
 connection is written element by element.
+
+## Hand-off views
+
+`make views` writes the views of the routed block to `build/chest/views`, or
+to `build/chest-b/views` with `REVISION=B`. `make views-check` reads each of
+them back with the tool that uses it and stops at the first that does not
+hold. `make views-check-fail` runs every read-back on a bad input from
+`tests/cases/`, where it must fail.
+
+| File | Contents | Read back by |
+|---|---|---|
+| `chest.gds` | routed layout, SRAM cells empty | KLayout: die, each LEF pin shape with its label, no layout in the notch outside the obstruction |
+| `chest.lef` | abstract: pins on their layers, obstruction over the L | OpenROAD, placed in the top `tests/cases/views_top.v` |
+| `chest_ss.lib`, `chest_tt.lib`, `chest_ff.lib` | timing model of one corner each, VDD and VSS as pg_pins | OpenROAD in the same top: pins against the LEF, one path into the block and one out of it |
+| `chest.v` | netlist without fill, taps and decap | OpenSTA, with the SPEF and each SDC |
+| `chest_physical.v` | netlist with fill, taps and supply connections | OpenROAD on the cells' LEFs, against the component count of the routed DEF |
+| `chest.spef` | parasitics of the flow's extraction | OpenSTA |
+| `chest_func.sdc`, `chest_shift.sdc` | stand-alone constraints of each mode | SDC commands and object queries only; OpenSTA setup and hold at SS and FF within 20 ps of sign-off's |
+| `chest_pins.txt` | pin order as built | against `flow/pins.txt` and the LEF |
+
+The die is a rectangle whose north-east notch is a hard blockage, so the LEF's
+SIZE and the routed DEF's DIEAREA are that rectangle. The L is drawn by the
+LEF's obstruction, which covers the die less the notch on every layer the block
+uses (M1 to M7 and the threshold-voltage layers). The notch is left free for
+the level above. Rails, straps and a few wires of run r06 reach up to 59 nm past
+the notch's edges, so `flow/lef_notch.py` adds each such shape of the GDS,
+clipped to the notch, to its own layer's obstruction. No layer then covers more
+than 0.02% of the notch. OpenROAD reads and writes a polygonal DIEAREA, but
+its Tcl interface cannot set one, and the flow keeps the rectangle.
+
+The platform's SRAM macros come with an empty GDS, so `chest.gds` holds empty
+cells for the five fakeram masters (13 instances). Their layout must be merged
+in at the top.
+
+The SDC files are written by OpenSTA (`write_sdc`) after
+`constraints/chest_MODE.sdc` has been read on the routed database with SS, TT
+and FF loaded. Every value is resolved. Port delays keep `-reference_pin` on
+the one register nearest the mean clock arrival at all three corners, whereas
+sign-off picks that register at each corner. Times are in ps and capacitances
+in fF.
+
+Each Liberty model is written in a session of its own from the functional SDC,
+without `set_driving_cell` and with a 20 ps edge at every input, because
+`write_timing_model` adds the driving cell's delay to every arc.
+`write_timing_model` writes VDD and VSS as plain inputs, so
+`flow/liberty_supplies.tcl` turns them into pg_pins on a voltage_map at the
+corner's nominal supply (0.63, 0.70 and 0.77 V) and relates every signal pin
+to them. The model's `area` (16,696 µm²) is the one that `write_timing_model`
+gives, well below the die's 41,293 µm².
+
+Revision B's die starts 8.10 µm up, in A's coordinates, which its DEF, GDS and
+`chest_pins.txt` keep. Its LEF counts from the die's corner (SIZE 257.04 BY
+152.55) and gives the GDS's offset as `FOREIGN chest 0 -8.1`.
+
+Timing of the views of run r06 against its sign-off (ps):
+
+| Mode, corner | Setup, views | Setup, sign-off | Hold, views | Hold, sign-off |
+|---|---|---|---|---|
+| `func`, SS | −8.6 | −8.6 | +27.2 | +27.2 |
+| `func`, FF | +263.8 | +265.2 | +1.7 | +3.3 |
+| `shift`, SS | +778.0 | +778.0 | +29.8 | +27.2 |
+| `shift`, FF | +886.2 | +886.2 | +3.8 | +3.3 |
+
+The views' SPEF is the flow's single extraction, while sign-off extracts each
+corner itself. The timing models are read and timed through, but not compared
+with the block's own timing, and the TT corner is not timed from the netlist.
+No view has been used in a top-level floorplan or route.
 
 ## Layout of the repository
 
@@ -144,9 +212,8 @@ Open, each in `signoff/pending` with its figure:
   route, ECO and sign-off of B have not run, and neither has the proof that
   B's netlist equals A's (sign-off's `equiv` of B against A's synthesized
   netlist).
-- the hand-off views (`make views`) were written from r06 but not tried in a
-  top-level flow. The Liberty models write the supply pins as plain inputs,
-  and the constraints files need the sign-off command's helper procedures.
+- the hand-off views of r06 are read back by `make views-check`, but none has
+  been used in a top-level flow, and revision B has no views until it is routed.
 - the placed cell count is far above the planned 48,000 even at the smallest
   accepted lane count (24), see `runs/r01_first_synthesis.rst`.
 - CI now stops after global placement and stitching; its time with that change
