@@ -72,6 +72,7 @@ level: route
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 # revision B is judged against revision A's final layout; the whole run applies the release bars and
@@ -135,3 +136,4 @@ checks-fail:
 	sed -f tests/cases/scan_order_swap.sed $(SCAN_ORDER) > $(CHECKS_BUILD)/scan_chains_swapped.txt
 	$(call expect_failure,scan_order_swapped,$(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(CHECKS_BUILD)/scan_chains_swapped.txt) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) $(CHEST_PLACED_CHECK),FAIL chain 0 in the netlist differs)
 	$(call expect_failure,clock_sram_on_root,$(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl,)
+	$(MAKE) views-check-fail

@@ -99,18 +99,17 @@ expect() {
   fi
 }
 
-goals="place route views"
+goals="place route"
 prefix() {
   sed "s/[a-z_][a-z_]*/$1:&/g" <<< "$2"
 }
 to_route_a=$(prefix chest "synth floorplan scan_swap pdn global_place scan_stitch place place_picture clock_tree cts global_route
   detail_route extract eco final klayout_tech gds final_picture")
-views_a=$(prefix chest "views_none views_ss views_tt views_ff")
 after_eco_a=$(prefix chest "eco final gds final_picture")
 
 # whole build from one checkout
 checkout first
-expect "first checkout, every stage made" "$to_route_a $views_a" "$(ran first $goals)"
+expect "first checkout, every stage made" "$to_route_a" "$(ran first $goals)"
 expect "first checkout, nothing left" "" "$(planned first $goals)"
 
 # another checkout of the same sources, on the same build folder
@@ -125,27 +124,27 @@ expect "eco.tcl edited, make -n route" "$after_eco_a" "$(planned second route)"
 cp "$work/eco.tcl" "$work/second/flow/eco.tcl"
 expect "eco.tcl edited and undone" "" "$(planned second $goals)"
 echo "# edited" >> "$work/second/flow/eco.tcl"
-expect "eco.tcl edited, made" "$after_eco_a $views_a" "$(ran second $goals)"
+expect "eco.tcl edited, made" "$after_eco_a" "$(ran second $goals)"
 expect "eco.tcl edited, nothing left" "" "$(planned second $goals)"
 
 # an RTL edit remakes synthesis and all after it, the technology file aside
 rtl=$(find "$work/second/rtl" -name '*.sv' | sort | head -1)
 echo "// edited" >> "$rtl"
-after_synth_a="${to_route_a/chest:klayout_tech/} $views_a"
+after_synth_a="${to_route_a/chest:klayout_tech/}"
 expect "RTL edited, make -n" "$after_synth_a" "$(planned second $goals)"
 expect "RTL edited, made" "$after_synth_a" "$(ran second $goals)"
 
 # a setting of every stage, and back
-expect "NUM_CORES changed" "$to_route_a $views_a" "$(planned second $goals NUM_CORES=3)"
+expect "NUM_CORES changed" "$to_route_a" "$(planned second $goals NUM_CORES=3)"
 expect "NUM_CORES back" "" "$(planned second $goals)"
 
 # a build from before the stamps, taken as it stands
 rm -rf "$work/build/chest/stamps"
-expect "stamps removed" "$to_route_a $views_a" "$(planned second $goals)"
+expect "stamps removed" "$to_route_a" "$(planned second $goals)"
 run_make second stamps-accept > "$work/accept.log" 2>&1 || { cat "$work/accept.log"; fail "make stamps-accept failed"; }
 expect "stamps accepted" "" "$(planned second $goals)"
 echo "# edited" >> "$work/second/flow/final.tcl"
-expect "final.tcl edited after the stamps were accepted" "$(prefix chest "final gds final_picture") $views_a" "$(planned second $goals)"
+expect "final.tcl edited after the stamps were accepted" "$(prefix chest "final gds final_picture")" "$(planned second $goals)"
 
 # revision B: its netlist is a copy of A's, and follows its content
 b_place=$(prefix chest-b "floorplan scan_swap pdn global_place scan_stitch place place_picture")
