@@ -7,8 +7,8 @@ concrete cases through it and reported only faults they could show with a
 failing case. Rows R1 to R18 come from the first review and S1 to S4 from the
 second, made on the fixed plan. Row D1 records a change of the architecture
 that the first synthesis forced, D2 a fault that a test for a surviving mutant
-found, and D3 to D6 faults that the first full pass of revision A (run r05)
-showed. Rows F1 to F4 and the minor points M1 to M3 come from a review of the
+found, D3 to D6 faults that the first full pass of revision A (run r05)
+showed, and D7 the setup miss of run r06. Rows F1 to F4 and the minor points M1 to M3 come from a review of the
 requirements and the specification by reading, made after the changes to the
 architecture (the magnitude of D1, the pursuit priority of R2, the windows and
 lag range of S1 and R3, the derived outline and B's band). Every fix is in the
@@ -265,6 +265,18 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
      - serious
      - The GDS is streamed with joined paths, which gives no such warning.
      - sign-off ``lvs`` and ``drc`` on the GDS streamed again
+   * - D7
+     - Run r06 missed setup at SS by 8.6 ps in the pursuit multiplier of pair
+       0. Flat, ABC had let every multiplier stage out to about 1.05 ns,
+       the delay of the slowest path that it mapped (the magnitude compare),
+       and the sum of the partial products came out as a ripple of 20
+       ``MAJx2`` cells.
+     - serious
+     - Synthesis keeps ``chest_multiply`` and ``chest_magnitude`` whole, so
+       that ABC maps each against its own critical path: the multiplier's
+       worst stage went from -54.7 to +63.9 ps at SS with ideal clocks, for
+       1% more area. No RTL change.
+     - run r09 (timing of both netlists); sign-off ``slack`` of run r11
    * - F1
      - The hand-off LEF of revision B gave the same box as A, 257.04 x
        160.65 µm from the origin, with B's south band inside it, and neither
@@ -272,11 +284,16 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
        placed the grown LDPC decoder in the band, or the equalizer in the
        notch, got an instance overlap.
      - serious
-     - The hand-off LEF gives the L as ``OVERLAP`` rectangles and
-       obstructions, and revision B is written with its own origin, so its
-       box excludes the band.
-     - ``make views-check``: the read-back of the hand-off views of both
-       revisions
+     - Revision B's LEF counts from its own corner (``SIZE 257.04 BY
+       152.55``, ``FOREIGN chest 0 -8.1``), so its box excludes the band. In
+       both revisions the L is drawn by obstructions on every layer that the
+       block uses, the notch is left free, and the layout's few shapes that
+       reach past the notch's edges are added to them. The ``SIZE`` of a LEF
+       macro stays a rectangle, so the level above must take the notch from
+       the obstructions, as the Coltsfoot-CHEST integration manual, section
+       Hand-off views, says. No ``OVERLAP`` layer is written.
+     - ``make views-check``: LEF and GDS of each revision read back, the L,
+       the notch and B's box checked
    * - F2
      - A commit written over the ring while ``rst_n`` was low started the
        settings transfer, which the core's side acknowledged in reset without
