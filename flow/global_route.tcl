@@ -31,22 +31,33 @@ report_to global_route_before_repair.rpt {
   report_worst_slack -min
   report_tns -max
 }
+# the nets that a repair changes are routed again only after it, and came back longer than the
+# repair had estimated (run r11 lost 85 ps of setup that way), so the repair runs again on the new
+# routes until they hold
 set start [clock seconds]
-global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
 
-# extracted wires gave up to 2% more slew than these estimates (run r06), hence the margin
-repair_design -slew_margin 10 -cap_margin 10
+  # extracted wires gave up to 2% more slew than these estimates (run r06), hence the margin
+  repair_design -slew_margin 10 -cap_margin 10
 
-# a net that the repair itself has just buffered has no global route yet, and rebuffering it again
-# stops the repair (RSZ-0074, seen on revision B); the repair then goes on by sizing alone
-if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100} message]} {
-  puts "setup repair stopped: $message"
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
+  # a net that the repair itself has just buffered has no global route yet, and rebuffering it again
+  # stops the repair (RSZ-0074, seen on revision B); the repair then goes on by sizing alone
+  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100} message]} {
+    puts "setup repair stopped: $message"
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
+  }
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "repair round %d: setup %.1f ps, hold %.1f ps on the new routes" $round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  if {$setup >= 0 && $hold >= 0} break
 }
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 puts "repair: [expr {[clock seconds] - $start}] s"
 
 set unconnected [unconnected_supplies]
