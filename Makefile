@@ -37,8 +37,9 @@ placed-check: $(BUILD)/stitch.odb
 
 # the whole design from a clean checkout to GDS, the sign-off command, the own checks and the
 # hand-off views; a failing step does not keep the later ones from running. Without REVISION on the
-# command line both levels are built: A's netlist first, then A's level beside B's layout, each on
-# its own cores and taking turns in detailed routing, then B's sign-off, which compares with A
+# command line both levels are built: A's netlist first, then both layouts side by side, each on its
+# own cores and taking turns in detailed routing; each level is signed off once its layout stands,
+# B's also after A's, with which it is compared
 CORES_B ?= 8
 
 ifeq ($(origin REVISION),file)
@@ -46,10 +47,7 @@ ifeq ($(origin REVISION),file)
 
 signoff:
 	$(MAKE) synth REVISION=A NUM_CORES=$(CORES_A)
-	status=0; \
-	$(MAKE) -j 2 -k level-A route-B || status=1; \
-	$(MAKE) level-B || status=1; \
-	exit $$status
+	$(MAKE) -j 2 -k level-A level-B
 
 route-A:
 	$(MAKE) route REVISION=A NUM_CORES=$(CORES_A)
@@ -57,10 +55,10 @@ route-A:
 route-B:
 	$(MAKE) route REVISION=B NUM_CORES=$(CORES_B)
 
-level-A:
+level-A: route-A
 	$(MAKE) level REVISION=A NUM_CORES=$(CORES_A)
 
-level-B:
+level-B: route-A route-B
 	$(MAKE) level REVISION=B NUM_CORES=$(CORES_B)
 else
 signoff: level
