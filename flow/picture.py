@@ -18,12 +18,18 @@ options.lefdef_config.lef_files = (
     + [os.path.join(platform, name + ".lef") for name in srams]
 )
 
-view = lay.LayoutView()
+view = lay.LayoutView(True)
 view.load_layout(os.path.join(build, stage + ".def"), options, True)
 view.max_hier()
 
-# the supply straps on M5 and above would hide the cells
+# fill and taps would hide the cells
 layout = view.cellview(0).layout()
+top = view.cellview(0).cell
+physical = [inst for inst in top.each_inst() if inst.cell.name.startswith(("FILLER", "DECAP", "TAPCELL"))]
+for inst in physical:
+    inst.delete()
+
+# the supply straps on M5 and above would hide the cells
 hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
 layers = view.begin_layers()
 while not layers.at_end():
