@@ -7,3 +7,5 @@ r05,59ed8a0,24,routed and signed off in groups,0.0027,0,0.0015,0,0,80706,17027,4
 r06,375a672,24,routed and signed off by make signoff,-0.0086,-0.0234,0.0033,0,0,80600,17016,50.0,derived outline 257.04 x 160.65 um; port buffers; ECO by sizing; 10 pins over the slew limit
 r07,375a672,24,revision B global route,-0.0505,-0.3486,0.0045,0,,80296,,53.1,revision B trial; not routed in detail
 r08,766232b,,reference model,,,,,,,,,m(d) against exact magnitude on 1000 workload channels; bin error -29.19 dB against -29.07 (exact selection) and -28.06 (exact selection and stop)
+r09,84775e1,24,synthesis,,,,,,,15677,,multiplier and magnitude kept whole through mapping; multiplier's worst stage -54.7 to +63.9 ps at SS with ideal clocks; ABC_CLOCK_PERIOD_IN_PS 800 changed nothing
+r10,7e1612d,24,detailed route of r06's global route (stopped),,,,,,,,,fill moved after routing; router memory 9.3 GB at 10% on 8 threads and 8.6 GB on 4 against 10.2 GB with fill; grows with the die routed
