@@ -129,11 +129,50 @@ puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+# the router can stop on a pin without an access point (DRT-1231), on a net that was not touched:
+# that net's wires go too, and the router runs again
+proc unrouted_pin_net {text} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    return NULL
+  }
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
 route_lock
-detailed_route \
-  -output_drc $build/reports/eco_route_drc.rpt \
-  -save_guide_updates \
-  -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build/reports/eco_route_drc.rpt \
+      -save_guide_updates \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set net [unrouted_pin_net $output]
+  if {$net eq "NULL" || $attempt == 5} {
+    route_unlock
+    error "eco: detailed route stopped: $message"
+  }
+  puts "eco: detailed route stopped on a pin of [$net getName], whose wires go too"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 route_unlock
 
 global_connect
