@@ -73,12 +73,12 @@ level: route
 	$(MAKE) views-check || status=1; \
 	exit $$status
 
-# revision B is judged against revision A's final layout; the whole run applies the release bars and
-# renews its level's rows of runs/signoff.csv
-SIGNOFF_FLAGS ?= --release --record
-
+# revision B is judged against revision A's final layout. The whole run renews its level's rows of
+# runs/signoff.csv, and a second run then applies the release bars against that record, since the
+# command takes --record and --release only in runs of their own
 signoff-run: $(BUILD)/final.gds $(if $(filter B,$(REVISION)),build/chest/final.odb)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) --record --out build/signoff/$(SIGNOFF_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) --release --out build/signoff/$(SIGNOFF_NAME)-release
 
 # own checks of what the sign-off command does not measure
 CHECKS_BUILD ?= build/checks

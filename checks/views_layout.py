@@ -189,10 +189,19 @@ def main():
                     break
                 shapes.next()
 
-    # srams are empty cells, to be replaced by their owner's layout
-    empty = sorted(cell.name for cell in layout.each_cell() if cell.name.startswith("fake") and cell.is_empty())
-    if empty:
-        print(f"note: empty SRAM cells {', '.join(empty)}")
+    # each sram cell holds its abstract, an outline and labelled pins, to be replaced at the top
+    pin_layers = [layout.find_layer(*value) for name, value in layer_map.items() if name.endswith(".PIN")]
+    label_layers = [layout.find_layer(*value) for name, value in layer_map.items() if name.endswith(".LABEL")]
+    srams = sorted((cell for cell in layout.each_cell() if cell.name.startswith("fakeram")), key=lambda cell: cell.name)
+    if not srams:
+        faults.append("no SRAM cell in the GDS")
+    for cell in srams:
+        pin_shapes = sum(cell.shapes(index).size() for index in pin_layers if index is not None)
+        labels = sum(cell.shapes(index).size() for index in label_layers if index is not None)
+        if not pin_shapes or not labels:
+            faults.append(f"{cell.name}: {pin_shapes} pin shapes and {labels} labels, where its abstract is expected")
+        else:
+            print(f"{cell.name}: abstract of {pin_shapes} pin shapes and {labels} labels")
 
     # pin order as built, against the team's with the south edge raised by the band
     built = read_pins(built_path)

@@ -28,10 +28,11 @@ $(CHEST_VIEW_LAYOUT) &: $(BUILD)/final.odb $(BUILD)/final.gds $(CHEST_FLOW)/view
 	$(KLAYOUT_PYTHON) $(CHEST_FLOW)/lef_notch.py --lef $(BUILD)/views_raw/chest.lef --gds $(BUILD)/final.gds \
 		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(CHEST_VIEWS)/chest.lef
 
-# layout with the srams' cells empty, and the flow's parasitics
-$(CHEST_VIEWS)/chest.gds: $(BUILD)/final.gds
-	mkdir -p $(CHEST_VIEWS)
-	cp $< $@
+# layout with each sram's abstract in its cell, and the flow's parasitics
+$(CHEST_VIEWS)/chest.gds: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/klayout.lyt $(CHEST_FLOW)/gds_abstracts.py
+	mkdir -p $(BUILD)/logs $(CHEST_VIEWS)
+	cd $(BUILD) && $(KLAYOUT_PYTHON) $(abspath $(CHEST_FLOW))/gds_abstracts.py --gds final.gds --def final.def \
+		--tech klayout.lyt --output $(abspath $@) > logs/views_gds.log 2>&1 || { tail -20 logs/views_gds.log; exit 1; }
 
 $(CHEST_VIEWS)/chest.spef: $(BUILD)/final.spef
 	mkdir -p $(CHEST_VIEWS)
@@ -106,6 +107,7 @@ views-check-fail: views
 	sed -f tests/cases/views_pin_moved.sed $(CHEST_VIEWS)/chest.lef > $(CHEST_VIEW_BAD)/chest.lef
 	! $(call chest_view_layout,layout_bad_lef,--lef $(CHEST_VIEW_BAD)/chest.lef)
 	! $(call chest_view_layout,layout_bad_pins,--pins tests/cases/pins_swapped.txt)
+	! $(call chest_view_layout,layout_bad_gds,--gds $(BUILD)/final.gds)
 	sed -f tests/cases/views_period.sed $(CHEST_VIEWS)/chest_func.sdc > $(CHEST_VIEW_BAD)/chest_func.sdc
 	! $(call chest_view_timing,ss,func,$(CHEST_VIEW_BAD)/chest_func.sdc,_bad)
 
