@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees, on SLVT buffers to keep the insertion delay and its derated share short
+# leaves of at most 10 sinks over 20 um: with 20 over 40 the far sinks of a leaf saw 62 ps of slew at TT
 set clock_buffers [get_lib_cells {*/BUFx4_ASAP7_75t_SL */BUFx8_ASAP7_75t_SL */BUFx12f_ASAP7_75t_SL */BUFx16f_ASAP7_75t_SL}]
 unset_dont_use $clock_buffers
 set start [clock seconds]
@@ -33,8 +34,8 @@ clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 20 \
   -repair_clock_nets
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
