@@ -67,3 +67,8 @@ multiplier kept whole in synthesis (run r09), its paths no longer decide the
 slack at global route, so the tree is not the binding cause and the committed
 tree was kept for the release run r11. The tree was not built with leaves that
 follow the data connections; that remains untried.
+
+Run r11, routed with the committed tree, then missed the clock slew limit at
+TT on the far sinks of one leaf of 21 sinks over 40 µm (61.8 ps against
+60 ps). The smaller leaves were adopted for that reason, and have not yet been
+routed.

@@ -9,4 +9,6 @@ r07,375a672,24,revision B global route,-0.0505,-0.3486,0.0045,0,,80296,,53.1,rev
 r08,766232b,,reference model,,,,,,,,,m(d) against exact magnitude on 1000 workload channels; bin error -29.19 dB against -29.07 (exact selection) and -28.06 (exact selection and stop)
 r09,84775e1,24,synthesis,,,,,,,15677,,multiplier and magnitude kept whole through mapping; multiplier's worst stage -54.7 to +63.9 ps at SS with ideal clocks; ABC_CLOCK_PERIOD_IN_PS 800 changed nothing
 r10,7e1612d,24,detailed route of r06's global route (stopped),,,,,,,,,fill moved after routing; router memory 9.3 GB at 10% on 8 threads and 8.6 GB on 4 against 10.2 GB with fill; grows with the die routed
-r12,dd62fd7,24,clock tree and global route (sink clusters of 10 over 20 um),0.0050,0,0.0101,0,,79947,,,smaller leaves: first-pass loss at global route -70.7 against -104.6 ps; same end slack; 438 more cells; not adopted
+r12,dd62fd7,24,clock tree and global route (sink clusters of 10 over 20 um),0.0050,0,0.0101,0,,79947,,,smaller leaves: first-pass loss at global route -70.7 against -104.6 ps; same end slack; 438 more cells; adopted after r11's clock-slew miss
+r11,dd62fd7,24,revision A routed and signed off (record run),0.0047,0,0.0081,0,0,79541,16947,49.8,SIGNOFF FAIL on clock slew at TT only (61.8 ps on 3 pins); slew and setup of r06 closed; detailed route 106 min beside B's router
+r11,dd62fd7,24,revision B routed in detail; ECO stopped (DRT-1231),-0.0222,-0.0577,-0.0063,0,0,76190,,,flow's extraction after detailed route; not signed off

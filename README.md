@@ -5,51 +5,69 @@ backhaul modem. Once per 25 µs frame it correlates the received Golay
 training fields of both receive polarizations against both transmit pairs,
 thins each of the four channels to at most 16 taps by matching pursuit, and
 sends the estimate to the MMSE equalizer as 512 frequency bins. It is one
-flat block in ASAP7 at 1.0 GHz with 13 SRAM macros on an L-shaped outline,
-configured over a register ring in its own clock domain.
+flat block in ASAP7 at 1.0 GHz with 13 SRAM macros, configured over a register
+ring in its own clock domain. It comes in two revisions of one netlist:
+revision A on an L-shaped outline of 257.04 x 160.65 µm whose north-east notch
+holds the equalizer, and revision B, which cedes an 8.10 µm band along the
+south edge.
 
-![routed design, revision A](runs/r06_final.png)
+| Revision A (`chest`), run r11 | Revision B (`chest-b`), run r11 |
+|---|---|
+| ![routed design, revision A](runs/r11_final_a.png) | ![routed design, revision B](runs/r11_final_b.png) |
 
-The routed design of revision A (run r06): capture SRAMs at the west edge,
-correlation banks along the south edge, rebuild tables against the notch.
-Layers M5 and above are hidden.
+Capture SRAMs stand at the west edge, correlation banks along the south edge
+and the rebuild tables against the notch. Fill, taps and layers M5 and above
+are hidden.
+
+## Status
+
+Revision A is routed and checked in run r11, one `make signoff` in a fresh
+clone of commit dd62fd7 with an empty build folder (record
+`runs/r11_release.rst`). Its sign-off run with `--record` ended **SIGNOFF
+FAIL**: 26 checks passed and `clocks` failed, because 3 of 7,318 clock pins
+reach 61.8 ps of slew at TT against the limit of 60 ps. Revision B is routed
+in the same run but not signed off, because its ECO stopped on a pin without
+an access point. Neither level is signed off, and release 1.0 has not been
+cut. The open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Each figure names the run that made it. Run r06 is revision A on its derived
-outline (257.04 x 160.65 µm), built by `make signoff` from a clean checkout,
-from the RTL of commit 59ed8a0, which is the frozen RTL, and signed off by one
-whole `signoff run` (`runs/r06_derived_outline.rst` keeps the record). The
-design is **not signed off**: setup at SS misses by 8.6 ps and ten pins miss
-the slew limit, both listed in `signoff/pending` and under Status.
+Every figure of revision A comes from run r11 (flow of commit dd62fd7, sign-off
+at commit 00a868e) unless the row says otherwise. Revision B has no sign-off
+figure yet.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| frame interval, sustained workload | 25,000 cycles | 23,413 | bench `workload`, sign-off goals |
-| frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | bench `cap` |
-| pursuit iteration | 80 cycles | 65 | bench `workload` and `cap`, sign-off goals |
-| setup, `func` at SS / TT / FF | ≥ 0 | **−0.0086** / +0.183 / +0.265 ns; 5 endpoints miss, TNS −0.023 ns | r06, sign-off `slack` |
-| hold, `func` at SS / TT / FF | ≥ 0 | +0.0272 / +0.0137 / +0.0033 ns | r06, sign-off `slack` |
-| setup, `shift` at SS / TT / FF | ≥ 0 | +0.778 / +0.845 / +0.886 ns | r06, sign-off `slack` |
-| hold, `shift` at SS / TT / FF | ≥ 0 | +0.0272 / +0.0137 / +0.0033 ns | r06, sign-off `slack` |
-| clock skew, insertion delay, clock slew | sign-off `clocks` | 39.3 ps, 308.3 ps mean at SS, 44.8 ps at TT | r06, `make clock-check` and sign-off `clocks` |
-| port registers off the mean arrival | 50 ps (own check 30 ps) | 15.3 ps (`clk`), 8.8 ps (`ring_clk`) at SS | r06, sign-off `clocks` and `make clock-check` |
-| SRAM clock pins off the register mean | 50 ps | +2.6 to +35.6 ps at SS | r06, `make clock-check` |
-| slew at every pin | 0.32 ns at SS | **10 pins over**, worst 0.326 ns | r06, sign-off `electrical` |
-| buffer at every port | sign-off `electrical` | every port | r06 |
-| utilization, revision A | 50% (within one point) | 50.0% of the L (west arm 51.4%, east arm 45.5%) | r06, `make layout-check` |
-| SLVT share of cells | 25% | 4.3% | r06, final cell report |
-| placed cells | about 48,000 planned | 80,600 (75,120 synthesized) | r06 |
-| static IR drop per rail | 3% | 2.34% on VDD (16.4 mV), 2.30% on VSS, SRAM currents estimated | r06, sign-off `ir` |
-| power, sustained workload at TT | none | 103.0 mW, mostly SRAM estimates | r06, sign-off `power` |
-| routing | no opens, shorts or router markers | 0 of 81,443 nets open, 0 shorts, 0 markers; 447,782 µm of wire | r06, sign-off `routing` |
-| DRC | no marker beyond a stock block's | none judged (32,051 in the 15 rules that stock blocks break, 89 of 442 windows) | r06, sign-off `drc` |
-| LVS | clean | clean (SRAMs as black boxes) | r06, sign-off `lvs` |
-| lines and branches covered | 90% | 100% and 100% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | sign-off `mutants` |
+| Target | Limit | Revision A, run r11 | Revision B, run r11 | Source |
+|---|---|---|---|---|
+| frame interval, sustained workload | 25,000 cycles | 23,413 | same netlist | sign-off `bench`, `goals` |
+| frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | same netlist | sign-off `bench` |
+| pursuit iteration | 80 cycles | 65 | same netlist | sign-off `bench`, `goals` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +4.7 / +181.9 / +278.9 ps | −22.2 ps at SS after detailed route (flow's extraction), before ECO | sign-off `slack` |
+| hold, `func` at SS / TT / FF | ≥ 0 | +17.0 / +14.7 / +8.1 ps | −6.3 ps at FF before ECO (flow's extraction) | sign-off `slack` |
+| setup, `shift` at SS / TT / FF | ≥ 0 | +758.9 / +833.4 / +878.9 ps | not run | sign-off `slack` |
+| hold, `shift` at SS / TT / FF | ≥ 0 | +17.0 / +14.7 / +8.1 ps | not run | sign-off `slack` |
+| TNS, every mode and corner | 0 | 0 | not run | sign-off `slack` |
+| clock slew at TT | 60 ps | **61.8 ps on 3 of 7,318 pins** | not run | sign-off `clocks` |
+| port registers off the mean arrival | 50 ps | 17.8 ps (`clk`), 4.9 ps (`ring_clk`) at SS | not run | sign-off `clocks`, `make clock-check` |
+| SRAM clock pins off the register mean | 50 ps | −2.0 to +27.8 ps at SS | not run | `make clock-check` |
+| slew, capacitance and fanout at every pin | sign-off `electrical` | met | 10 nets over before ECO (worst 327.5 ps) | sign-off `electrical` |
+| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 49.8% (west arm 51.4%, east arm 44.7%) | 53.1% after global route (run r07) | `make layout-check` |
+| die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
+| SLVT share of cells | 25% | 2.2% (1,783 of 79,541) | 0.8% after placement | `make layout-check` |
+| placed cells | about 48,000 planned | 79,541 (76,226 synthesized) | 76,190 after placement | sign-off `placement`, `size` |
+| static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), 2.30% on VSS, SRAM currents estimated | not run | sign-off `ir` |
+| power, sustained workload at TT | none | 103.0 mW, leakage 1.76 mW, mostly SRAM estimates | not run | sign-off `power` |
+| routing | no opens, shorts or router markers | 0 of 80,387 nets open, 0 shorts, 0 markers; 489,465 µm of wire, 821,419 vias | 0 markers after detailed route, 515,758 µm | sign-off `routing` |
+| DRC | no marker beyond a stock block's | 0 judged (32,468 in the rules that stock blocks break) | not run | sign-off `drc` |
+| LVS | clean | clean, SRAMs as black boxes | not run | sign-off `lvs` |
+| equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | not run | sign-off `equiv` |
+| lines and branches covered | 90% | 100% and 100% | same RTL | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | same RTL | sign-off `mutants` |
+| own checks: scan shift, reset state, placed design, clock arrival | pass | pass | not run | `make checks` |
 
-Revision B has been placed and routed globally (run r07) but not routed in
-detail or signed off.
+The detailed route of each revision took 106 minutes on 8 threads, both routers
+running side by side (A's alone took 86 minutes in run r06 with fill in place).
+The ECO of A took 59 minutes for 62 changed nets, because every iteration of the
+router walks the whole die.
 
 ## Use
 
@@ -65,8 +83,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make cases         # regenerate tests/cases from the reference model
     make place         # flow stages up to the legal placement, in build/chest
     make route         # clock tree, repair, routing, ECO, final database, GDS and picture
-    make signoff       # the whole design to GDS, the sign-off command, the own checks and
-                       # the hand-off views
+    make signoff       # both revisions to GDS, for each the sign-off command (a record run,
+                       # then the release bars), the own checks and the hand-off views
     make views         # hand-off views in build/chest/views: GDS, LEF, both netlists, SPEF,
                        # SDC, pin order and a Liberty model for each of SS, TT and FF
     make views-check   # each view read back by the tool that uses it
@@ -102,6 +120,13 @@ CI (`.ci/run`) runs the parts of `make test` side by side with `make -j 4 -k
 together. The function checks and the early sign-off keep to four cores while
 the flow runs beside them (`SIGNOFF_CORES=4`), and take every core when a kept
 build is up to date. The flow runs with its usual settings.
+A cold CI run took 2,116 s (35 minutes) at commit dd62fd7, measured by
+`.ci/run` in a fresh clone with an empty HOME while run r11 loaded the same
+machine (load average about 13 on 15 cores). Global placement with its timing
+repair is most of it (23 minutes under that load, 16.5 in run r06 alone), and
+the function checks finish beside it. Stopping CI after placement and running
+its parts side by side took it from about 60 minutes (CI of an earlier landing,
+3,294 s) to this figure, still above the 20-minute aim.
 
 The own checks cover what the sign-off command does not measure:
 
@@ -122,69 +147,18 @@ connection is written element by element.
 ## Hand-off views
 
 `make views` writes the views of the routed block to `build/chest/views`, or
-to `build/chest-b/views` with `REVISION=B`. `make views-check` reads each of
-them back with the tool that uses it and stops at the first that does not
-hold. `make views-check-fail` runs every read-back on a bad input from
-`tests/cases/`, where it must fail.
-
-| File | Contents | Read back by |
-|---|---|---|
-| `chest.gds` | routed layout, SRAM cells empty | KLayout: die, each LEF pin shape with its label, no layout in the notch outside the obstruction |
-| `chest.lef` | abstract: pins on their layers, obstruction over the L | OpenROAD, placed in the top `tests/cases/views_top.v` |
-| `chest_ss.lib`, `chest_tt.lib`, `chest_ff.lib` | timing model of one corner each, VDD and VSS as pg_pins | OpenROAD in the same top: pins against the LEF, one path into the block and one out of it |
-| `chest.v` | netlist without fill, taps and decap | OpenSTA, with the SPEF and each SDC |
-| `chest_physical.v` | netlist with fill, taps and supply connections | OpenROAD on the cells' LEFs, against the component count of the routed DEF |
-| `chest.spef` | parasitics of the flow's extraction | OpenSTA |
-| `chest_func.sdc`, `chest_shift.sdc` | stand-alone constraints of each mode | SDC commands and object queries only; OpenSTA setup and hold at SS and FF within 20 ps of sign-off's |
-| `chest_pins.txt` | pin order as built | against `flow/pins.txt` and the LEF |
-
-The die is a rectangle whose north-east notch is a hard blockage, so the LEF's
-SIZE and the routed DEF's DIEAREA are that rectangle. The L is drawn by the
-LEF's obstruction, which covers the die less the notch on every layer the block
-uses (M1 to M7 and the threshold-voltage layers). The notch is left free for
-the level above. Rails, straps and a few wires of run r06 reach up to 59 nm past
-the notch's edges, so `flow/lef_notch.py` adds each such shape of the GDS,
-clipped to the notch, to its own layer's obstruction. No layer then covers more
-than 0.02% of the notch. OpenROAD reads and writes a polygonal DIEAREA, but
-its Tcl interface cannot set one, and the flow keeps the rectangle.
-
-The platform's SRAM macros come with an empty GDS, so `chest.gds` holds empty
-cells for the five fakeram masters (13 instances). Their layout must be merged
-in at the top.
-
-The SDC files are written by OpenSTA (`write_sdc`) after
-`constraints/chest_MODE.sdc` has been read on the routed database with SS, TT
-and FF loaded. Every value is resolved. Port delays keep `-reference_pin` on
-the one register nearest the mean clock arrival at all three corners, whereas
-sign-off picks that register at each corner. Times are in ps and capacitances
-in fF.
-
-Each Liberty model is written in a session of its own from the functional SDC,
-without `set_driving_cell` and with a 20 ps edge at every input, because
-`write_timing_model` adds the driving cell's delay to every arc.
-`write_timing_model` writes VDD and VSS as plain inputs, so
-`flow/liberty_supplies.tcl` turns them into pg_pins on a voltage_map at the
-corner's nominal supply (0.63, 0.70 and 0.77 V) and relates every signal pin
-to them. The model's `area` (16,696 µm²) is the one that `write_timing_model`
-gives, well below the die's 41,293 µm².
-
-Revision B's die starts 8.10 µm up, in A's coordinates, which its DEF, GDS and
-`chest_pins.txt` keep. Its LEF counts from the die's corner (SIZE 257.04 BY
-152.55) and gives the GDS's offset as `FOREIGN chest 0 -8.1`.
-
-Timing of the views of run r06 against its sign-off (ps):
-
-| Mode, corner | Setup, views | Setup, sign-off | Hold, views | Hold, sign-off |
-|---|---|---|---|---|
-| `func`, SS | −8.6 | −8.6 | +27.2 | +27.2 |
-| `func`, FF | +263.8 | +265.2 | +1.7 | +3.3 |
-| `shift`, SS | +778.0 | +778.0 | +29.8 | +27.2 |
-| `shift`, FF | +886.2 | +886.2 | +3.8 | +3.3 |
-
-The views' SPEF is the flow's single extraction, while sign-off extracts each
-corner itself. The timing models are read and timed through, but not compared
-with the block's own timing, and the TT corner is not timed from the netlist.
-No view has been used in a top-level floorplan or route.
+to `build/chest-b/views` with `REVISION=B`: GDS, LEF, both netlists, SPEF, the
+stand-alone SDC of each mode, the pin order and a Liberty model for each of SS,
+TT and FF. `make views-check` reads each back with the tool that uses it, and
+`make views-check-fail` runs each read-back on a bad input. The platform's SRAM
+macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
+pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
+merged in at the top. The views, how the L is drawn in the LEF and what each
+read-back compares are described in the Coltsfoot-CHEST integration manual,
+section Hand-off views. In run r11 the views of A were written and their
+abstract, netlist and layout read-backs passed, with the GDS of the earlier
+rule (empty SRAM cells). Its timing read-back was run again once the sign-off
+report stood. Revision B has no views yet.
 
 ## Layout of the repository
 
@@ -201,48 +175,31 @@ No view has been used in a top-level floorplan or route.
 | `doc/` | specification, interface, integration manual with its pin tables, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
-## Status
+## Open items
 
-The RTL is frozen at commit 59ed8a0. The scan chain order is committed in
-`flow/scan_chains.txt` and the pin order in `flow/pins.txt`, and both
-revisions are built from them.
-
-Run r06 passed lock, design, bench, coverage, mutants, goals, size,
-structure, crossings, equiv, rtl, gatesim, placement, macros, grid, routing,
-power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained and
-exceptions; antenna has nothing to judge, since the kit has no antenna rules.
-A second whole sign-off run on the same build, with `--record` and the
-present pending list, wrote `runs/signoff.csv` and ended SIGNOFF OPEN: 26
-checks passed, and slack and electrical are open on the rows below.
-
-Open, each in `signoff/pending` with its figure:
-
-- setup at SS in `func`: −8.6 ps on five endpoints of the multiplier of
-  pursuit pair 0. The launching flops sit on a clock leaf that arrives about
-  60 ps after the capturing ones' leaf; run r05 had the same skew and passed by
-  2.7 ps. The ECO stage repairs by sizing only and took the miss from −20.0 to
-  −8.6 ps. The next pass of the tree must balance those leaves (smaller sink
-  clusters, or useful skew on the sum registers).
-- slew at SS: ten pins over the 0.32 ns limit (worst 0.326 ns), on nets
-  driven by placement buffers. The ECO stage does not run an electrical
-  repair.
-- the ECO stage cannot insert buffers for setup on the routed database:
-  rebuffering stopped with RSZ-0074 along global routes and crashed without
-  them, so only sizing, threshold voltage swaps and hold cells are used. Its
-  detailed route took 45 minutes for 28 changed nets.
-- revision B has run through global route only (run r07, 53.1% utilization,
-  −50.5 ps of setup at global route, the same multiplier paths). Detailed
-  route, ECO and sign-off of B have not run, and neither has the proof that
-  B's netlist equals A's (sign-off's `equiv` of B against A's synthesized
-  netlist).
-- the hand-off views of r06 are read back by `make views-check`, but none has
-  been used in a top-level flow, and revision B has no views until it is routed.
-- the placed cell count is far above the planned 48,000 even at the smallest
+- Clock slew at TT of revision A, 61.8 ps on 3 clock pins against 60 ps (run
+  r11). The three are the far sinks of one leaf (`clknet_leaf_189_clk_regs`, a
+  BUFx8 with 21 sinks over 40 µm) in the multiplier of pursuit pair 0. The
+  tree now builds leaves of at most 10 sinks over 20 µm. Run r12 took that
+  tree through global route at the same slack, with 438 more cells, but it has
+  not been routed.
+- Revision B is routed (run r11, no router marker), but its ECO route stopped
+  after 23 minutes with DRT-1231 on an untouched scan link. The ECO stage now
+  destroys such a net's wires and routes again (five tries). That branch has
+  not yet run to its end, so B has no final layout, sign-off, equivalence
+  proof against A, own checks or views.
+- The ECO's router walks the whole die in every iteration, so a round takes
+  about an hour at this size, against the aim of 20 minutes.
+- The committed flow lets the two detailed routers take turns on a lock file,
+  since each takes about 26 GB. Run r11 routed both at once with the lock
+  removed by hand and a 32 GB swap file.
+- `make signoff` now signs a level off in two runs, the record and then the
+  release bars, because the command refuses `--record` with `--release`. The
+  release run has not been made.
+- The placed cell count is far above the planned 48,000 even at the smallest
   accepted lane count (24), see `runs/r01_first_synthesis.rst`.
-- CI now stops after global placement and stitching; its time with that change
-  has not been measured (about 60 minutes before).
-- four mutants of the control logic survive and cannot be caught at the
-  ports: a clock gate's enable stuck at 1 (power only), and three in the
-  pursuit (`chest_select.sv` scan flag, a lane's bank address loaded while the
-  SRAM is idle, lane 1's scan start) whose changed states are never reached or
-  never read.
+- Four mutants survive and cannot be caught at the ports: a clock gate's
+  enable stuck at 1 (power only), and three in the pursuit whose changed
+  states are never reached or never read.
+- The lock check reports N/A in a clone outside the project's workspace; in
+  this checkout `signoff lock` passed.
