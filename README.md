@@ -11,13 +11,12 @@ revision A on an L-shaped outline of 257.04 x 160.65 µm whose north-east notch
 holds the equalizer, and revision B, which cedes an 8.10 µm band along the
 south edge.
 
-| Revision A (`chest`), run r11 | Revision B (`chest-b`), run r11 |
-|---|---|
-| ![routed design, revision A](runs/r11_final_a.png) | ![routed design, revision B](runs/r11_final_b.png) |
+![routed design, revision A](runs/r11_final_a.png)
 
-Capture SRAMs stand at the west edge, correlation banks along the south edge
-and the rebuild tables against the notch. Fill, taps and layers M5 and above
-are hidden.
+The routed design of revision A (run r11): capture SRAMs at the west edge,
+correlation banks along the south edge, rebuild tables against the notch. Fill,
+taps and layers M5 and above are hidden. Revision B has no final layout yet, so
+its picture is still to come.
 
 ## Status
 
@@ -155,10 +154,25 @@ macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
 pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
 merged in at the top. The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. In run r11 the views of A were written and their
-abstract, netlist and layout read-backs passed, with the GDS of the earlier
-rule (empty SRAM cells). Its timing read-back was run again once the sign-off
-report stood. Revision B has no views yet.
+section Hand-off views. In run r11 the views of A were written with the GDS
+of the earlier rule (empty SRAM cells), and every read-back passed: the LEF and
+the Liberty model of each corner in OpenROAD, both netlists, the GDS against
+the LEF, the stand-alone SDC, and the timing below. The timing read-back first
+failed in the run because the sign-off report did not yet exist, and passed
+when run again on the same views. The new GDS rule was run on r11's final
+layout by hand, and its read-back passed with each SRAM's abstract, and failed
+on the GDS with empty cells, as it must. Revision B has no views yet.
+
+| Mode, corner | Setup, views | Setup, sign-off | Hold, views | Hold, sign-off |
+|---|---|---|---|---|
+| `func`, SS | +7.0 | +4.7 | +17.0 | +17.0 |
+| `func`, FF | +280.1 | +278.9 | +8.1 | +8.1 |
+| `shift`, SS | +758.9 | +758.9 | +28.1 | +17.0 |
+| `shift`, FF | +878.9 | +878.9 | +8.1 | +8.1 |
+
+Times are in ps, from OpenSTA on the views' netlist, SPEF and SDC against the
+sign-off of run r11. The views' SPEF is the flow's single extraction, while
+sign-off extracts each corner itself.
 
 ## Layout of the repository
 
