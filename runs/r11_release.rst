@@ -203,5 +203,8 @@ views of A were written, and the abstract, netlist and layout read-backs
 passed. The timing read-back failed in the run because it ran before the
 sign-off report existed, and was run again afterwards.
 
+B's picture (``runs/r11_route_b.png``) is of its routed database before the
+ECO, written to DEF by hand and drawn by ``flow/picture.py``.
+
 Not run in r11: B's final layout, sign-off, own checks and views; the release
 run of either level; ``make checks-fail``.

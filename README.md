@@ -11,12 +11,15 @@ revision A on an L-shaped outline of 257.04 x 160.65 µm whose north-east notch
 holds the equalizer, and revision B, which cedes an 8.10 µm band along the
 south edge.
 
-![routed design, revision A](runs/r11_final_a.png)
+| Revision A (`chest`), final layout | Revision B (`chest-b`), detailed route before its ECO |
+|---|---|
+| ![routed design, revision A](runs/r11_final_a.png) | ![routed design, revision B](runs/r11_route_b.png) |
 
-The routed design of revision A (run r11): capture SRAMs at the west edge,
-correlation banks along the south edge, rebuild tables against the notch. Fill,
-taps and layers M5 and above are hidden. Revision B has no final layout yet, so
-its picture is still to come.
+Both pictures are of run r11: capture SRAMs at the west edge, correlation banks
+along the south edge, rebuild tables against the notch. B's die starts 8.10 µm
+higher, where A's south band lies. Fill, taps and layers M5 and above are
+hidden. B has no final layout yet, so its picture is of the routed database
+before the ECO, drawn by `flow/picture.py` from a DEF written by hand.
 
 ## Status
 
