@@ -206,5 +206,17 @@ sign-off report existed, and was run again afterwards.
 B's picture (``runs/r11_route_b.png``) is of its routed database before the
 ECO, written to DEF by hand and drawn by ``flow/picture.py``.
 
+``make checks-fail`` on A's final database then ran every own check and view
+read-back on its bad input, and each failed for the stated reason (stamps with
+a date-based ECO stage, a broken scan link, a reset check with ``eq_valid``
+left unknown, two swapped pins, a wrong south band, a crowded west arm, two
+exchanged chain neighbours, an SRAM clock on the root, and the five view
+inputs).
+
+The ECO of B was started again with the stage script of commit 096d390. The
+router stopped on the same pin after 21 minutes, the stage destroyed the wires
+of its net (``u_correlator.g_group[1].u_group/_00425_``) and started the router
+again, which was still in pin access when this record was written.
+
 Not run in r11: B's final layout, sign-off, own checks and views; the release
-run of either level; ``make checks-fail``.
+run of either level.

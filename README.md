@@ -53,7 +53,7 @@ figure yet.
 | SRAM clock pins off the register mean | 50 ps | −2.0 to +27.8 ps at SS | not run | `make clock-check` |
 | slew, capacitance and fanout at every pin | sign-off `electrical` | met | 10 nets over before ECO (worst 327.5 ps) | sign-off `electrical` |
 | utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 49.8% (west arm 51.4%, east arm 44.7%) | 53.1% after global route (run r07) | `make layout-check` |
-| die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
+| die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² by its floorplan, not yet signed off | sign-off `goals`, `placement` |
 | SLVT share of cells | 25% | 2.2% (1,783 of 79,541) | 0.8% after placement | `make layout-check` |
 | placed cells | about 48,000 planned | 79,541 (76,226 synthesized) | 76,190 after placement | sign-off `placement`, `size` |
 | static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), 2.30% on VSS, SRAM currents estimated | not run | sign-off `ir` |
