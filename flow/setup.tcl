@@ -53,10 +53,15 @@ proc unconnected_supplies {} {
 }
 
 # detailed routing takes about 26 GB whatever the thread count, so when both revisions are built at
-# once their routers take turns on a lock file, which names the process that holds it
+# once their routers take turns on a lock file, which names the process that holds it.
+# CHEST_ROUTE_LOCK=none lets them run side by side, on a machine with swap to hold both
 proc route_lock {} {
   set path [expr {[info exists ::env(CHEST_ROUTE_LOCK)] ? $::env(CHEST_ROUTE_LOCK) : "/tmp/chest-detail-route.lock"}]
   set ::route_lock_path $path
+  if {$path eq "none"} {
+    puts "router lock: none, routers may run side by side"
+    return
+  }
   set waited 0
   while {[catch {open $path {WRONLY CREAT EXCL}} file]} {
     if {![catch {open $path} holder_file]} {
@@ -78,5 +83,7 @@ proc route_lock {} {
 }
 
 proc route_unlock {} {
-  file delete $::route_lock_path
+  if {$::route_lock_path ne "none"} {
+    file delete $::route_lock_path
+  }
 }
