@@ -75,9 +75,12 @@ level: route
 
 # revision B is judged against revision A's final layout. The whole run renews its level's rows of
 # runs/signoff.csv, and a second run then applies the release bars against that record, since the
-# command takes --record and --release only in runs of their own
+# command takes --record and --release only in runs of their own. The release run follows only a
+# record run that passed or failed only on listed items (exit 0): after SIGNOFF FAIL its bars
+# cannot pass, and it would add half an hour to the run
 signoff-run: $(BUILD)/final.gds $(if $(filter B,$(REVISION)),build/chest/final.odb)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) --record --out build/signoff/$(SIGNOFF_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) --record --out build/signoff/$(SIGNOFF_NAME) \
+		|| { echo "$(SIGNOFF_NAME): record run failed, release run not started"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) --release --out build/signoff/$(SIGNOFF_NAME)-release
 
 # own checks of what the sign-off command does not measure
