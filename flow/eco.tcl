@@ -116,16 +116,16 @@ check_placement -verbose
 
 # wires of every net whose pins changed or moved go, and the router draws them again
 set after [net_pins]
-set rerouted 0
+set rerouted {}
 dict for {name terms} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend rerouted $name
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: [llength $rerouted] nets to route again"
 
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
@@ -152,7 +152,76 @@ proc unrouted_pin_net {text} {
   return [$iterm getNet]
 }
 
-route_lock
+# CHEST_ECO_ROUTE=nets routes only the changed nets: every other routed net is held as special
+# wiring, which the router keeps clear of and leaves alone, and gets its own wire back afterwards
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point x] [$point y] STRIPE
+        continue
+      }
+      # the router reads a special box as a path along its even side (DRT-0102 when both are odd),
+      # so a box odd both ways goes in as two that overlap by all but one unit
+      set layer [$shape getTechLayer]
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+        odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 STRIPE
+        odb::dbSBox_create $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2 STRIPE
+      } else {
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+      }
+    }
+  }
+  # the router writes back every wire that is attached, and stops on stored access points of pins
+  # that it skips (DRT-0300); guides of a special net stop it too (DRT-0218)
+  $wire detach
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  $net clearGuides
+  $net setSpecial
+  return $wire
+}
+
+proc release_net {net wire} {
+  $net destroySWires
+  $net clearSpecial
+  $wire attach $net
+}
+
+set route_nets [expr {[info exists ::env(CHEST_ECO_ROUTE)] && $::env(CHEST_ECO_ROUTE) eq "nets"}]
+set held [dict create]
+if {$route_nets} {
+  set start [clock seconds]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[$net getName] in $rerouted} continue
+    dict set held [$net getName] [hold_net $net]
+  }
+  puts "eco: [dict size $held] nets held as special wiring in [expr {[clock seconds] - $start}] s"
+}
+
+# the router lock is for whole-die routes, whose 26 GB two routers cannot share
+if {!$route_nets} {
+  route_lock
+}
+set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -165,15 +234,34 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} break
   set net [unrouted_pin_net $output]
   if {$net eq "NULL" || $attempt == 5} {
-    route_unlock
+    if {!$route_nets} {
+      route_unlock
+    }
     error "eco: detailed route stopped: $message"
   }
   puts "eco: detailed route stopped on a pin of [$net getName], whose wires go too"
-  if {[$net getWire] ne "NULL"} {
+  if {[dict exists $held [$net getName]]} {
+    set wire [dict get $held [$net getName]]
+    release_net $net $wire
+    odb::dbWire_destroy $wire
+    dict unset held [$net getName]
+    lappend rerouted [$net getName]
+  } elseif {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-route_unlock
+if {!$route_nets} {
+  route_unlock
+}
+if {$route_nets} {
+  puts "eco: detailed route of [llength $rerouted] nets in [expr {[clock seconds] - $start}] s"
+  dict for {name wire} $held {
+    release_net [$block findNet $name] $wire
+  }
+  report_to eco_nets.rpt {
+    puts [join [lsort $rerouted] \n]
+  }
+}
 
 global_connect
 set unconnected [unconnected_supplies]
