@@ -152,10 +152,35 @@ proc unrouted_pin_net {text} {
   return [$iterm getNet]
 }
 
-# CHEST_ECO_ROUTE=nets routes only the changed nets: every other routed net is held as special
-# wiring, which the router keeps clear of and leaves alone, and gets its own wire back afterwards
+# CHEST_ECO_ROUTE=nets routes only the nets that have lost their wires: every other routed net is
+# held as special wiring, which the router keeps clear of and leaves alone, and gets its own wire back
+# afterwards
+proc hold_box {swire layer x1 y1 x2 y2} {
+  # the router reads a special box as a path along its even side (DRT-0102 when both are odd), so a
+  # box odd both ways goes in as two that overlap by all but one unit
+  if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+    odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 STRIPE
+    odb::dbSBox_create $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2 STRIPE
+  } else {
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+  }
+}
+
+# special wiring gets only the layer's spacing, so the clock's wider rule is drawn into its shapes
+proc rule_margin {rule layer} {
+  if {$rule eq "NULL" || [$layer getType] ne "ROUTING"} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 proc hold_net {net} {
   set wire [$net getWire]
+  set rule [$net getNonDefaultRule]
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -164,32 +189,33 @@ proc hold_net {net} {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point x] [$point y] STRIPE
+      if {![$shape isVia]} {
+        set layer [$shape getTechLayer]
+        set margin [rule_margin $rule $layer]
+        hold_box $swire $layer [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]
         continue
       }
-      # the router reads a special box as a path along its even side (DRT-0102 when both are odd),
-      # so a box odd both ways goes in as two that overlap by all but one unit
-      set layer [$shape getTechLayer]
-      set x1 [$shape xMin]
-      set y1 [$shape yMin]
-      set x2 [$shape xMax]
-      set y2 [$shape yMax]
-      if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
-        odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 STRIPE
-        odb::dbSBox_create $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2 STRIPE
-      } else {
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+      set point [$path_shape cget -point]
+      set x [$point x]
+      set y [$point y]
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $swire $via $x $y STRIPE
+      if {$rule eq "NULL"} continue
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        set margin [rule_margin $rule $layer]
+        if {!$margin} continue
+        hold_box $swire $layer [expr {[$box xMin] + $x - $margin}] [expr {[$box yMin] + $y - $margin}] \
+          [expr {[$box xMax] + $x + $margin}] [expr {[$box yMax] + $y + $margin}]
       }
     }
   }
-  # the router writes back every wire that is attached, and stops on stored access points of pins
-  # that it skips (DRT-0300); guides of a special net stop it too (DRT-0218)
+  # the router rewrites every wire that is attached, stops on the stored access points of pins that
+  # it skips (DRT-0300) and on a special net's guides (DRT-0218)
   $wire detach
   foreach iterm [$net getITerms] {
     $iterm clearPrefAccessPoints
@@ -208,13 +234,20 @@ proc release_net {net wire} {
 set route_nets [expr {[info exists ::env(CHEST_ECO_ROUTE)] && $::env(CHEST_ECO_ROUTE) eq "nets"}]
 set held [dict create]
 if {$route_nets} {
+  # timing is done with, and its graph and parasitics make room for the router
+  sta::clear_sta
   set start [clock seconds]
+  set routed {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[$net getName] in $rerouted} continue
-    dict set held [$net getName] [hold_net $net]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      dict set held [$net getName] [hold_net $net]
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend routed [$net getName]
+    }
   }
-  puts "eco: [dict size $held] nets held as special wiring in [expr {[clock seconds] - $start}] s"
+  puts "eco: [llength $routed] nets to route, [dict size $held] held as special wiring in\
+    [expr {[clock seconds] - $start}] s"
 }
 
 # the router lock is for whole-die routes, whose 26 GB two routers cannot share
@@ -245,7 +278,7 @@ for {set attempt 1} {1} {incr attempt} {
     release_net $net $wire
     odb::dbWire_destroy $wire
     dict unset held [$net getName]
-    lappend rerouted [$net getName]
+    lappend routed [$net getName]
   } elseif {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -254,12 +287,12 @@ if {!$route_nets} {
   route_unlock
 }
 if {$route_nets} {
-  puts "eco: detailed route of [llength $rerouted] nets in [expr {[clock seconds] - $start}] s"
+  puts "eco: detailed route of [llength $routed] nets in [expr {[clock seconds] - $start}] s"
   dict for {name wire} $held {
     release_net [$block findNet $name] $wire
   }
   report_to eco_nets.rpt {
-    puts [join [lsort $rerouted] \n]
+    puts [join [lsort $routed] \n]
   }
 }
 
