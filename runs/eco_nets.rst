@@ -1,0 +1,129 @@
+ECO route of the changed nets only
+==================================
+
+The ECO stage destroys the wires of every net whose pins changed and runs the
+detailed router again. The router then takes the die's other 80,000 nets as
+its own: its first iterations walk and rip up the whole die, 25 minutes each on
+8 threads at 28 GB, and an ECO round takes about an hour (57 minutes of detailed
+route for revision A's 62 nets, 28.5 GB). This run asks whether the router can
+route the changed nets alone and leave every other wire as it was.
+
+Method
+------
+
+With ``CHEST_ECO_ROUTE=nets``, ``flow/eco.tcl`` does the same repair,
+legalisation and global route as before, and then, ahead of the router:
+
+- every net that still has its wire is held: its wire's shapes are copied into
+  special wiring of the net, the net is made special, and its wire is detached
+  from it. The router reads special wiring as fixed metal and routes no special
+  net; it rewrites every wire that is attached to a net, so the held wires are
+  kept off the net until the route is done;
+- the held nets' guides and their pins' stored access points are cleared, since
+  the router stops on both (DRT-0218, DRT-0300);
+- a box of special wiring whose sides are both odd goes in as two boxes, since
+  the router reads special wiring as a path along an even side (DRT-0102).
+
+After the route each held net loses its special wiring and gets its own wire
+back. The router's pin access then looks only at the pins of nets that it
+routes. Nets whose wires are gone, those whose pins changed and those of
+resized cells, are routed as before.
+
+Revision B's routed database and its extracted parasitics, from a build of
+commit b3a37eb, were copied to a build folder of their own and the ECO stage
+run on them with 4 threads (``NUM_CORES=4``), then the final stage, the GDS
+rule of ``flow/flow.mk`` by hand, and sign-off's routing and DRC checks. The
+machine ran other builds beside it.
+
+Results
+-------
+
+.. list-table:: ECO of revision B, changed nets only (commit 8a96afb), against the whole-die route
+   :header-rows: 1
+
+   * - Figure
+     - Changed nets only, 4 threads
+     - Whole die, 8 threads
+   * - repair
+     - 2 cells resized and 5 buffers for slew, 6 resized for setup, 17 hold buffers
+     - the same repair
+   * - nets routed
+     - 65: 46 whose pins changed, 19 of the 8 resized cells, which had no wire left
+     - 46 and every other net of the die
+   * - nets held as special wiring
+     - 80,623, in 22 s
+     -
+   * - pin access
+     - 2 min 12 s
+     - 7 min 55 s
+   * - iterations 0 and 1
+     - 10 min 0 s (108 markers), 12 min 2 s (4)
+     - 23 min 15 s for 90% of iteration 0, then DRT-1231 on an untouched net
+   * - detailed route
+     - 1,554 s (25.9 min), 0 markers after iteration 5
+     - 57 min for revision A's 62 nets
+   * - ECO stage
+     - 30 min 38 s, peak 15.0 GB
+     - about an hour, 28.5 GB (revision A)
+
+The whole-die figures of revision B are from its own ECO log, which stopped on
+DRT-1231; those of revision A from the run that routed its ECO.
+
+Checks of the result:
+
+- the router's DRC report (``reports/eco_route_drc.rpt``) is empty;
+- of the 80,666 nets routed before the ECO, 80,623 have wire data equal entry
+  for entry to the routed database's (opcodes and operands of each wire, read
+  in OpenROAD's Python); the other 43 are routed ones;
+- no signal net of two or more pins is left without a wire;
+- the final stage ran on the result in 4 min 7 s (3.2 GB); setup +5.42 ps and
+  hold +8.09 ps on the flow's extraction. Three pins of one repair buffer's
+  104 µm net (``net13498``) are at 400 to 413 ps of slew against 320: the wire
+  is 111.8 µm, so the repair placed that buffer too far, not the route;
+- the GDS rule wrote ``final.gds`` in 34 s.
+
+Clock nets
+----------
+
+39 nets of the tree (root and trunk) carry the tree's non-default rule, twice
+the layer's spacing. A special net gets only the layer's spacing from the
+router: nine shapes of three routed nets (``net13510``, ``net11199``,
+``u_pursuit.g_lane[0].write_data[24]``) came to 24 nm of a rule's net on M4 and
+M5, where the rule asks 48 and the layer 24. The same three nets kept the
+rule's spacing in the routed database before the ECO. The held shapes of a net
+with a rule are now widened by the rule's extra spacing on each side (commit
+d8357a8). With that, those three nets were routed again on the ECO's result (5
+min 51 s, 5.9 GB): none came nearer a rule's net than its spacing, the router's
+report was empty, and every other wire stayed as it was. Clock nets without a
+rule are held like any other net, and a changed clock net is routed with its
+rule, as before.
+
+Default
+-------
+
+Without the setting the stage routes the whole die as before. Run with the
+router replaced by a stand-in that prints its call, it wrote the same log as
+revision B's earlier ECO up to the route, called the router with the same
+options, and left no router lock behind.
+
+Memory
+------
+
+The router's memory grows with the nets that it routes, not only with its
+threads: in a trial on the routed database with 13 small nets it went from 2.9
+to 5.3 GB, with revision B's 65 nets from 5.3 to 14.7 GB. The ECO session held
+the timing graph and both corners' parasitics through the route; they are now
+released before it, which in a trial left the router 1.6 GB less at its start.
+
+Open
+----
+
+- The clock-rule margin and the release of the timing graph ran on small sets
+  of nets only (three and five nets beside clock trunks, 13 scattered nets),
+  not yet in a whole ECO.
+- Iterations 0 and 1 still visit every tile of the die. With 13 small nets a
+  visit took about a minute, so most of their time here is the routing of the
+  65 nets in the tiles that they cross.
+- A held net keeps its wire even where a moved or resized cell now sits under
+  it, and the router cannot move a held wire. This run had no such marker; one
+  would stay to the router's last iteration.
