@@ -116,16 +116,16 @@ check_placement -verbose
 
 # wires of every net whose pins changed or moved go, and the router draws them again
 set after [net_pins]
-set rerouted {}
+set rerouted 0
 dict for {name terms} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend rerouted $name
+  incr rerouted
 }
-puts "eco: [llength $rerouted] nets to route again"
+puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
@@ -285,8 +285,7 @@ for {set attempt 1} {1} {incr attempt} {
 }
 if {!$route_nets} {
   route_unlock
-}
-if {$route_nets} {
+} else {
   puts "eco: detailed route of [llength $routed] nets in [expr {[clock seconds] - $start}] s"
   dict for {name wire} $held {
     release_net [$block findNet $name] $wire
