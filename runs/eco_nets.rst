@@ -80,7 +80,14 @@ Checks of the result:
   hold +8.09 ps on the flow's extraction. Three pins of one repair buffer's
   104 µm net (``net13498``) are at 400 to 413 ps of slew against 320: the wire
   is 111.8 µm, so the repair placed that buffer too far, not the route;
-- the GDS rule wrote ``final.gds`` in 34 s.
+- the GDS rule wrote ``final.gds`` in 34 s;
+- sign-off's ``routing`` check passed on the final database (5 of 5 items, no
+  open, short or marker, 1,203 s), with the note that it holds nets with a
+  non-default rule to the LEF's spacing, not to the rule's; 515,690 µm of wire,
+  against 515,758 µm after B's detailed route;
+- sign-off's ``drc`` check passed on the GDS (3 of 3 items, 2,548 s), on 84 of
+  the die's 416 windows, with 30,596 markers in the 15 rules that stock blocks
+  break too, which it does not judge.
 
 Clock nets
 ----------
@@ -118,9 +125,11 @@ released before it, which in a trial left the router 1.6 GB less at its start.
 Open
 ----
 
-- The clock-rule margin and the release of the timing graph ran on small sets
-  of nets only (three and five nets beside clock trunks, 13 scattered nets),
-  not yet in a whole ECO.
+- The clock-rule margin and the release of the timing graph were routed only
+  on small sets of nets (three and five nets beside clock trunks, 13 scattered
+  nets). The whole stage as committed ran once more with the router replaced by
+  a stand-in: it held the same 80,623 nets, listed the same 65 to route, and
+  gave every held wire back unchanged (3.6 GB).
 - Iterations 0 and 1 still visit every tile of the die. With 13 small nets a
   visit took about a minute, so most of their time here is the routing of the
   65 nets in the tiles that they cross.
