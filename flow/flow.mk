@@ -10,6 +10,10 @@ SOUTH_BAND = 0
 endif
 NUM_CORES ?= 8
 
+# the ECO routes only the nets that it changed, holding every other wire; CHEST_ECO_ROUTE=die routes
+# the whole die again, as the router does by itself
+CHEST_ECO_ROUTE ?= nets
+
 # revision A's thread count, with which its netlist is made also when revision B asks for it
 CORES_A ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -41,7 +45,7 @@ CHEST_STAMP = $(CHEST_FLOW)/stamp.sh$(if $(STAMPS_ACCEPT), --accept)
 
 CHEST_ENV = env CHEST_REVISION=$(REVISION) CHEST_BUILD=$(abspath $(BUILD)) CHEST_FLOW=$(abspath $(CHEST_FLOW)) \
 	CHEST_CONSTRAINTS=$(abspath $(CHEST_FLOW)/../constraints) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
-	$(if $(CHEST_ECO_ROUTE),CHEST_ECO_ROUTE=$(CHEST_ECO_ROUTE))
+	CHEST_ECO_ROUTE=$(CHEST_ECO_ROUTE)
 
 # run one stage, its log in BUILD/logs
 define chest_stage
@@ -154,11 +158,10 @@ $(BUILD)/route.spef: $(BUILD)/route.odb $(CHEST_STAMPS)/extract.sha
 	$(call chest_stage,extract)
 $(CHEST_STAMPS)/extract.sha: $(CHEST_FLOW)/extract.tcl $(CHEST_COMMON)
 
-# CHEST_ECO_ROUTE=nets routes only the nets that the ECO changed, not the whole die
 $(BUILD)/eco.odb: $(BUILD)/route.spef $(CHEST_STAMPS)/eco.sha
 	$(call chest_stage,eco)
 $(CHEST_STAMPS)/eco.sha: $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
-$(CHEST_STAMPS)/eco.sha: private CHEST_SETTINGS = $(if $(CHEST_ECO_ROUTE),ECO_ROUTE=$(CHEST_ECO_ROUTE))
+$(CHEST_STAMPS)/eco.sha: private CHEST_SETTINGS = ECO_ROUTE=$(CHEST_ECO_ROUTE)
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(CHEST_STAMPS)/final.sha
 	$(call chest_stage,final)

@@ -108,10 +108,12 @@ rule, as before.
 Default
 -------
 
-Without the setting the stage routes the whole die as before. Run with the
-router replaced by a stand-in that prints its call, it wrote the same log as
-revision B's earlier ECO up to the route, called the router with the same
-options, and left no router lock behind.
+The route of the changed nets is now the ECO stage's default, chosen by
+this run, and ``CHEST_ECO_ROUTE=die`` routes the whole
+die as before. Run with the router replaced by a stand-in that prints its
+call, the whole-die branch wrote the same log as revision B's earlier ECO up
+to the route, called the router with the same options, and left no router
+lock behind.
 
 Memory
 ------

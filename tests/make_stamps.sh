@@ -139,8 +139,8 @@ expect "NUM_CORES changed" "$to_route_a" "$(planned second $goals NUM_CORES=3)"
 expect "NUM_CORES back" "" "$(planned second $goals)"
 
 # the ECO's route of the changed nets only, and back
-expect "CHEST_ECO_ROUTE=nets" "$after_eco_a" "$(planned second $goals CHEST_ECO_ROUTE=nets)"
-expect "CHEST_ECO_ROUTE unset again" "" "$(planned second $goals)"
+expect "CHEST_ECO_ROUTE=die" "$after_eco_a" "$(planned second $goals CHEST_ECO_ROUTE=die)"
+expect "CHEST_ECO_ROUTE back to its default" "" "$(planned second $goals)"
 
 # a build from before the stamps, taken as it stands
 rm -rf "$work/build/chest/stamps"

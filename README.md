@@ -69,11 +69,11 @@ figure yet.
 The detailed route of each revision took 106 minutes on 8 threads, both routers
 running side by side (A's alone took 86 minutes in run r06 with fill in place).
 The ECO of A took 59 minutes for 62 changed nets, because every iteration of the
-router walks the whole die. With `CHEST_ECO_ROUTE=nets` the ECO routes only the
-nets that lost their wires and holds every other wire as it was: on revision B's
-routed database 65 nets routed in 26 minutes on 4 threads at 15 GB, with no
-router marker, and every held wire came through byte for byte
-(`runs/eco_nets.rst`).
+router walks the whole die. The ECO stage now routes only the nets that lost
+their wires and holds every other wire as it was: on revision B's routed
+database 65 nets routed in 26 minutes on 4 threads at 15 GB, with no router
+marker, and every held wire came through byte for byte (`runs/eco_nets.rst`).
+`CHEST_ECO_ROUTE=die` routes the whole die again.
 
 ## Use
 
@@ -103,8 +103,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
 revision B in `build/chest-b` from revision A's netlist, with the pins of
 `flow/pins.txt` and the south band ceded, and signs it off as `chest-b`. With
-`CHEST_ECO_ROUTE=nets` the ECO stage routes only the nets that it changed
-instead of the whole die; the setting is part of the ECO stage's stamp.
+`CHEST_ECO_ROUTE=die` the ECO stage routes the whole die instead of the nets
+that it changed; the setting is part of the ECO stage's stamp.
 
 `build/` may be a link to a cache folder. Every stage writes its database,
 reports and log under `build/chest`. A stage is remade when the content of its
@@ -212,10 +212,10 @@ sign-off extracts each corner itself.
   not yet run to its end, so B has no final layout, sign-off, equivalence
   proof against A, own checks or views.
 - The ECO's router walks the whole die in every iteration, so a round takes
-  about an hour at this size, against the aim of 20 minutes. `CHEST_ECO_ROUTE=nets`
-  routes only the changed nets (26 minutes of routing and 31 for the stage, 15 GB,
-  for revision B's 65 nets); it is not yet the default, and its clock-rule margin
-  and the release of the timing graph have run only on small sets of nets.
+  about an hour at this size, against the aim of 20 minutes. The ECO
+  stage now routes only the changed nets (26 minutes of routing and 31 for the
+  stage, 15 GB, for revision B's 65 nets); its clock-rule margin and the release
+  of the timing graph had run only on small sets of nets before run r13.
 - The committed flow lets the two detailed routers take turns on a lock file,
   since each takes about 26 GB. Run r11 routed both at once with the lock
   removed by hand and a 32 GB swap file.
