@@ -152,9 +152,9 @@ proc unrouted_pin_net {text} {
   return [$iterm getNet]
 }
 
-# CHEST_ECO_ROUTE=nets routes only the nets that have lost their wires: every other routed net is
-# held as special wiring, which the router keeps clear of and leaves alone, and gets its own wire back
-# afterwards
+# the router takes only the nets that have lost their wires (CHEST_ECO_ROUTE=nets, the default):
+# every other routed net is held as special wiring, which the router keeps clear of and leaves alone,
+# and gets its own wire back afterwards
 proc hold_box {swire layer x1 y1 x2 y2} {
   # the router reads a special box as a path along its even side (DRT-0102 when both are odd), so a
   # box odd both ways goes in as two that overlap by all but one unit
@@ -231,7 +231,11 @@ proc release_net {net wire} {
   $wire attach $net
 }
 
-set route_nets [expr {[info exists ::env(CHEST_ECO_ROUTE)] && $::env(CHEST_ECO_ROUTE) eq "nets"}]
+set eco_route [expr {[info exists ::env(CHEST_ECO_ROUTE)] ? $::env(CHEST_ECO_ROUTE) : "nets"}]
+if {$eco_route ni {nets die}} {
+  error "eco: CHEST_ECO_ROUTE is nets or die, not $eco_route"
+}
+set route_nets [expr {$eco_route eq "nets"}]
 set held [dict create]
 if {$route_nets} {
   # timing is done with, and its graph and parasitics make room for the router

@@ -161,7 +161,7 @@ $(CHEST_STAMPS)/extract.sha: $(CHEST_FLOW)/extract.tcl $(CHEST_COMMON)
 $(BUILD)/eco.odb: $(BUILD)/route.spef $(CHEST_STAMPS)/eco.sha
 	$(call chest_stage,eco)
 $(CHEST_STAMPS)/eco.sha: $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
-$(CHEST_STAMPS)/eco.sha: private CHEST_SETTINGS = ECO_ROUTE=$(CHEST_ECO_ROUTE)
+$(CHEST_STAMPS)/eco.sha: private CHEST_SETTINGS = $(if $(filter-out nets,$(CHEST_ECO_ROUTE)),ECO_ROUTE=$(CHEST_ECO_ROUTE))
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(CHEST_STAMPS)/final.sha
 	$(call chest_stage,final)
