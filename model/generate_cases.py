@@ -248,7 +248,7 @@ def case_range():
     return case
 
 
-# stop rules, ties and saturation, one frame per row table
+# stop rules, ties, saturation and a moved block maximum, one frame per row table and settings
 def case_limits():
     rng = random.Random(105)
     case = Case("limits")
@@ -262,12 +262,13 @@ def case_limits():
     big_row[17] = model.pack_row_word(-(1 << 22), (1 << 22) - 1)
     big_row[8] = model.pack_row_word((1 << 22) - 1, -(1 << 22))
     big_row[31] = model.pack_row_word((1 << 22) - 1, (1 << 22) - 1)
-    case.rows = [NOMINAL_ROW, zero_row, center_row, big_row]
+    case.rows = [NOMINAL_ROW, zero_row, center_row, big_row, NOMINAL_ROW]
     case.settings = [
         model.Settings(threshold=0, cap=24, shift=11),
         model.Settings(threshold=0, cap=31, shift=6),
         model.Settings(threshold=0x0200, cap=24, shift=11),
         model.Settings(threshold=0, cap=6, shift=0),
+        model.Settings(threshold=16, cap=3, shift=11),
     ]
 
     # ties (three-way with the lowest lag in lane 2, and across lag 0), sixteen taps, zero residual
@@ -322,6 +323,18 @@ def case_limits():
     result = case.expect_frame(frame, case.rows[3], case.settings[3], "saturation")
     check(all(r.residual_saturations for r in result.results), "limits: residual saturation")
     check(all(r.tap_saturations for r in result.results), "limits: tap saturation at shift 0")
+
+    # block maximum moved by a touch, then selected untouched, at a cap of three
+    # the strongest and the weakest path share an odd block, which the second path's window leaves untouched
+    shared = [(40, 56, 140), (100, 120, 200), (185, 165, 20), (-10, -25, 90)]
+    phase_e = [[(first, complex(300, -120)), (weakest, complex(-90, 110)), (second, complex(150, 160))]
+               for first, weakest, second in shared]
+    frame = transmitter.frame(phase_e, noise=1.0)
+    case.both(frame)
+    result = case.expect_frame(frame, case.rows[4], case.settings[4], "moved block maximum")
+    for p, (first, weakest, second) in enumerate(shared):
+        check((first % 256) >> 5 == (weakest % 256) >> 5 and (first % 256) >> 5 & 1, "limits: shared odd block")
+        check(result.results[p].selected == [first % 256, second % 256, weakest % 256], "limits: moved block maximum")
     return case
 
 

@@ -695,17 +695,17 @@ module chest_tb;
   endtask
 
   task automatic run_limits();
-    estimates_expected = 4;
+    estimates_expected = 5;
     start_up();
     load_quarter();
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 5; phase++) begin
       if (phase > 0) disable_when_idle();
       load_row(phase);
       apply_settings(phase);
       send_both(phase);
       wait_estimates(phase + 1);
     end
-    check_counters(0, 0, 0, 4);
+    check_counters(0, 0, 0, 5);
   endtask
 
   task automatic run_settings();
