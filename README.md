@@ -71,6 +71,66 @@ running side by side (A's alone took 86 minutes in run r06 with fill in place).
 The ECO of A took 59 minutes for 62 changed nets, because every iteration of the
 router walks the whole die.
 
+### Surviving mutants
+
+Four mutants survived the sign-off of run r11, and none of them changes a port
+under any input. In all eleven bench runs their ports match those of the
+unchanged RTL in every cycle.
+
+- Mutant 29 drops `!scanning` from the condition that writes the maximum of
+  block 4 (`rtl/chest_select.sv:135`; in the sign-off's netlist it is the
+  loop's copy for block 4), which is then written only while `scan_block[0]`
+  is 0. Outside a scan `scan_block` is always 0. Reset and `scan_start` clear
+  it, it counts only on a merge while `scanning` (lines 40 to 51), and the
+  `iterate_start` that ends `scanning` follows the scan's selection. That
+  selection waits for the scanner, which the eighth merge starts as it takes
+  `scan_block` from 7 back to 0 (lines 153 and 222). In a scan both conditions
+  are the same, and outside one `scan_block[0] == block[0]` holds for block 4
+  anyway. The same change in the copy of an odd block is not equivalent: the
+  block keeps its maximum from the scan through every iteration, and its stale
+  lag wastes an iteration. Every earlier frame passed with block 5's copy,
+  because that iteration added nothing to a tap. The fifth frame of bench run
+  `limits` makes the lost iteration cost a tap. In each channel the first
+  iteration's touch moves the maximum of one odd block to the weakest path,
+  which the third iteration must then select while that block is untouched, at
+  a cap of three. The copy of each odd block changes all 512 bins of that
+  estimate.
+- Mutant 24 holds the clock gate of pursuit lane 0 open. The gate closes only
+  while `busy`, `row_write` and `reset` are all low
+  (`rtl/chest_pursuit.sv:96`). `scan_start` rises in the edge that sets
+  `busy`, `iterate_start` only while the pursuit runs, and `busy` falls only
+  after `done`, which follows the 16 cycles of tap write-out after the stop
+  (lines 227 to 257). By then the lane's step and lag counters have stopped
+  (`rtl/chest_pursuit_lane.sv:68` to 70 and 110 to 111) and its tags have
+  drained. With `scan_start`, `iterate_start`, `running` and `lagging` low,
+  every enable of the lane is low (lines 163 to 182), so an edge that the gate
+  would have held back leaves each register as it is. The exceptions are
+  `returned_offset` and `read_offset` (lines 254 and 255), which follow a
+  `bank_address` that no longer moves, so they can differ only after a core
+  reset too short to settle them. `measure_offset` passes them on only with
+  `write_sample` or `read_sample` (line 293), and the lane's next access
+  reloads them before either tag rises. The mutant costs power only.
+- Mutant 100 loads `bank_address` of lane 0 in every cycle, with
+  `{pair, 6'd0}` when there is no access (`rtl/chest_pursuit_lane.sv:210`).
+  The bank takes the pursuit's address only while `bank_enable` is high
+  (`rtl/chest.sv:236`), and `bank_enable` is loaded from the same
+  `access_enable` in the same edge (line 203), so in those cycles both hold
+  `{pair, access_offset}`. The only other reader is `returned_offset`
+  (line 254). `measure_offset` takes it with `write_sample`, which is
+  `bank_write` one edge later, and takes it as `read_offset` with
+  `read_sample`, which is the access's sample tag three edges later (lines
+  241 to 249 and 291 to 293). Both tags pick the address from a cycle in which
+  `bank_enable` was high.
+- Mutant 104 drops `scan_start` from the scan condition of lane 1's
+  `access_enable` (`rtl/chest_pursuit_lane.sv:163`). `scan_start` rises only
+  in the edge that sets `busy` (`rtl/chest_pursuit.sv:227` to 230), and while
+  `busy` is low every lane is idle with `step` at 0 and `lagging` low. In that
+  cycle the scan branch gives the odd lane `access_enable = (step[0] == ODD)`,
+  which is 0 (line 164). The mutant falls through to branches that need
+  `iterate_start`, which never comes with `scan_start`, or `lagging` (lines 167
+  to 182), and gives 0 as well. From the next cycle on, `running && scanning`
+  selects the scan branch in both.
+
 ## Use
 
 The tools are those of the machine image: the `signoff` command (the
@@ -215,8 +275,5 @@ sign-off extracts each corner itself.
   release run has not been made.
 - The placed cell count is far above the planned 48,000 even at the smallest
   accepted lane count (24), see `runs/r01_first_synthesis.rst`.
-- Four mutants survive and cannot be caught at the ports: a clock gate's
-  enable stuck at 1 (power only), and three in the pursuit whose changed
-  states are never reached or never read.
 - The lock check reports N/A in a clone outside the project's workspace; in
   this checkout `signoff lock` passed.
