@@ -103,13 +103,13 @@ unchanged RTL in every cycle.
   (lines 227 to 257). By then the lane's step and lag counters have stopped
   (`rtl/chest_pursuit_lane.sv:68` to 70 and 110 to 111) and its tags have
   drained. With `scan_start`, `iterate_start`, `running` and `lagging` low,
-  every enable of the lane is low (lines 163 to 182), so an edge that the gate
-  would have held back leaves each register as it is. The exceptions are
-  `returned_offset` and `read_offset` (lines 254 and 255), which follow a
-  `bank_address` that no longer moves, so they can differ only after a core
-  reset too short to settle them. `measure_offset` passes them on only with
-  `write_sample` or `read_sample` (line 293), and the lane's next access
-  reloads them before either tag rises. The mutant costs power only.
+  every enable of the lane is low (lines 116 to 120 and 163 to 182), so an
+  edge that the gate would have held back leaves each register as it is. The
+  exceptions are `returned_offset` and `read_offset` (lines 254 and 255),
+  which follow a `bank_address` that no longer moves, so they can differ only
+  after a core reset too short to settle them. `measure_offset` passes them on
+  only with `write_sample` or `read_sample` (line 293), and the lane's next
+  access reloads them before either tag rises. The mutant costs power only.
 - Mutant 100 loads `bank_address` of lane 0 in every cycle, with
   `{pair, 6'd0}` when there is no access (`rtl/chest_pursuit_lane.sv:210`).
   The bank takes the pursuit's address only while `bank_enable` is high
@@ -124,12 +124,12 @@ unchanged RTL in every cycle.
 - Mutant 104 drops `scan_start` from the scan condition of lane 1's
   `access_enable` (`rtl/chest_pursuit_lane.sv:163`). `scan_start` rises only
   in the edge that sets `busy` (`rtl/chest_pursuit.sv:227` to 230), and while
-  `busy` is low every lane is idle with `step` at 0 and `lagging` low. In that
-  cycle the scan branch gives the odd lane `access_enable = (step[0] == ODD)`,
-  which is 0 (line 164). The mutant falls through to branches that need
-  `iterate_start`, which never comes with `scan_start`, or `lagging` (lines 167
-  to 182), and gives 0 as well. From the next cycle on, `running && scanning`
-  selects the scan branch in both.
+  `busy` is low every lane is idle with `step` at 0 and `lagging` low, as for
+  mutant 24. In that cycle the scan branch gives the odd lane `access_enable =
+  (step[0] == ODD)`, which is 0 (line 164). The mutant falls through to
+  branches that need `iterate_start`, which never comes with `scan_start`, or
+  `lagging` (lines 167 to 182), and gives 0 as well. From the next cycle on,
+  `running && scanning` selects the scan branch in both.
 
 ## Use
 
