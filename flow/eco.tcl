@@ -1,6 +1,10 @@
 source $::env(CHEST_FLOW)/setup.tcl
 
-read_db $build/route.odb
+# the first round repairs the routed database, the second round the first one's result
+set eco_source [expr {[info exists ::env(CHEST_ECO_SOURCE)] ? $::env(CHEST_ECO_SOURCE) : "route"}]
+set eco_target [expr {[info exists ::env(CHEST_ECO_TARGET)] ? $::env(CHEST_ECO_TARGET) : "eco"}]
+
+read_db $build/$eco_source.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(CHEST_FLOW)/read_constraints.tcl
@@ -16,9 +20,9 @@ proc report_to {name body} {
 
 # parasitics of the routed wires at both corners, extracted in a session of their own
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$eco_source.spef
 }
-report_to eco_before.rpt {
+report_to ${eco_target}_before.rpt {
   report_worst_slack -max
   report_worst_slack -min
   report_tns -max
@@ -41,7 +45,7 @@ proc unbuffered_ports {} {
 }
 set unbuffered [unbuffered_ports]
 puts "eco: [llength $unbuffered] ports without a buffer"
-report_to eco_ports.rpt {
+report_to ${eco_target}_ports.rpt {
   puts "ports without a buffer: [llength $unbuffered]"
   puts [join $unbuffered \n]
 }
@@ -52,7 +56,7 @@ report_check_types -max_slew -max_capacitance -violators
 set electrical [string trim [utl::teeStringEnd]]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $electrical eq ""} {
   puts "eco: no violation, the routed database stands"
-  file copy -force $build/route.odb $build/eco.odb
+  file copy -force $build/$eco_source.odb $build/$eco_target.odb
   exit
 }
 
@@ -127,7 +131,7 @@ dict for {name terms} $after {
 }
 puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$eco_target.rpt
 
 # the router can stop on a pin without an access point (DRT-1231), on a net that was not touched:
 # that net's wires go too, and the router runs again
@@ -263,7 +267,7 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
-      -output_drc $build/reports/eco_route_drc.rpt \
+      -output_drc $build/reports/${eco_target}_route_drc.rpt \
       -save_guide_updates \
       -verbose 1
   } message]
@@ -294,7 +298,7 @@ if {!$route_nets} {
   dict for {name wire} $held {
     release_net [$block findNet $name] $wire
   }
-  report_to eco_nets.rpt {
+  report_to ${eco_target}_nets.rpt {
     puts [join [lsort $routed] \n]
   }
 }
@@ -306,4 +310,4 @@ if {[llength $unconnected]} {
 }
 check_placement -verbose
 
-write_db $build/eco.odb
+write_db $build/$eco_target.odb

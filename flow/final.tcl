@@ -1,6 +1,6 @@
 source $::env(CHEST_FLOW)/setup.tcl
 
-read_db $build/eco.odb
+read_db $build/eco2.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(CHEST_FLOW)/read_constraints.tcl

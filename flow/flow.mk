@@ -47,11 +47,11 @@ CHEST_ENV = env CHEST_REVISION=$(REVISION) CHEST_BUILD=$(abspath $(BUILD)) CHEST
 	CHEST_CONSTRAINTS=$(abspath $(CHEST_FLOW)/../constraints) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	CHEST_ECO_ROUTE=$(CHEST_ECO_ROUTE)
 
-# run one stage, its log in BUILD/logs
+# run stage $(1), its log in BUILD/logs, by script $(2) (the stage's name by default) with settings $(3)
 define chest_stage
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	cp $(CHEST_STAMPS)/$(1).sha $(CHEST_STAMPS)/$(1).built
-	$(CHEST_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) $(CHEST_FLOW)/$(1).tcl \
+	$(CHEST_ENV) CHEST_STAGE=$(1) $(3) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) $(CHEST_FLOW)/$(or $(2),$(1)).tcl \
 		> $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 	grep -E '^(global placement|repair|scan chain|scan flops|notch)' $(BUILD)/logs/$(1).log || true
 endef
@@ -163,7 +163,18 @@ $(BUILD)/eco.odb: $(BUILD)/route.spef $(CHEST_STAMPS)/eco.sha
 $(CHEST_STAMPS)/eco.sha: $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
 $(CHEST_STAMPS)/eco.sha: private CHEST_SETTINGS = $(if $(filter-out nets,$(CHEST_ECO_ROUTE)),ECO_ROUTE=$(CHEST_ECO_ROUTE))
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(CHEST_STAMPS)/final.sha
+# the first round's own buffers have no parasitics until they are routed, so a second round repairs
+# what its extracted wires show
+$(BUILD)/eco.spef: $(BUILD)/eco.odb $(CHEST_STAMPS)/eco_extract.sha
+	$(call chest_stage,eco_extract,extract,CHEST_EXTRACT=eco)
+$(CHEST_STAMPS)/eco_extract.sha: $(CHEST_FLOW)/extract.tcl $(CHEST_COMMON)
+
+$(BUILD)/eco2.odb: $(BUILD)/eco.spef $(CHEST_STAMPS)/eco2.sha
+	$(call chest_stage,eco2,eco,CHEST_ECO_SOURCE=eco CHEST_ECO_TARGET=eco2)
+$(CHEST_STAMPS)/eco2.sha: $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
+$(CHEST_STAMPS)/eco2.sha: private CHEST_SETTINGS = $(if $(filter-out nets,$(CHEST_ECO_ROUTE)),ECO_ROUTE=$(CHEST_ECO_ROUTE))
+
+$(BUILD)/final.odb: $(BUILD)/eco2.odb $(CHEST_STAMPS)/final.sha
 	$(call chest_stage,final)
 $(CHEST_STAMPS)/final.sha: $(CHEST_FLOW)/final.tcl $(CHEST_TIMING)
 

@@ -76,7 +76,7 @@ broken() {
 planned() {
   local output
   output=$(run_make "$@" -n 2>&1) || { echo "$output" >&2; broken "make -n $* failed"; return; }
-  grep -oE '[A-Za-z_-]+/stamps/[a-z_]+\.built' <<< "$output" | sed 's|/stamps/|:|; s|\.built$||' | sort -u || true
+  grep -oE '[A-Za-z_-]+/stamps/[a-z0-9_]+\.built' <<< "$output" | sed 's|/stamps/|:|; s|\.built$||' | sort -u || true
 }
 
 # stages that the stubs ran
@@ -104,8 +104,8 @@ prefix() {
   sed "s/[a-z_][a-z_]*/$1:&/g" <<< "$2"
 }
 to_route_a=$(prefix chest "synth floorplan scan_swap pdn global_place scan_stitch place place_picture clock_tree cts global_route
-  detail_route extract eco final klayout_tech gds final_picture")
-after_eco_a=$(prefix chest "eco final gds final_picture")
+  detail_route extract eco eco_extract eco2 final klayout_tech gds final_picture")
+after_eco_a=$(prefix chest "eco eco_extract eco2 final gds final_picture")
 
 # whole build from one checkout
 checkout first
