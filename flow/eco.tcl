@@ -116,6 +116,25 @@ foreach inst $locked {
 }
 puts "eco: [llength $locked] cells held in place"
 
+# footprints of the new and resized cells, in buckets of about 5 um
+set bucket_size [expr {5 * [[$block getTech] getDbUnitsPerMicron]}]
+set footprint_margin [expr {[[$block getTech] getDbUnitsPerMicron] * 36 / 1000}]
+set footprints [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $footprint_margin}]
+  set y1 [expr {[$box yMin] - $footprint_margin}]
+  set x2 [expr {[$box xMax] + $footprint_margin}]
+  set y2 [expr {[$box yMax] + $footprint_margin}]
+  for {set bx [expr {$x1 / $bucket_size}]} {$bx <= $x2 / $bucket_size} {incr bx} {
+    for {set by [expr {$y1 / $bucket_size}]} {$by <= $y2 / $bucket_size} {incr by} {
+      dict lappend footprints $bx,$by [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
 check_placement -verbose
 
 # wires of every net whose pins changed or moved go, and the router draws them again
@@ -229,6 +248,44 @@ proc hold_net {net} {
   return $wire
 }
 
+# a held wire on the lower layers over a new or resized cell would keep the router from its pins
+proc over_footprint {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set bx [expr {$x1 / $::bucket_size}]} {$bx <= $x2 / $::bucket_size} {incr bx} {
+        for {set by [expr {$y1 / $::bucket_size}]} {$by <= $y2 / $::bucket_size} {incr by} {
+          if {![dict exists $::footprints $bx,$by]} continue
+          foreach box [dict get $::footprints $bx,$by] {
+            lassign $box fx1 fy1 fx2 fy2
+            if {$x1 < $fx2 && $x2 > $fx1 && $y1 < $fy2 && $y2 > $fy1} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc release_net {net wire} {
   $net destroySWires
   $net clearSpecial
@@ -246,16 +303,21 @@ if {$route_nets} {
   sta::clear_sta
   set start [clock seconds]
   set routed {}
+  set uncovered 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL" && [over_footprint [$net getWire]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr uncovered
+    }
     if {[$net getWire] ne "NULL"} {
       dict set held [$net getName] [hold_net $net]
     } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend routed [$net getName]
     }
   }
-  puts "eco: [llength $routed] nets to route, [dict size $held] held as special wiring in\
-    [expr {[clock seconds] - $start}] s"
+  puts "eco: [llength $routed] nets to route, $uncovered of them over a new or resized cell,\
+    [dict size $held] held as special wiring in [expr {[clock seconds] - $start}] s"
 }
 
 # the router lock is for whole-die routes, whose 26 GB two routers cannot share
