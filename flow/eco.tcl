@@ -248,7 +248,7 @@ proc hold_net {net} {
   return $wire
 }
 
-# a held wire on the lower layers over a new or resized cell would keep the router from its pins
+# a held wire on M1 or M2 over a new or resized cell would keep the router from its pins
 proc over_footprint {wire} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -263,7 +263,7 @@ proc over_footprint {wire} {
           set via [$shape getVia]
         }
         if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
-      } elseif {[[$shape getTechLayer] getName] ni {M1 M2 M3}} {
+      } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
         continue
       }
       set x1 [$shape xMin]
