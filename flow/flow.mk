@@ -158,8 +158,10 @@ $(BUILD)/route.spef: $(BUILD)/route.odb $(CHEST_STAMPS)/extract.sha
 	$(call chest_stage,extract)
 $(CHEST_STAMPS)/extract.sha: $(CHEST_FLOW)/extract.tcl $(CHEST_COMMON)
 
+# a round with nothing to repair copies its database, whose date the copy keeps
 $(BUILD)/eco.odb: $(BUILD)/route.spef $(CHEST_STAMPS)/eco.sha
 	$(call chest_stage,eco)
+	touch $@
 $(CHEST_STAMPS)/eco.sha: $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
 $(CHEST_STAMPS)/eco.sha: private CHEST_SETTINGS = $(if $(filter-out nets,$(CHEST_ECO_ROUTE)),ECO_ROUTE=$(CHEST_ECO_ROUTE))
 
@@ -171,6 +173,7 @@ $(CHEST_STAMPS)/eco_extract.sha: $(CHEST_FLOW)/extract.tcl $(CHEST_COMMON)
 
 $(BUILD)/eco2.odb: $(BUILD)/eco.spef $(CHEST_STAMPS)/eco2.sha
 	$(call chest_stage,eco2,eco,CHEST_ECO_SOURCE=eco CHEST_ECO_TARGET=eco2)
+	touch $@
 $(CHEST_STAMPS)/eco2.sha: $(CHEST_FLOW)/eco.tcl $(CHEST_TIMING)
 $(CHEST_STAMPS)/eco2.sha: private CHEST_SETTINGS = $(if $(filter-out nets,$(CHEST_ECO_ROUTE)),ECO_ROUTE=$(CHEST_ECO_ROUTE))
 
