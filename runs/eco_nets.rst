@@ -138,3 +138,16 @@ Open
 - A held net keeps its wire even where a moved or resized cell now sits under
   it, and the router cannot move a held wire. This run had no such marker; one
   would stay to the router's last iteration.
+
+Run r13
+-------
+
+In run r13 both revisions took this route, with wires on M1 and M2 over a new
+or resized cell routed again too (commit b3152b7). The router's own report was
+empty after each round, but sign-off's routing check found 9 markers on A and 5
+on B (end-of-line keep-out and spacing on M3 and M4, corner spacing on M2, M4
+and M5), each between a net that the ECO routed and a held wire. The router
+judges special wiring by fewer rules than its own nets, so the held wires need
+a last check with every net released, or a repair of the markers with the held
+nets free. Until that is in the stage, the route of changed nets does not pass
+sign-off. See ``runs/r13_release.rst``.

@@ -12,3 +12,5 @@ r10,7e1612d,24,detailed route of r06's global route (stopped),,,,,,,,,fill moved
 r12,dd62fd7,24,clock tree and global route (sink clusters of 10 over 20 um),0.0050,0,0.0101,0,,79947,,,smaller leaves: first-pass loss at global route -70.7 against -104.6 ps; same end slack; 438 more cells; adopted after r11's clock-slew miss
 r11,dd62fd7,24,revision A routed and signed off (record run),0.0047,0,0.0081,0,0,79541,16947,49.8,SIGNOFF FAIL on clock slew at TT only (61.8 ps on 3 pins); slew and setup of r06 closed; detailed route 106 min beside B's router
 r11,dd62fd7,24,revision B routed in detail; ECO stopped (DRT-1231),-0.0222,-0.0577,-0.0063,0,0,76190,,,flow's extraction after detailed route; not signed off
+r13,8f6bf7d,24,revision A from a clean checkout (record run; clone brought forward during the run),0.0086,0,0.0074,0,0,79999,17018,50.0,SIGNOFF FAIL on routing only (9 router-rule markers beside wires held by the changed-nets ECO); clock slew 57.6 ps closed; ECO 25 min in two rounds against 59
+r13,8f6bf7d,24,revision B from a clean checkout (record run),0.0074,0,0.0053,0,0,80391,17055,53.3,SIGNOFF FAIL on routing (5 markers) and clock slew 118.6 ps behind pursuit lane 1's gate; frozen and equivalence with A passed; first sign-off of B

@@ -1,16 +1,31 @@
 name,figure,value
 chest,bench_frame_cycles,23413
 chest,bench_iteration_cycles,65
-chest,cell_area_um2,10111.3
+chest,cell_area_um2,10182.8
 chest,core_area_um2,39507.7
 chest,die_area_um2,41293.5
 chest,excepted_endpoints,532
 chest,exceptions,14
-chest,hold_slack_ns,0.008052
+chest,hold_slack_ns,0.007379
 chest,max_delays_ns,1
 chest,period_ns,1
-chest,power_mw,102.996
-chest,setup_slack_ns,0.004654
+chest,power_mw,105.054
+chest,setup_slack_ns,0.008565
 chest,synth_cells,76226
 chest,timed_endpoints,31152
-chest,wire_length_um,489465
+chest,wire_length_um,485494
+chest-b,bench_frame_cycles,23413
+chest-b,bench_iteration_cycles,65
+chest-b,cell_area_um2,10225.4
+chest-b,core_area_um2,37460.7
+chest-b,die_area_um2,39211.5
+chest-b,excepted_endpoints,532
+chest-b,exceptions,14
+chest-b,hold_slack_ns,0.005334
+chest-b,max_delays_ns,1
+chest-b,period_ns,1
+chest-b,power_mw,105.368
+chest-b,setup_slack_ns,0.007391
+chest-b,synth_cells,76226
+chest-b,timed_endpoints,31152
+chest-b,wire_length_um,515705

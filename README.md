@@ -11,73 +11,78 @@ revision A on an L-shaped outline of 257.04 x 160.65 µm whose north-east notch
 holds the equalizer, and revision B, which cedes an 8.10 µm band along the
 south edge.
 
-| Revision A (`chest`), final layout | Revision B (`chest-b`), detailed route before its ECO |
+| Revision A (`chest`), final layout | Revision B (`chest-b`), final layout |
 |---|---|
-| ![routed design, revision A](runs/r11_final_a.png) | ![routed design, revision B](runs/r11_route_b.png) |
+| ![routed design, revision A](runs/r13_final_a.png) | ![routed design, revision B](runs/r13_final_b.png) |
 
-Both pictures are of run r11: capture SRAMs at the west edge, correlation banks
+Both pictures are of run r13: capture SRAMs at the west edge, correlation banks
 along the south edge, rebuild tables against the notch. B's die starts 8.10 µm
 higher, where A's south band lies. Fill, taps and layers M5 and above are
-hidden. B has no final layout yet, so its picture is of the routed database
-before the ECO, drawn by `flow/picture.py` from a DEF written by hand.
+hidden.
 
 ## Status
 
-Revision A is routed and checked in run r11, one `make signoff` in a fresh
-clone of commit dd62fd7 with an empty build folder (record
-`runs/r11_release.rst`). Its sign-off run with `--record` ended **SIGNOFF
-FAIL**: 26 checks passed and `clocks` failed, because 3 of 7,318 clock pins
-reach 61.8 ps of slew at TT against the limit of 60 ps. Revision B is routed
-in the same run but not signed off, because its ECO stopped on a pin without
-an access point. Neither level is signed off, and release 1.0 has not been
-cut. The open items stand in `signoff/pending` with their figures.
+Both revisions were laid out and signed off in run r13, one `make signoff` in
+a fresh clone of commit b3a37eb with an empty build folder, which was brought
+forward to commit 8f6bf7d while it ran (record `runs/r13_release.rst`). Neither
+level is signed off, and release 1.0 has not been cut:
+
+- `chest` (A): **SIGNOFF FAIL**, 26 checks passed, `routing` failed on 9
+  router-rule markers. Timing, slew, clock slew, power, IR drop, DRC and LVS
+  passed.
+- `chest-b` (B): **SIGNOFF FAIL**, 26 checks passed, `routing` failed on 5
+  markers and `clocks` on the clock slew behind one clock gate. `frozen`
+  (logic, ports and pin order of A) and `equiv` passed.
+
+The routing markers of both come from the new ECO route of the changed nets
+only, and the open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Every figure of revision A comes from run r11 (flow of commit dd62fd7, sign-off
-at commit 00a868e) unless the row says otherwise. Revision B has no sign-off
-figure yet.
+Every figure comes from the record runs of run r13 (sign-off at commit 8f6bf7d)
+unless the row says otherwise.
 
-| Target | Limit | Revision A, run r11 | Revision B, run r11 | Source |
+| Target | Limit | Revision A, run r13 | Revision B, run r13 | Source |
 |---|---|---|---|---|
-| frame interval, sustained workload | 25,000 cycles | 23,413 | same netlist | sign-off `bench`, `goals` |
-| frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | same netlist | sign-off `bench` |
-| pursuit iteration | 80 cycles | 65 | same netlist | sign-off `bench`, `goals` |
-| setup, `func` at SS / TT / FF | ≥ 0 | +4.7 / +181.9 / +278.9 ps | −22.2 ps at SS after detailed route (flow's extraction), before ECO | sign-off `slack` |
-| hold, `func` at SS / TT / FF | ≥ 0 | +17.0 / +14.7 / +8.1 ps | −6.3 ps at FF before ECO (flow's extraction) | sign-off `slack` |
-| setup, `shift` at SS / TT / FF | ≥ 0 | +758.9 / +833.4 / +878.9 ps | not run | sign-off `slack` |
-| hold, `shift` at SS / TT / FF | ≥ 0 | +17.0 / +14.7 / +8.1 ps | not run | sign-off `slack` |
-| TNS, every mode and corner | 0 | 0 | not run | sign-off `slack` |
-| clock slew at TT | 60 ps | **61.8 ps on 3 of 7,318 pins** | not run | sign-off `clocks` |
-| port registers off the mean arrival | 50 ps | 17.8 ps (`clk`), 4.9 ps (`ring_clk`) at SS | not run | sign-off `clocks`, `make clock-check` |
-| SRAM clock pins off the register mean | 50 ps | −2.0 to +27.8 ps at SS | not run | `make clock-check` |
-| slew, capacitance and fanout at every pin | sign-off `electrical` | met | 10 nets over before ECO (worst 327.5 ps) | sign-off `electrical` |
-| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 49.8% (west arm 51.4%, east arm 44.7%) | 53.1% after global route (run r07) | `make layout-check` |
-| die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² by its floorplan, not yet signed off | sign-off `goals`, `placement` |
-| SLVT share of cells | 25% | 2.2% (1,783 of 79,541) | 0.8% after placement | `make layout-check` |
-| placed cells | about 48,000 planned | 79,541 (76,226 synthesized) | 76,190 after placement | sign-off `placement`, `size` |
-| static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), 2.30% on VSS, SRAM currents estimated | not run | sign-off `ir` |
-| power, sustained workload at TT | none | 103.0 mW, leakage 1.76 mW, mostly SRAM estimates | not run | sign-off `power` |
-| routing | no opens, shorts or router markers | 0 of 80,387 nets open, 0 shorts, 0 markers; 489,465 µm of wire, 821,419 vias | 0 markers after detailed route, 515,758 µm | sign-off `routing` |
-| DRC | no marker beyond a stock block's | 0 judged (32,468 in the rules that stock blocks break) | not run | sign-off `drc` |
-| LVS | clean | clean, SRAMs as black boxes | not run | sign-off `lvs` |
-| equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | not run | sign-off `equiv` |
+| frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | sign-off `bench`, `goals` |
+| frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | sign-off `bench` |
+| pursuit iteration | 80 cycles | 65 | 65 | sign-off `bench`, `goals` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +8.6 / +189.9 / +283.0 ps | +7.4 / +185.2 / +268.3 ps | sign-off `slack` |
+| hold, `func` at SS / TT / FF | ≥ 0 | +23.8 / +13.1 / +7.4 ps | +25.1 / +14.2 / +5.3 ps | sign-off `slack` |
+| setup, `shift` at SS / TT / FF | ≥ 0 | +762.3 / +837.0 / +880.4 ps | +751.0 / +830.5 / +876.3 ps | sign-off `slack` |
+| hold, `shift` at SS / TT / FF | ≥ 0 | +23.8 / +13.1 / +7.4 ps | +25.1 / +14.2 / +5.3 ps | sign-off `slack` |
+| TNS, every mode and corner | 0 | 0 | 0 | sign-off `slack` |
+| clock slew at TT | 60 ps | 57.6 ps | **118.6 ps on 48 of 7,318 pins** | sign-off `clocks` |
+| port registers off the mean arrival | 50 ps | 14.9 ps (`clk`) at SS | 17.9 ps (`clk`) at SS | sign-off `clocks` |
+| port registers off the mean, own check | 30 ps | **38.0 ps** at the first stage of the core reset synchronizer, others within 30 ps | **33.2 ps**, the same register | `make clock-check` |
+| SRAM clock pins off the register mean | 50 ps | −1.8 to +33.2 ps | within 50 ps | `make clock-check` |
+| slew, capacitance and fanout at every pin | sign-off `electrical` | met | met | sign-off `electrical` |
+| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.9%) | 53.3% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
+| die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
+| SLVT share of cells | 25% | 2.6% (2,092 of 79,999) | 3.3% (2,619 of 80,391) | `make layout-check` |
+| placed cells | about 48,000 planned | 79,999 (76,226 synthesized) | 80,391 | sign-off `placement`, `size` |
+| static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), 2.30% on VSS, SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
+| power, sustained workload at TT | none | 105.1 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.78 mW | sign-off `power` |
+| routing | no opens, shorts or router markers | 0 of 80,748 nets open, 0 shorts, **9 markers**; 485,494 µm, 818,095 vias | 0 of 81,118 open, 0 shorts, **5 markers**; 515,705 µm | sign-off `routing` |
+| DRC | no marker beyond a stock block's | 0 judged (32,081 in the rules that stock blocks break) | 0 judged (30,467) | sign-off `drc` |
+| LVS | clean | clean, SRAMs as black boxes | clean | sign-off `lvs` |
+| equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | proved, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
 | lines and branches covered | 90% | 100% and 100% | same RTL | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | same RTL | sign-off `mutants` |
-| own checks: scan shift, reset state, placed design, clock arrival | pass | pass | not run | `make checks` |
+| own checks: scan shift, reset state, placed design | pass | pass | pass | `make checks` |
 
-The detailed route of each revision took 106 minutes on 8 threads, both routers
-running side by side (A's alone took 86 minutes in run r06 with fill in place).
-The ECO of A took 59 minutes for 62 changed nets, because every iteration of the
-router walks the whole die. The ECO stage now routes only the nets that lost
-their wires and holds every other wire as it was: on revision B's routed
-database 65 nets routed in 26 minutes on 4 threads at 15 GB, with no router
-marker, and every held wire came through byte for byte (`runs/eco_nets.rst`).
+Both detailed routes ran side by side without the router lock and took 114.8
+(A) and 111.9 (B) minutes on 8 threads each, peaking at 25.3 and 24.9 GB with
+up to 15 GB of swap (run r11: 106 minutes each). The ECO stage now routes only
+the nets that it changes and holds every other wire as special wiring, except
+wires on M1 and M2 over a new or resized cell (`runs/eco_nets.rst`). A second
+round repairs what the first round's own wires show. In run r13 A's two rounds
+took 25 minutes at 15.0 GB against run r11's 59 minutes at 28.5 GB.
 `CHEST_ECO_ROUTE=die` routes the whole die again.
 
 ### Surviving mutants
 
-Four mutants survived the sign-off of run r11, and none of them changes a port
+Four mutants survived the sign-offs of runs r11 and r13, and none of them changes a port
 under any input. In all eleven bench runs their ports match those of the
 unchanged RTL in every cycle.
 
@@ -223,14 +228,12 @@ macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
 pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
 merged in at the top. The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. In run r11 the views of A were written with the GDS
-of the earlier rule (empty SRAM cells), and every read-back passed: the LEF and
-the Liberty model of each corner in OpenROAD, both netlists, the GDS against
-the LEF, the stand-alone SDC, and the timing below. The timing read-back first
-failed in the run because the sign-off report did not yet exist, and passed
-when run again on the same views. The new GDS rule was run on r11's final
-layout by hand, and its read-back passed with each SRAM's abstract, and failed
-on the GDS with empty cells, as it must. Revision B has no views yet.
+section Hand-off views. In run r13 the views of both revisions were written,
+with each SRAM as its abstract in the GDS, and their read-back ran after the
+sign-off in each level's make (see `runs/r13_release.rst`). The table below is
+of run r11, when the views of A were written with empty SRAM cells and every
+read-back passed: the LEF and the Liberty model of each corner in OpenROAD,
+both netlists, the GDS against the LEF, the stand-alone SDC, and the timing.
 
 | Mode, corner | Setup, views | Setup, sign-off | Hold, views | Hold, sign-off |
 |---|---|---|---|---|
@@ -260,29 +263,35 @@ sign-off extracts each corner itself.
 
 ## Open items
 
-- Clock slew at TT of revision A, 61.8 ps on 3 clock pins against 60 ps (run
-  r11). The three are the far sinks of one leaf (`clknet_leaf_189_clk_regs`, a
-  BUFx8 with 21 sinks over 40 µm) in the multiplier of pursuit pair 0. The
-  tree now builds leaves of at most 10 sinks over 20 µm. Run r12 took that
-  tree through global route at the same slack, with 438 more cells, but it has
-  not been routed.
-- Revision B is routed (run r11, no router marker), but its ECO route stopped
-  after 23 minutes with DRT-1231 on an untouched scan link. The ECO stage now
-  destroys such a net's wires and routes again (five tries). That branch has
-  not yet run to its end, so B has no final layout, sign-off, equivalence
-  proof against A, own checks or views.
-- The ECO's router walks the whole die in every iteration, so a round takes
-  about an hour at this size, against the aim of 20 minutes. The ECO
-  stage now routes only the changed nets (26 minutes of routing and 31 for the
-  stage, 15 GB, for revision B's 65 nets); its clock-rule margin and the release
-  of the timing graph had run only on small sets of nets before run r13.
-- The committed flow lets the two detailed routers take turns on a lock file,
-  since each takes about 26 GB. Run r11 routed both at once with the lock
-  removed by hand and a 32 GB swap file.
-- `make signoff` now signs a level off in two runs, the record and then the
-  release bars, because the command refuses `--record` with `--release`. The
-  release run has not been made.
+- Clock slew of revision B at TT, 118.6 ps against 60 ps on 48 of 7,318
+  clock pins (run r13), the leaves behind pursuit lane 1's clock gate. The
+  lane's row SRAM takes its clock buffer from the net that feeds the nearest
+  leaf buffer, and that buffer is placed beside the SRAM's pin, 37 µm from the
+  net's driver (`clknet_3_3_0_u_pursuit.g_lane[1].lane_clk`, a BUFx12f that
+  also drives two BUFx16f leaves). The long, heavily loaded net slows the
+  edges of every leaf behind it. Placing the SRAM's buffer beside the feeding
+  net's driver instead, so that the long wire lies on the SRAM's own leaf, is
+  the fix to try. It has not been made.
+- The own clock arrival check fails on both revisions (run r13): the first
+  stage of the core reset synchronizer, `u_core_reset.stage1`, is clocked
+  38.0 ps (A) and 33.2 ps (B) before the mean at SS, against the check's 30 ps.
+  `rst_n` has no port budget (the SDC times it by a maximum delay of 1 ns),
+  so sign-off's port check does not count this register, and every other
+  port register is within 30 ps.
+- Release 1.0 has not been cut. The release runs of `make signoff` follow a
+  record run that passes, and run r13's record runs ended after the time that
+  this landing left for them (see Status).
+- Run r13 is one `make signoff` from a clean checkout, but the clone was
+  brought forward during the run and its ECO stages were started again
+  (`runs/r13_release.rst`). A run of one commit from start to end is still to
+  be made.
+- Detailed route takes about 26 GB for each revision. Both routers run side by
+  side only with `CHEST_ROUTE_LOCK=none` and a swap file; the committed default
+  lets them take turns on a lock file.
 - The placed cell count is far above the planned 48,000 even at the smallest
   accepted lane count (24), see `runs/r01_first_synthesis.rst`.
+- CI took 1,972 s at the last landing (commit 8acdbbe), above the 20-minute
+  aim. Global placement with its repair, which CI must run as the flow does,
+  takes about 20 minutes of it.
 - The lock check reports N/A in a clone outside the project's workspace; in
   this checkout `signoff lock` passed.
