@@ -256,8 +256,11 @@ stage of the core reset synchronizer only::
    FAIL clk at ss: port register u_core_reset.stage1$_DFF_P_/CLK is 38.0 ps off the mean, over 30 ps   (A)
    FAIL clk at ss: port register u_core_reset.stage1$_DFF_P_/CLK is 33.2 ps off the mean, over 30 ps   (B)
 
-``make views`` wrote the views of both revisions. Their read-back
-(``make views-check``) follows the sign-off in the level's make.
+``make views`` wrote the views of both revisions, and ``make views-check``
+read them back after the sign-off in each level's make. Every read-back passed
+on both: LEF and Liberty at SS, TT and FF in OpenROAD, both netlists, the GDS
+against the LEF, and the timing in OpenSTA against sign-off (within 1.4 ps,
+for example B's ``shift`` hold at FF +6.7 ps against +5.3 ps).
 
 Not run in r13: the release runs (the record runs failed), ``make
 checks-fail`` on either revision.

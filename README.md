@@ -229,22 +229,21 @@ pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
 merged in at the top. The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
 section Hand-off views. In run r13 the views of both revisions were written,
-with each SRAM as its abstract in the GDS, and their read-back ran after the
-sign-off in each level's make (see `runs/r13_release.rst`). The table below is
-of run r11, when the views of A were written with empty SRAM cells and every
-read-back passed: the LEF and the Liberty model of each corner in OpenROAD,
-both netlists, the GDS against the LEF, the stand-alone SDC, and the timing.
+with each SRAM as its abstract in the GDS, and every read-back passed on both:
+the LEF and the Liberty model of each corner in OpenROAD around the small top,
+both netlists against the layout, the GDS's pins and size against the LEF, and
+the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below.
 
-| Mode, corner | Setup, views | Setup, sign-off | Hold, views | Hold, sign-off |
+| Mode, corner | A setup, views / sign-off | A hold, views / sign-off | B setup, views / sign-off | B hold, views / sign-off |
 |---|---|---|---|---|
-| `func`, SS | +7.0 | +4.7 | +17.0 | +17.0 |
-| `func`, FF | +280.1 | +278.9 | +8.1 | +8.1 |
-| `shift`, SS | +758.9 | +758.9 | +28.1 | +17.0 |
-| `shift`, FF | +878.9 | +878.9 | +8.1 | +8.1 |
+| `func`, SS | +8.6 / +8.6 | +23.8 / +23.8 | +7.4 / +7.4 | +25.1 / +25.1 |
+| `func`, FF | +283.3 / +283.0 | +7.6 / +7.4 | +268.2 / +268.3 | +5.3 / +5.3 |
+| `shift`, SS | +762.3 / +762.3 | +23.8 / +23.8 | +751.0 / +751.0 | +25.3 / +25.1 |
+| `shift`, FF | +880.4 / +880.4 | +8.0 / +7.4 | +876.3 / +876.3 | +6.7 / +5.3 |
 
-Times are in ps, from OpenSTA on the views' netlist, SPEF and SDC against the
-sign-off of run r11. The views' SPEF is the flow's single extraction, while
-sign-off extracts each corner itself.
+Times are in ps, from OpenSTA on the views against the sign-off of run r13.
+The views' SPEF is the flow's single extraction, while sign-off extracts each
+corner itself.
 
 ## Layout of the repository
 
