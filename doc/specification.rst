@@ -993,8 +993,11 @@ The sinks are the flops, the clock gates and the clock pins of the 13 macros.
 The tree builder would give the macros a tree of their own, which in this kit
 arrives well ahead of the flops. The clock tree script therefore takes the
 macro clock pins off their nets before CTS, and afterwards gives each macro a
-leaf buffer of its own, fed from the net that feeds the nearest leaf buffer of
-the same clock net. A macro then sits at the depth of the flops around it. The
+leaf buffer of its own, a BUFx16f fed from the net that feeds the nearest leaf
+buffer of the same clock net and placed halfway between that leaf and the
+macro's clock pin, so that neither the feeding net nor the macro's own net
+carries the whole distance. A macro then sits at the depth of the flops around
+it. The
 budgets from and into an SRAM assume no skew between the macro and its
 registers.
 

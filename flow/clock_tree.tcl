@@ -40,7 +40,11 @@ clock_tree_synthesis \
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # each sram gets a leaf buffer of its own, driven by the net that feeds the nearest leaf buffer of clk,
-# so that it sits at the depth of the flops around it
+# so that it sits at the depth of the flops around it. The buffer stands halfway between that leaf and
+# the sram pin, so that the long wire is shared: placed beside the sram pin, it drew the feeding net up
+# to 37 um further, and 48 flops behind that net saw 118.6 ps of slew at TT (revision B, run r13);
+# placed beside the leaf, the wire to the pin gave the sram up to 72 ps at SS on placement's estimate,
+# and 41 ps halfway
 proc tree_buffers {net} {
   set found {}
   set nets [list $net]
@@ -71,6 +75,9 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+# the strongest clock buffer, since it drives up to 25 um of wire and the sram's 25 fF clock pin
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
 # a gated net small enough to have no buffer takes the sram as it is
 foreach {iterm net_name} $sram_clocks {
   set sram [$iterm getInst]
@@ -95,15 +102,17 @@ foreach {iterm net_name} $sram_clocks {
     }
   }
   regsub -all {[^A-Za-z0-9_]} [$sram getName] _ name
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$name"]
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$name"]
   set net [odb::dbNet_create $block "clknet_sram_$name"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {$pin_x - 2000}] $pin_y
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "%s clock from beside %s, %.1f um away" [$sram getName] [$nearest getName] [expr {$distance / 1000.0}]]
+  puts [format "%s clock from the net of %s, %.1f um away, buffered halfway" [$sram getName] [$nearest getName] \
+    [expr {$distance / 1000.0}]]
 }
 global_connect
 
