@@ -145,8 +145,20 @@ $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb $(CHEST_STAMPS)/cts.sha
 	$(call chest_stage,cts)
 $(CHEST_STAMPS)/cts.sha: $(CHEST_FLOW)/cts.tcl $(CHEST_TIMING)
 
+# the setup repair of a later round can stop with signal 11 (revision B, run r14); the stage then
+# runs again with its later rounds repairing setup by sizing alone, the first attempt's log kept
 $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(CHEST_STAMPS)/global_route.sha
-	$(call chest_stage,global_route)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	cp $(CHEST_STAMPS)/global_route.sha $(CHEST_STAMPS)/global_route.built
+	$(CHEST_ENV) CHEST_STAGE=global_route $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) \
+		$(CHEST_FLOW)/global_route.tcl > $(BUILD)/logs/global_route.log 2>&1 || { \
+		grep -q 'Signal 11 received' $(BUILD)/logs/global_route.log || { tail -40 $(BUILD)/logs/global_route.log; exit 1; }; \
+		mv $(BUILD)/logs/global_route.log $(BUILD)/logs/global_route_signal_11.log; \
+		echo "global route: signal 11, run again with later rounds by sizing alone"; \
+		$(CHEST_ENV) CHEST_STAGE=global_route CHEST_GR_LATER_SIZING=1 $(OPENROAD) -exit -no_init -no_splash \
+			-threads $(NUM_CORES) $(CHEST_FLOW)/global_route.tcl > $(BUILD)/logs/global_route.log 2>&1 || { \
+			tail -40 $(BUILD)/logs/global_route.log; exit 1; }; }
+	grep -E '^(repair)' $(BUILD)/logs/global_route.log || true
 $(CHEST_STAMPS)/global_route.sha: $(CHEST_FLOW)/global_route.tcl $(CHEST_TIMING)
 
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(CHEST_STAMPS)/detail_route.sha

@@ -34,6 +34,10 @@ report_to global_route_before_repair.rpt {
 # the nets that a repair changes are routed again only after it, and came back longer than the
 # repair had estimated (run r11 lost 85 ps of setup that way), so the repair runs again on the new
 # routes until they hold
+# the setup repair of revision B's second round stopped with signal 11 (run r14, the same at each
+# start); the flow then runs this stage again with CHEST_GR_LATER_SIZING=1, and the rounds after the
+# first repair setup by sizing alone. Without it, nothing changes
+set later_sizing [expr {[info exists ::env(CHEST_GR_LATER_SIZING)] && $::env(CHEST_GR_LATER_SIZING)}]
 set start [clock seconds]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
@@ -43,7 +47,9 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # a net that the repair itself has just buffered has no global route yet, and rebuffering it again
   # stops the repair (RSZ-0074, seen on revision B); the repair then goes on by sizing alone
-  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100} message]} {
+  if {$round > 1 && $later_sizing} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
+  } elseif {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100} message]} {
     puts "setup repair stopped: $message"
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
   }
