@@ -1,3 +1,26 @@
+# the router's checker over boxes of a database, when the ECO runs this script in a session of its
+# own for it: run in the ECO's session, the checker kept 12 GB after 17 boxes and made the next route
+# read three times the pin groups
+if {[info exists ::env(CHEST_CHECK_DB)]} {
+  set_thread_count $::env(NUM_CORES)
+  read_db $::env(CHEST_CHECK_DB)
+  set stream [open $::env(CHEST_CHECK_BOXES)]
+  set boxes [split [string trim [read $stream]] \n]
+  close $stream
+  set index 0
+  foreach box $boxes {
+    incr index
+    set file $::env(CHEST_CHECK_DB).$index.rpt
+    file delete $file
+    drt::check_drc -box $box -output_file $file
+    if {![file exists $file]} {
+      error "eco check: the router's checker wrote no report for box $index"
+    }
+  }
+  puts "eco check: [llength $boxes] boxes checked"
+  exit
+}
+
 source $::env(CHEST_FLOW)/setup.tcl
 
 # the first round repairs the routed database, the second round the first one's result
@@ -320,48 +343,267 @@ if {$route_nets} {
     [dict size $held] held as special wiring in [expr {[clock seconds] - $start}] s"
 }
 
-# the router lock is for whole-die routes, whose 26 GB two routers cannot share
-if {!$route_nets} {
-  route_lock
-}
-set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $build/reports/${eco_target}_route_drc.rpt \
-      -save_guide_updates \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set net [unrouted_pin_net $output]
-  if {$net eq "NULL" || $attempt == 5} {
-    if {!$route_nets} {
-      route_unlock
+# the router lock is for whole-die routes, whose 26 GB two routers cannot share; a route that stops
+# on a pin without an access point (DRT-1231) loses that net's wires too, and runs again
+proc route_changed {report} {
+  if {!$::route_nets} {
+    route_lock
+  }
+  set start [clock seconds]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $::build/reports/$report \
+        -save_guide_updates \
+        -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set net [unrouted_pin_net $output]
+    if {$net eq "NULL" || $attempt == 5} {
+      if {!$::route_nets} {
+        route_unlock
+      }
+      error "eco: detailed route stopped: $message"
     }
-    error "eco: detailed route stopped: $message"
+    puts "eco: detailed route stopped on a pin of [$net getName], whose wires go too"
+    if {[dict exists $::held [$net getName]]} {
+      set wire [dict get $::held [$net getName]]
+      release_net $net $wire
+      odb::dbWire_destroy $wire
+      dict unset ::held [$net getName]
+      lappend ::routed [$net getName]
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  puts "eco: detailed route stopped on a pin of [$net getName], whose wires go too"
-  if {[dict exists $held [$net getName]]} {
-    set wire [dict get $held [$net getName]]
-    release_net $net $wire
-    odb::dbWire_destroy $wire
-    dict unset held [$net getName]
-    lappend routed [$net getName]
-  } elseif {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {!$::route_nets} {
+    route_unlock
+  } else {
+    puts "eco: detailed route of [llength $::routed] nets in [expr {[clock seconds] - $start}] s"
+    dict for {name wire} $::held {
+      release_net [[ord::get_db_block] findNet $name] $wire
+    }
+    set ::held [dict create]
   }
 }
-if {!$route_nets} {
-  route_unlock
-} else {
-  puts "eco: detailed route of [llength $routed] nets in [expr {[clock seconds] - $start}] s"
-  dict for {name wire} $held {
-    release_net [$block findNet $name] $wire
-  }
+route_changed ${eco_target}_route_drc.rpt
+if {$route_nets} {
   report_to ${eco_target}_nets.rpt {
     puts [join [lsort $routed] \n]
+  }
+}
+
+# The router judges held wires by the special-wiring rules only: run r13 left corner spacing and
+# end-of-line keep-out markers between rerouted nets and held ones, which its own report did not
+# show. So its checker runs again around every rerouted net once all wires are back as they were;
+# the nets of each marker lose their wires and are routed once more, on guides drawn from their old
+# wires, with every other net held. Markers that remain after the last round are listed, and
+# sign-off judges them.
+
+# boxes of a wire's shapes, in database units
+proc wire_shapes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+# markers of the router's checker around the named nets, each as {rule layer x y nets}
+proc check_nets {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin $dbu
+  set die [$block getDieArea]
+  # the checker's time and memory follow the area that it reads (the whole die took 8 minutes and
+  # 39 GB, a box of 36 um2 8 s and 1.7 GB): so the die is cut into squares of 50 um, and each square
+  # is checked over the bounding box of the nets' shapes in it, 1 um wider on every side
+  set cell [expr {50 * $dbu}]
+  set cells [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    foreach box [wire_shapes [$net getWire]] {
+      lassign $box x1 y1 x2 y2
+      for {set cx [expr {$x1 / $cell}]} {$cx <= $x2 / $cell} {incr cx} {
+        for {set cy [expr {$y1 / $cell}]} {$cy <= $y2 / $cell} {incr cy} {
+          set bx1 [expr {max($x1, $cx * $cell)}]
+          set by1 [expr {max($y1, $cy * $cell)}]
+          set bx2 [expr {min($x2, ($cx + 1) * $cell)}]
+          set by2 [expr {min($y2, ($cy + 1) * $cell)}]
+          if {[dict exists $cells $cx,$cy]} {
+            lassign [dict get $cells $cx,$cy] ux1 uy1 ux2 uy2
+            set bx1 [expr {min($bx1, $ux1)}]
+            set by1 [expr {min($by1, $uy1)}]
+            set bx2 [expr {max($bx2, $ux2)}]
+            set by2 [expr {max($by2, $uy2)}]
+          }
+          dict set cells $cx,$cy [list $bx1 $by1 $bx2 $by2]
+        }
+      }
+    }
+  }
+  set boxes {}
+  dict for {key box} $cells {
+    lassign $box x1 y1 x2 y2
+    lappend boxes [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
+      [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
+  }
+  set markers {}
+  set start [clock seconds]
+  set database $::build/${::eco_target}_check.odb
+  foreach file [glob -nocomplain $database*] {
+    file delete $file
+  }
+  if {![llength $boxes]} {
+    return {}
+  }
+  write_db $database
+  set stream [open $database.boxes w]
+  puts $stream [join $boxes \n]
+  close $stream
+  if {[catch {exec env CHEST_CHECK_DB=$database CHEST_CHECK_BOXES=$database.boxes openroad -exit -no_init \
+                -no_splash -threads $::env(NUM_CORES) $::env(CHEST_FLOW)/eco.tcl \
+                > $::build/logs/${::eco_target}_check.log 2>@1} message]} {
+    error "eco: the router's check stopped: $message"
+  }
+  for {set index 1} {$index <= [llength $boxes]} {incr index} {
+    set file $database.$index.rpt
+    set stream [open $file]
+    set rule ""
+    set nets {}
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^violation type: (.*)$} $line -> rule]} {
+        set nets {}
+      } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+        # names keep their escapes, as the database has them
+        foreach source [split [string trim $sources] " "] {
+          if {[regexp {^net:(.*)$} $source -> name]} {
+            lappend nets $name
+          }
+        }
+      } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                   $line -> x1 y1 x2 y2 layer]} {
+        lappend markers [list $rule $layer [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $nets]
+      } elseif {[string trim $line] ne ""} {
+        close $stream
+        error "eco: unread line in the router's check: $line"
+      }
+    }
+    close $stream
+  }
+  foreach file [glob -nocomplain $database*] {
+    file delete $file
+  }
+  puts "eco: router's check of [llength $names] nets in [llength $boxes] boxes, [llength $markers] markers,\
+    [expr {[clock seconds] - $start}] s"
+  return $markers
+}
+
+# guides along a net's own wire, one gcell around each shape, on both layers of each via
+proc guides_from_wire {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set origin_x [lindex $xs 0]
+  set origin_y [lindex $ys 0]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  set guides [dict create]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set x1 [expr {$origin_x + ([$shape xMin] - $origin_x) / $step_x * $step_x}]
+      set y1 [expr {$origin_y + ([$shape yMin] - $origin_y) / $step_y * $step_y}]
+      set x2 [expr {$origin_x + (([$shape xMax] - $origin_x) / $step_x + 1) * $step_x}]
+      set y2 [expr {$origin_y + (([$shape yMax] - $origin_y) / $step_y + 1) * $step_y}]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      foreach layer $layers {
+        dict set guides [list [$layer getName] $x1 $y1 $x2 $y2] $layer
+      }
+    }
+  }
+  dict for {key layer} $guides {
+    lassign $key name x1 y1 x2 y2
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+}
+
+if {$route_nets} {
+  set touched $routed
+  for {set round 1} {$round <= 3} {incr round} {
+    set markers [check_nets $touched]
+    set fix {}
+    foreach marker $markers {
+      lassign $marker rule layer x y nets
+      set ours 0
+      foreach name $nets {
+        if {$name in $touched} {
+          set ours 1
+        }
+      }
+      if {!$ours} continue
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {$name ni $fix} {
+          lappend fix $name
+        }
+      }
+    }
+    report_to ${eco_target}_check_$round.rpt {
+      foreach marker $markers {
+        puts [join $marker "  "]
+      }
+    }
+    if {![llength $fix]} break
+    if {$round == 3} {
+      puts "eco: [llength $markers] markers remain after the last round"
+      break
+    }
+    puts "eco: round $round, [llength $fix] nets of [llength $markers] markers routed again"
+    # guides from the net's own wire, also for a net that this stage has just routed: the guides
+    # that the router kept of such nets missed their pins (DRT-0215, DRT-0218 on revision B, run r14)
+    foreach name $fix {
+      set net [$block findNet $name]
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      guides_from_wire $net
+      odb::dbWire_destroy [$net getWire]
+    }
+    set routed $fix
+    set held [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      dict set held [$net getName] [hold_net $net]
+    }
+    route_changed ${eco_target}_route_drc_$round.rpt
+    # markers of the next round can only be on the wires just drawn
+    set touched $fix
   }
 }
 

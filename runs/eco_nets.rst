@@ -151,3 +151,44 @@ judges special wiring by fewer rules than its own nets, so the held wires need
 a last check with every net released, or a repair of the markers with the held
 nets free. Until that is in the stage, the route of changed nets does not pass
 sign-off. See ``runs/r13_release.rst``.
+
+Router's check after the route
+------------------------------
+
+Since commit 7ef39d0 the stage ends its route of changed nets with the router's
+own checker (``drt::check_drc``), run over every net that it routed once all
+held wires are back as wires. The nets of each marker that touches a routed
+net lose their wires, get guides drawn one gcell around their old wires, and
+are routed again with every other net held; the checker then runs over them
+again, for at most three rounds. Markers that remain are written to
+``reports/eco_check_N.rpt`` and left to sign-off.
+
+The checker's time and memory follow the area that it reads: on revision A's
+database of run r13, the whole die took 475 s and 39 GB on 8 threads, a box of
+36 µm² 8 to 10 s and 1.7 GB, most of it fixed. The stage therefore cuts the die
+into squares of 50 µm and checks, in each, the bounding box of the routed
+nets' shapes there, one micron wider on every side. Run in the ECO's own
+session, the checker held 12 GB after 17 boxes, and the next route then read
+49,358 pin groups instead of 13,463, with iteration 0 at 23 GB: it now runs in
+an OpenROAD session of its own (``flow/eco.tcl`` with ``CHEST_CHECK_DB`` set),
+on a database that the stage writes for it and deletes afterwards.
+
+The checker also reports markers at its own tiles' edges that are not there.
+Only a marker that names a net that the stage routed counts.
+
+Trials on run r13's revision A (database after both ECO rounds, 4 or 8
+threads, other builds on the machine):
+
+- over the 117 nets that its two rounds routed: 17 boxes, 444 s, 12.3 GB;
+  701 markers, of which 18 name a routed net. They are the 9 markers that
+  sign-off listed and more at the same places, and 4 markers of three nets
+  that sign-off did not list: ``clknet_leaf_70_clk_regs`` and
+  ``clknet_leaf_394_clk_regs`` alone, and ``_00398_`` of pair 0's multiplier;
+- the 6 nets of the signed-off markers and the two clock leaves, routed again
+  with all else held: 495 s, 10 markers in iteration 0 and none after iteration
+  3; the checker then found no marker around them (4 boxes, 94 s);
+- the loop as committed, started from those 9 nets: round 1 found 81 markers
+  in 4 boxes (128 s), 7 nets routed again (447 s); round 2 found 44 markers,
+  none naming those nets, and the loop ended. Peak 5.6 GB.
+
+Sign-off has not yet judged a database made so; run r14 is the first.
