@@ -14,3 +14,4 @@ r11,dd62fd7,24,revision A routed and signed off (record run),0.0047,0,0.0081,0,0
 r11,dd62fd7,24,revision B routed in detail; ECO stopped (DRT-1231),-0.0222,-0.0577,-0.0063,0,0,76190,,,flow's extraction after detailed route; not signed off
 r13,8f6bf7d,24,revision A from a clean checkout (record run; clone brought forward during the run),0.0086,0,0.0074,0,0,79999,17018,50.0,SIGNOFF FAIL on routing only (9 router-rule markers beside wires held by the changed-nets ECO); clock slew 57.6 ps closed; ECO 25 min in two rounds against 59
 r13,8f6bf7d,24,revision B from a clean checkout (record run),0.0074,0,0.0053,0,0,80391,17055,53.3,SIGNOFF FAIL on routing (5 markers) and clock slew 118.6 ps behind pursuit lane 1's gate; frozen and equivalence with A passed; first sign-off of B
+r14,a045a70,24,revision A from the clock tree on (record run; build of r13 reused; clone brought forward during the run),0.0042,0,0.0047,0,0,79952,17017,50.0,SIGNOFF PASS (27 checks); clock slew 40.2 ps; no ECO repair needed; detailed route 89 min side by side; own clock arrival check fails on the reset synchronizer (38.5 ps)

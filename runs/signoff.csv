@@ -1,19 +1,19 @@
 name,figure,value
 chest,bench_frame_cycles,23413
 chest,bench_iteration_cycles,65
-chest,cell_area_um2,10182.8
+chest,cell_area_um2,10181.6
 chest,core_area_um2,39507.7
 chest,die_area_um2,41293.5
 chest,excepted_endpoints,532
 chest,exceptions,14
-chest,hold_slack_ns,0.007379
+chest,hold_slack_ns,0.004749
 chest,max_delays_ns,1
 chest,period_ns,1
-chest,power_mw,105.054
-chest,setup_slack_ns,0.008565
+chest,power_mw,105.142
+chest,setup_slack_ns,0.00422
 chest,synth_cells,76226
 chest,timed_endpoints,31152
-chest,wire_length_um,485494
+chest,wire_length_um,487985
 chest-b,bench_frame_cycles,23413
 chest-b,bench_iteration_cycles,65
 chest-b,cell_area_um2,10225.4

@@ -13,76 +13,83 @@ south edge.
 
 | Revision A (`chest`), final layout | Revision B (`chest-b`), final layout |
 |---|---|
-| ![routed design, revision A](runs/r13_final_a.png) | ![routed design, revision B](runs/r13_final_b.png) |
+| ![routed design, revision A](runs/r14_final_a.png) | ![routed design, revision B](runs/r13_final_b.png) |
 
-Both pictures are of run r13: capture SRAMs at the west edge, correlation banks
+A's picture is of run r14, B's of run r13: capture SRAMs at the west edge, correlation banks
 along the south edge, rebuild tables against the notch. B's die starts 8.10 µm
 higher, where A's south band lies. Fill, taps and layers M5 and above are
 hidden.
 
 ## Status
 
-Both revisions were laid out and signed off in run r13, one `make signoff` in
-a fresh clone of commit b3a37eb with an empty build folder, which was brought
-forward to commit 8f6bf7d while it ran (record `runs/r13_release.rst`). Neither
-level is signed off, and release 1.0 has not been cut:
+Revision A is signed off: in run r14 (record `runs/r14_release.rst`) its
+record run gave **SIGNOFF PASS** for `chest`, 27 checks passed, on a build
+of commit a045a70 whose later commits do not change A's result. Run r14
+rebuilt both revisions from the clock tree on, in a fresh clone with the build
+folder of run r13, and was brought forward while it ran. A's release run
+(`signoff run --release`) passed too, 28 checks. Revision B is not signed off:
+its ECO stopped in run r14 in the router's repair round (DRT-0218), also after
+commit 9f018ac, so B has no r14 layout. B's figures below are run r13's.
+Release 1.0 has not been cut, since B has not passed.
 
-- `chest` (A): **SIGNOFF FAIL**, 26 checks passed, `routing` failed on 9
-  router-rule markers. Timing, slew, clock slew, power, IR drop, DRC and LVS
-  passed.
-- `chest-b` (B): **SIGNOFF FAIL**, 26 checks passed, `routing` failed on 5
-  markers and `clocks` on the clock slew behind one clock gate. `frozen`
-  (logic, ports and pin order of A) and `equiv` passed.
-
-The routing markers of both come from the new ECO route of the changed nets
-only, and the open items stand in `signoff/pending` with their figures.
+- `chest` (A), run r14: **SIGNOFF PASS**. The own clock arrival check still
+  fails on the first stage of the core reset synchronizer (38.5 ps against
+  its own 30 ps); the other own checks and every read-back of the views pass.
+- `chest-b` (B), run r13: **SIGNOFF FAIL** on `routing` (5 router markers)
+  and `clocks` (118.6 ps of clock slew behind one clock gate). Run r14 carries
+  the fixes of both causes into B, but its ECO's repair round stops before the
+  route (`runs/r14_release.rst`).
 
 ## Targets and results
 
-Every figure comes from the record runs of run r13 (sign-off at commit 8f6bf7d)
-unless the row says otherwise.
+Revision A's figures come from the record run of run r14, B's from that of run
+r13 (sign-off at commit 8f6bf7d), unless the row says otherwise.
 
-| Target | Limit | Revision A, run r13 | Revision B, run r13 | Source |
+| Target | Limit | Revision A, run r14 | Revision B, run r13 | Source |
 |---|---|---|---|---|
 | frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | sign-off `bench`, `goals` |
 | frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | sign-off `bench` |
 | pursuit iteration | 80 cycles | 65 | 65 | sign-off `bench`, `goals` |
-| setup, `func` at SS / TT / FF | ≥ 0 | +8.6 / +189.9 / +283.0 ps | +7.4 / +185.2 / +268.3 ps | sign-off `slack` |
-| hold, `func` at SS / TT / FF | ≥ 0 | +23.8 / +13.1 / +7.4 ps | +25.1 / +14.2 / +5.3 ps | sign-off `slack` |
-| setup, `shift` at SS / TT / FF | ≥ 0 | +762.3 / +837.0 / +880.4 ps | +751.0 / +830.5 / +876.3 ps | sign-off `slack` |
-| hold, `shift` at SS / TT / FF | ≥ 0 | +23.8 / +13.1 / +7.4 ps | +25.1 / +14.2 / +5.3 ps | sign-off `slack` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +4.2 / +177.1 / +273.2 ps | +7.4 / +185.2 / +268.3 ps | sign-off `slack` |
+| hold, `func` at SS / TT / FF | ≥ 0 | +19.7 / +13.7 / +4.7 ps | +25.1 / +14.2 / +5.3 ps | sign-off `slack` |
+| setup, `shift` at SS / TT / FF | ≥ 0 | +762.3 / +836.4 / +880.7 ps | +751.0 / +830.5 / +876.3 ps | sign-off `slack` |
+| hold, `shift` at SS / TT / FF | ≥ 0 | +19.7 / +13.7 / +4.7 ps | +25.1 / +14.2 / +5.3 ps | sign-off `slack` |
 | TNS, every mode and corner | 0 | 0 | 0 | sign-off `slack` |
-| clock slew at TT | 60 ps | 57.6 ps | **118.6 ps on 48 of 7,318 pins** | sign-off `clocks` |
-| port registers off the mean arrival | 50 ps | 14.9 ps (`clk`) at SS | 17.9 ps (`clk`) at SS | sign-off `clocks` |
-| port registers off the mean, own check | 30 ps | **38.0 ps** at the first stage of the core reset synchronizer, others within 30 ps | **33.2 ps**, the same register | `make clock-check` |
-| SRAM clock pins off the register mean | 50 ps | −1.8 to +33.2 ps | within 50 ps | `make clock-check` |
+| clock slew at TT | 60 ps | 40.2 ps | **118.6 ps on 48 of 7,318 pins** | sign-off `clocks` |
+| port registers off the mean arrival | 50 ps | 14.7 ps (`clk`) at SS | 17.9 ps (`clk`) at SS | sign-off `clocks` |
+| port registers off the mean, own check | 30 ps | **38.5 ps** at the first stage of the core reset synchronizer, others within 30 ps | **33.2 ps**, the same register | `make clock-check` |
+| SRAM clock pins off the register mean | 50 ps | −2.5 to +32.9 ps | within 50 ps | `make clock-check` |
 | slew, capacitance and fanout at every pin | sign-off `electrical` | met | met | sign-off `electrical` |
-| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.9%) | 53.3% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
+| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.8%) | 53.3% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
 | die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
-| SLVT share of cells | 25% | 2.6% (2,092 of 79,999) | 3.3% (2,619 of 80,391) | `make layout-check` |
-| placed cells | about 48,000 planned | 79,999 (76,226 synthesized) | 80,391 | sign-off `placement`, `size` |
-| static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), 2.30% on VSS, SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
+| SLVT share of cells | 25% | 2.7% (2,141 of 79,952) | 3.3% (2,619 of 80,391) | `make layout-check` |
+| placed cells | about 48,000 planned | 79,952 (76,226 synthesized) | 80,391 | sign-off `placement`, `size` |
+| static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
 | power, sustained workload at TT | none | 105.1 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.78 mW | sign-off `power` |
-| routing | no opens, shorts or router markers | 0 of 80,748 nets open, 0 shorts, **9 markers**; 485,494 µm, 818,095 vias | 0 of 81,118 open, 0 shorts, **5 markers**; 515,705 µm | sign-off `routing` |
-| DRC | no marker beyond a stock block's | 0 judged (32,081 in the rules that stock blocks break) | 0 judged (30,467) | sign-off `drc` |
+| routing | no opens, shorts or router markers | 0 opens, 0 shorts, 0 markers; 487,985 µm, 818,548 vias | 0 of 81,118 open, 0 shorts, **5 markers**; 515,705 µm | sign-off `routing` |
+| DRC | no marker beyond a stock block's | 0 judged (32,249 in the rules that stock blocks break) | 0 judged (30,467) | sign-off `drc` |
 | LVS | clean | clean, SRAMs as black boxes | clean | sign-off `lvs` |
 | equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | proved, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
 | lines and branches covered | 90% | 100% and 100% | same RTL | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | same RTL | sign-off `mutants` |
 | own checks: scan shift, reset state, placed design | pass | pass | pass | `make checks` |
 
-Both detailed routes ran side by side without the router lock and took 114.8
-(A) and 111.9 (B) minutes on 8 threads each, peaking at 25.3 and 24.9 GB with
-up to 15 GB of swap (run r11: 106 minutes each). The ECO stage now routes only
-the nets that it changes and holds every other wire as special wiring, except
-wires on M1 and M2 over a new or resized cell (`runs/eco_nets.rst`). A second
-round repairs what the first round's own wires show. In run r13 A's two rounds
-took 25 minutes at 15.0 GB against run r11's 59 minutes at 28.5 GB.
+In run r14 both detailed routes ran side by side without the router lock and
+took 89.4 (A) and 93.6 (B) minutes on 8 threads each, peaking at 27.4 and 26.9
+GB with up to 5.5 GB of swap (run r13: 114.8 and 111.9 minutes, 15 GB of
+swap). The ECO stage routes only the nets that it changes and holds every
+other wire as special wiring, except wires on M1 and M2 over a new or resized
+cell (`runs/eco_nets.rst`). The router judges held wires by fewer rules than
+its own nets, which left run r13's router markers, so the stage now runs the
+router's checker around every net that it routed, in a session of its own, and
+routes the nets of each marker again with all else held, for at most three
+rounds. A second round repairs what the first round's own wires show. In run
+r14 A's detailed route met every target, so neither ECO round changed it.
 `CHEST_ECO_ROUTE=die` routes the whole die again.
 
 ### Surviving mutants
 
-Four mutants survived the sign-offs of runs r11 and r13, and none of them changes a port
+Four mutants survived the sign-offs of runs r11, r13 and r14, and none of them changes a port
 under any input. In all eleven bench runs their ports match those of the
 unchanged RTL in every cycle.
 
@@ -228,7 +235,7 @@ macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
 pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
 merged in at the top. The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. In run r13 the views of both revisions were written,
+section Hand-off views. A's views of run r14 and B's of run r13 were written,
 with each SRAM as its abstract in the GDS, and every read-back passed on both:
 the LEF and the Liberty model of each corner in OpenROAD around the small top,
 both netlists against the layout, the GDS's pins and size against the LEF, and
@@ -236,12 +243,13 @@ the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below.
 
 | Mode, corner | A setup, views / sign-off | A hold, views / sign-off | B setup, views / sign-off | B hold, views / sign-off |
 |---|---|---|---|---|
-| `func`, SS | +8.6 / +8.6 | +23.8 / +23.8 | +7.4 / +7.4 | +25.1 / +25.1 |
-| `func`, FF | +283.3 / +283.0 | +7.6 / +7.4 | +268.2 / +268.3 | +5.3 / +5.3 |
-| `shift`, SS | +762.3 / +762.3 | +23.8 / +23.8 | +751.0 / +751.0 | +25.3 / +25.1 |
-| `shift`, FF | +880.4 / +880.4 | +8.0 / +7.4 | +876.3 / +876.3 | +6.7 / +5.3 |
+| `func`, SS | +3.9 / +4.2 | +19.7 / +19.7 | +7.4 / +7.4 | +25.1 / +25.1 |
+| `func`, FF | +273.5 / +273.2 | +4.7 / +4.7 | +268.2 / +268.3 | +5.3 / +5.3 |
+| `shift`, SS | +762.3 / +762.3 | +23.9 / +19.7 | +751.0 / +751.0 | +25.3 / +25.1 |
+| `shift`, FF | +880.7 / +880.7 | +5.3 / +4.7 | +876.3 / +876.3 | +6.7 / +5.3 |
 
-Times are in ps, from OpenSTA on the views against the sign-off of run r13.
+Times are in ps, from OpenSTA on the views against the sign-off of run r14 (A)
+and run r13 (B).
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
 
@@ -262,34 +270,33 @@ corner itself.
 
 ## Open items
 
-- Clock slew of revision B at TT, 118.6 ps against 60 ps on 48 of 7,318
-  clock pins (run r13), the leaves behind pursuit lane 1's clock gate. The
-  lane's row SRAM takes its clock buffer from the net that feeds the nearest
-  leaf buffer, and that buffer is placed beside the SRAM's pin, 37 µm from the
-  net's driver (`clknet_3_3_0_u_pursuit.g_lane[1].lane_clk`, a BUFx12f that
-  also drives two BUFx16f leaves). The long, heavily loaded net slows the
-  edges of every leaf behind it. Placing the SRAM's buffer beside the feeding
-  net's driver instead, so that the long wire lies on the SRAM's own leaf, is
-  the fix to try. It has not been made.
-- The own clock arrival check fails on both revisions (run r13): the first
-  stage of the core reset synchronizer, `u_core_reset.stage1`, is clocked
-  38.0 ps (A) and 33.2 ps (B) before the mean at SS, against the check's 30 ps.
-  `rst_n` has no port budget (the SDC times it by a maximum delay of 1 ns),
-  so sign-off's port check does not count this register, and every other
-  port register is within 30 ps.
-- Release 1.0 has not been cut. The release runs of `make signoff` follow a
-  record run that passes, and run r13's record runs ended after the time that
-  this landing left for them (see Status).
-- Run r13 is one `make signoff` from a clean checkout, but the clone was
-  brought forward during the run and its ECO stages were started again
-  (`runs/r13_release.rst`). A run of one commit from start to end is still to
-  be made.
+- Revision B is not signed off. Its last verdict is run r13's (router markers
+  and clock slew). In run r14 its ECO's repair round of the router's markers
+  stopped twice on DRT-0218 (guides not connected to the design), before and
+  after commit 9f018ac; the cause is not known. The ECO's whole-die route
+  (`CHEST_ECO_ROUTE=die`) or a fix of the repair's guides is the next step.
+- The own clock arrival check fails on revision A (run r14) and B (run r13):
+  the first stage of the core reset synchronizer, `u_core_reset.stage1`, is
+  clocked 38.5 ps (A) and 33.2 ps (B) before the mean at SS, against the
+  check's 30 ps. The tree builder hangs it directly on a trunk buffer
+  (`clkbuf_5_11_0_clk_regs`, 12 sinks in A) instead of a leaf. `rst_n` has no
+  port budget (the SDC times it by a maximum delay of 1 ns), so sign-off's
+  port check does not count this register, and every other port register is
+  within 30 ps. No fix has been tried.
+- Release 1.0 has not been cut: B has not passed, and no run of one commit
+  from an empty build folder has been made since run r13.
+- Run r14 reused run r13's build folder and was brought forward during the run
+  (`runs/r14_release.rst`); B's global route ran once by hand with the command
+  that the flow's retry runs.
+- Revision B's global route stops with signal 11 in the setup repair of its
+  second round; the flow then runs the stage again with later rounds by sizing
+  alone. The cause inside the tool is not known.
 - Detailed route takes about 26 GB for each revision. Both routers run side by
   side only with `CHEST_ROUTE_LOCK=none` and a swap file; the committed default
   lets them take turns on a lock file.
 - The placed cell count is far above the planned 48,000 even at the smallest
   accepted lane count (24), see `runs/r01_first_synthesis.rst`.
-- CI took 1,972 s at the last landing (commit 8acdbbe), above the 20-minute
+- CI took 2,118 s at the last landing (commit 784050c), above the 20-minute
   aim. Global placement with its repair, which CI must run as the flow does,
   takes about 20 minutes of it.
 - The lock check reports N/A in a clone outside the project's workspace; in
