@@ -11,11 +11,11 @@ SIGNOFF_CORES ?=
 SIGNOFF_CI_RUN = signoff run$(if $(SIGNOFF_CORES), -j $(SIGNOFF_CORES))
 
 .PHONY: test function cases cases-check early placed-check checks checks-fail signoff signoff-run
-.PHONY: scan-check reset-check layout-check clock-check stamps-check
+.PHONY: scan-check reset-check layout-check clock-check stamps-check eco-repair-check
 
 # what CI runs: the flow through global placement and scan stitching, then the early sign-off; the
 # parts may run side by side (make -j), the checks of the stitched database after the flow
-test: cases-check stamps-check function reset-check early placed-check scan-check
+test: cases-check stamps-check eco-repair-check function reset-check early placed-check scan-check
 
 function:
 	$(SIGNOFF_CI_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -127,6 +127,10 @@ endef
 stamps-check:
 	tests/make_stamps.sh --build $(CHECKS_BUILD)/make_stamps
 
+# the ECO's repair routes on the flow's small example design
+eco-repair-check:
+	tests/eco_repair.sh --build $(CHECKS_BUILD)/eco_repair
+
 checks-fail:
 	$(call expect_failure,stamps_eco_by_date,tests/make_stamps.sh --build $(CHECKS_BUILD)/make_stamps_by_date --patch tests/cases/stamps_eco_by_date.patch,)
 	$(call expect_failure,scan_broken_link,checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl,)
@@ -137,4 +141,6 @@ checks-fail:
 	sed -f tests/cases/scan_order_swap.sed $(SCAN_ORDER) > $(CHECKS_BUILD)/scan_chains_swapped.txt
 	$(call expect_failure,scan_order_swapped,$(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(CHECKS_BUILD)/scan_chains_swapped.txt) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) $(CHEST_PLACED_CHECK),FAIL chain 0 in the netlist differs)
 	$(call expect_failure,clock_sram_on_root,$(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl,)
+	sed -f tests/cases/eco_repair_held_kept.sed flow/eco.tcl > $(CHECKS_BUILD)/eco_held_kept.tcl
+	$(call expect_failure,eco_repair_held_kept,tests/eco_repair.sh --build $(CHECKS_BUILD)/eco_repair --eco $(abspath $(CHECKS_BUILD)/eco_held_kept.tcl),signal nets still held)
 	$(MAKE) views-check-fail

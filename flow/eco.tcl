@@ -344,8 +344,10 @@ if {$route_nets} {
 }
 
 # the router lock is for whole-die routes, whose 26 GB two routers cannot share; a route that stops
-# on a pin without an access point (DRT-1231) loses that net's wires too, and runs again
-proc route_changed {report} {
+# on a pin without an access point (DRT-1231) loses that net's wires too, and runs again. With soft
+# set, a route that stops for another reason gives back the held wires and returns the router's
+# message; otherwise it stops the stage. An empty answer is a route that ended
+proc route_changed {report {soft 0}} {
   if {!$::route_nets} {
     route_lock
   }
@@ -365,7 +367,14 @@ proc route_changed {report} {
       if {!$::route_nets} {
         route_unlock
       }
-      error "eco: detailed route stopped: $message"
+      if {!$soft} {
+        error "eco: detailed route stopped: $message"
+      }
+      dict for {name wire} $::held {
+        release_net [[ord::get_db_block] findNet $name] $wire
+      }
+      set ::held [dict create]
+      return "detailed route stopped: $message"
     }
     puts "eco: detailed route stopped on a pin of [$net getName], whose wires go too"
     if {[dict exists $::held [$net getName]]} {
@@ -387,6 +396,7 @@ proc route_changed {report} {
     }
     set ::held [dict create]
   }
+  return ""
 }
 route_changed ${eco_target}_route_drc.rpt
 if {$route_nets} {
@@ -552,6 +562,42 @@ proc guides_from_wire {net} {
   }
 }
 
+# every other routed net held as special wiring, for a route of the nets in routed
+proc hold_all {} {
+  set ::held [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    dict set ::held [$net getName] [hold_net $net]
+  }
+}
+
+# the nets in fix lose their wires and are routed again, every other net held, on guides drawn
+# along their old wires (wire) or by the global router (global); the router's message is returned
+# if it stopped, else nothing
+proc route_again {fix guides report} {
+  set block [ord::get_db_block]
+  foreach name $fix {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    if {$guides eq "wire"} {
+      guides_from_wire $net
+    } else {
+      grt::add_net_to_route $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$guides ne "wire"} {
+    global_route -allow_congestion -congestion_iterations 50
+  }
+  set ::routed $fix
+  hold_all
+  return [route_changed $report 1]
+}
+
 if {$route_nets} {
   set touched $routed
   for {set round 1} {$round <= 3} {incr round} {
@@ -585,23 +631,34 @@ if {$route_nets} {
       break
     }
     puts "eco: round $round, [llength $fix] nets of [llength $markers] markers routed again"
+    # the database as it stands, which the stage keeps if neither kind of guide below can be routed
+    global_connect
+    set before_round $build/${eco_target}_before_round_$round.odb
+    write_db $before_round
     # guides from the net's own wire, also for a net that this stage has just routed: the guides
     # that the router kept of such nets missed their pins (DRT-0215, DRT-0218 on revision B, run r14)
-    foreach name $fix {
-      set net [$block findNet $name]
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
+    set stopped [route_again $fix wire ${eco_target}_route_drc_$round.rpt]
+    if {$stopped ne ""} {
+      # the guides along the wires stopped the router too on revision B (DRT-0218, run r14): the
+      # global router then draws the nets' guides afresh, with every other wire in place
+      puts "eco: round $round on guides along the old wires: $stopped"
+      set stopped [route_again $fix global ${eco_target}_route_drc_${round}_global.rpt]
+    }
+    if {$stopped ne ""} {
+      # the database before the round stands, and sign-off judges the markers that it has
+      puts "eco: round $round on guides of the global router: $stopped"
+      puts "eco: round $round not routed, the database before it stands with [llength $markers] markers"
+      report_to ${eco_target}_check_$round.rpt {
+        foreach marker $markers {
+          puts [join $marker "  "]
+        }
+        puts "not repaired: $stopped"
       }
-      guides_from_wire $net
-      odb::dbWire_destroy [$net getWire]
+      file copy -force $before_round $build/$eco_target.odb
+      file delete $before_round
+      exit
     }
-    set routed $fix
-    set held [dict create]
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      dict set held [$net getName] [hold_net $net]
-    }
-    route_changed ${eco_target}_route_drc_$round.rpt
+    file delete $before_round
     # markers of the next round can only be on the wires just drawn
     set touched $fix
   }

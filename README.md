@@ -157,7 +157,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make test          # what CI runs: vectors against their generator; the stage stamps on a
                        # stand-in build; lock, design, bench, coverage and mutants; the reset
                        # check; the flow through global placement and scan stitching, early
-                       # sign-off, the placed-design check and the scan shift
+                       # sign-off, the placed-design check and the scan shift; the ECO's
+                       # repair routes on the flow's small example design
     make cases         # regenerate tests/cases from the reference model
     make place         # flow stages up to the legal placement, in build/chest
     make route         # clock tree, repair, routing, ECO, final database, GDS and picture
@@ -170,6 +171,9 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make checks-fail   # each own check and view read-back on its bad input, where it must fail
     make pins          # rewrite flow/pins.txt from revision A's placed database
     make stamps-check  # the stage stamps on a stand-in build, in under a minute
+    make eco-repair-check # the ECO's repair routes on the flow's small example design (gcd),
+                       # routed by the stock flow in build/checks: each kind of guide routes,
+                       # and a route that the router stops gives every held wire back
     make stamps-accept # take the results in build/chest as made from the present sources
 
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
