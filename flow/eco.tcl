@@ -21,6 +21,56 @@ if {[info exists ::env(CHEST_CHECK_DB)]} {
   exit
 }
 
+# a repair round of the router's markers, when the ECO runs this script in a session of its own for
+# it: in the ECO's session, after its first route, the router found none of the pins of the nets to
+# route in their guides, whether drawn along their old wires or by the global router (DRT-0215 and
+# DRT-0218 on revision B, run r15); the same nets on the same database routed in a new session.
+# The session takes the procedures of this script, the database CHEST_REPAIR_DB and the nets listed
+# in CHEST_REPAIR_NETS, and writes CHEST_REPAIR_OUT, or exits with an error and writes nothing
+if {[info exists ::env(CHEST_REPAIR_DB)]} {
+  set stream [open [info script]]
+  set text [read $stream]
+  close $stream
+  set command ""
+  foreach line [split $text \n] {
+    append command $line \n
+    if {[info complete $command]} {
+      if {[regexp {^proc } $command]} {
+        eval $command
+      }
+      set command ""
+    }
+  }
+  source $::env(CHEST_FLOW)/setup.tcl
+  set_thread_count $::env(NUM_CORES)
+  read_db $::env(CHEST_REPAIR_DB)
+  set block [ord::get_db_block]
+  set ::route_nets 1
+  set ::held [dict create]
+  set ::routed {}
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M7 0.20
+  set stream [open $::env(CHEST_REPAIR_NETS)]
+  set fix [split [string trim [read $stream]] \n]
+  close $stream
+  set report $::env(CHEST_REPAIR_REPORT)
+  # guides from the net's own wire, also for a net that the ECO has just routed: the guides that
+  # the router kept of such nets missed their pins (DRT-0215, DRT-0218 on revision B, run r14)
+  set stopped [route_again $fix wire $report.rpt]
+  if {$stopped ne ""} {
+    puts "eco repair: on guides along the old wires: $stopped"
+    set stopped [route_again $fix global ${report}_global.rpt]
+  }
+  if {$stopped ne ""} {
+    error "eco repair: on guides of the global router: $stopped"
+  }
+  write_db $::env(CHEST_REPAIR_OUT)
+  puts "eco repair: [llength $fix] nets routed"
+  exit
+}
+
 source $::env(CHEST_FLOW)/setup.tcl
 
 # the first round repairs the routed database, the second round the first one's result
@@ -429,7 +479,7 @@ proc wire_shapes {wire} {
 }
 
 # markers of the router's checker around the named nets, each as {rule layer x y nets}
-proc check_nets {names} {
+proc check_nets {names {source ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set margin $dbu
@@ -477,7 +527,11 @@ proc check_nets {names} {
   if {![llength $boxes]} {
     return {}
   }
-  write_db $database
+  if {$source eq ""} {
+    write_db $database
+  } else {
+    file copy -force $source $database
+  }
   set stream [open $database.boxes w]
   puts $stream [join $boxes \n]
   close $stream
@@ -598,10 +652,14 @@ proc route_again {fix guides report} {
   return [route_changed $report 1]
 }
 
+# Each round runs in a session of its own, on the database that the last round wrote: in this
+# session, after its own route, the router found no pin of the nets in their guides (revision B, run
+# r15). A round that cannot route leaves the database before it, whose markers sign-off judges
 if {$route_nets} {
   set touched $routed
+  set current ""
   for {set round 1} {$round <= 3} {incr round} {
-    set markers [check_nets $touched]
+    set markers [check_nets $touched $current]
     set fix {}
     foreach marker $markers {
       lassign $marker rule layer x y nets
@@ -631,36 +689,51 @@ if {$route_nets} {
       break
     }
     puts "eco: round $round, [llength $fix] nets of [llength $markers] markers routed again"
-    # the database as it stands, which the stage keeps if neither kind of guide below can be routed
-    global_connect
-    set before_round $build/${eco_target}_before_round_$round.odb
-    write_db $before_round
-    # guides from the net's own wire, also for a net that this stage has just routed: the guides
-    # that the router kept of such nets missed their pins (DRT-0215, DRT-0218 on revision B, run r14)
-    set stopped [route_again $fix wire ${eco_target}_route_drc_$round.rpt]
-    if {$stopped ne ""} {
-      # the guides along the wires stopped the router too on revision B (DRT-0218, run r14): the
-      # global router then draws the nets' guides afresh, with every other wire in place
-      puts "eco: round $round on guides along the old wires: $stopped"
-      set stopped [route_again $fix global ${eco_target}_route_drc_${round}_global.rpt]
+    set before $current
+    if {$before eq ""} {
+      global_connect
+      set before $build/${eco_target}_before_repair.odb
+      write_db $before
     }
-    if {$stopped ne ""} {
-      # the database before the round stands, and sign-off judges the markers that it has
-      puts "eco: round $round on guides of the global router: $stopped"
-      puts "eco: round $round not routed, the database before it stands with [llength $markers] markers"
+    set nets_file $build/${eco_target}_repair_$round.nets
+    set stream [open $nets_file w]
+    puts $stream [join $fix \n]
+    close $stream
+    set after $build/${eco_target}_repair_$round.odb
+    file delete $after
+    set start [clock seconds]
+    if {[catch {exec env CHEST_REPAIR_DB=$before CHEST_REPAIR_NETS=$nets_file CHEST_REPAIR_OUT=$after \
+                  CHEST_REPAIR_REPORT=${eco_target}_route_drc_$round openroad -exit -no_init -no_splash \
+                  -threads $::env(NUM_CORES) $::env(CHEST_FLOW)/eco.tcl > $build/logs/${eco_target}_repair_$round.log \
+                  2>@1} message] || ![file exists $after]} {
+      puts "eco: round $round not routed ($build/logs/${eco_target}_repair_$round.log), the database before it\
+        stands with [llength $markers] markers"
       report_to ${eco_target}_check_$round.rpt {
         foreach marker $markers {
           puts [join $marker "  "]
         }
-        puts "not repaired: $stopped"
+        puts "not repaired: see logs/${eco_target}_repair_$round.log"
       }
-      file copy -force $before_round $build/$eco_target.odb
-      file delete $before_round
-      exit
+      break
     }
-    file delete $before_round
+    puts "eco: round $round routed in [expr {[clock seconds] - $start}] s"
+    if {$current ne ""} {
+      file delete $current
+    }
+    set current $after
     # markers of the next round can only be on the wires just drawn
     set touched $fix
+  }
+  # the last round's database is the stage's result; the session's own is that of the first route
+  if {$current ne ""} {
+    file rename -force $current $build/$eco_target.odb
+    foreach file [glob -nocomplain $build/${eco_target}_before_repair.odb] {
+      file delete $file
+    }
+    exit
+  }
+  foreach file [glob -nocomplain $build/${eco_target}_before_repair.odb] {
+    file delete $file
   }
 }
 

@@ -11,8 +11,14 @@ endif
 NUM_CORES ?= 8
 
 # the ECO routes only the nets that it changed, holding every other wire; CHEST_ECO_ROUTE=die routes
-# the whole die again, as the router does by itself
+# the whole die again, as the router does by itself. Revision B takes the whole-die route by default:
+# in run r15 its nets route left two nets open that the router had reported clean, and its repair
+# rounds could not route the nets of the router's markers
+ifeq ($(REVISION),B)
+CHEST_ECO_ROUTE ?= die
+else
 CHEST_ECO_ROUTE ?= nets
+endif
 
 # revision A's thread count, with which its netlist is made also when revision B asks for it
 CORES_A ?= 8
