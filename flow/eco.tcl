@@ -123,11 +123,49 @@ report_to ${eco_target}_ports.rpt {
   puts [join $unbuffered \n]
 }
 
+# Leaf buffers of the clock whose registers see more clock slew than sign-off's limit of 60 ps
+# (stated at TT, judged here at SS): in run r15 the tree builder left a leaf of pursuit lane 1's gated
+# clock in revision B 32 um east of its 12 registers, beyond an SRAM, and its wire gave them up to
+# 64.6 ps at TT (66.0 ps at SS). Each such leaf moves to the centre of its registers, and its nets
+# are routed again. Clock gates' own clock pins are not registers and are not judged
+set clock_slew_limit 60.0
+proc slow_clock_leaves {limit} {
+  set leaves [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[get_property $pin slew_max_rise] <= $limit && [get_property $pin slew_max_fall] <= $limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+        set driver NULL
+        break
+      }
+      lappend loads $iterm
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "eco: clock pin [get_full_name $pin] over $limit ps on net [$net getName], which is not a leaf"
+      continue
+    }
+    dict set leaves [$driver getName] $loads
+  }
+  return $leaves
+}
+set slow_leaves [slow_clock_leaves $clock_slew_limit]
+puts "eco: [dict size $slow_leaves] clock leaves with a register over $clock_slew_limit ps of slew"
+
 # nothing to repair leaves the routed database as it is
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [string trim [utl::teeStringEnd]]
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $electrical eq ""} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $electrical eq "" &&
+    ![dict size $slow_leaves]} {
   puts "eco: no violation, the routed database stands"
   file copy -force $build/$eco_source.odb $build/$eco_target.odb
   exit
@@ -155,6 +193,27 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# each slow leaf to the centre of its registers' clock pins; the legalizer places it
+set moved [dict create]
+dict for {name loads} $slow_leaves {
+  set inst [$block findInst $name]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$inst getMaster]
+  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  puts [format "eco: clock leaf %s from (%.2f, %.2f) to the centre of its %d registers (%.2f, %.2f)" $name \
+    {*}[lmap v [$inst getLocation] {expr {$v / 1000.0}}] [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set moved $name 1
+}
+
 # the routed database keeps no guides, so they are made again with the settings of global routing
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
@@ -179,7 +238,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $moved $name] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -195,7 +254,8 @@ set footprint_margin [expr {[[$block getTech] getDbUnitsPerMicron] * 36 / 1000}]
 set footprints [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      ![dict exists $moved $name]} continue
   set box [$inst getBBox]
   set x1 [expr {[$box xMin] - $footprint_margin}]
   set y1 [expr {[$box yMin] - $footprint_margin}]
