@@ -1001,6 +1001,12 @@ it. The
 budgets from and into an SRAM assume no skew between the macro and its
 registers.
 
+The tree builder can leave a leaf buffer of a gated tree far from its
+registers, with an SRAM between them (revision B, run r15: 32 µm, and 64.6 ps
+of clock slew at TT on 11 registers). The ECO stage therefore moves any leaf
+buffer with a register over the clock slew limit of 60 ps (judged at SS) to
+the centre of its registers, legalizes it and routes its nets again.
+
 Clock gates are only the ``chest_clock_gate`` wrapper, an ``ICGx1`` whose SE
 pin is ``scan_en``. They gate the correlator lanes, the pursuit lanes and the
 rebuild lanes while those are idle. Each enable comes from a register, within

@@ -192,3 +192,55 @@ threads, other builds on the machine):
   none naming those nets, and the loop ended. Peak 5.6 GB.
 
 Sign-off has not yet judged a database made so; run r14 is the first.
+
+Repair rounds in sessions of their own
+--------------------------------------
+
+In run r14 the repair round of revision B stopped before routing, on
+DRT-0218 ("Guide is not connected to design"), first with the guides that the
+router had kept, then with guides drawn along the nets' own wires. Run r15
+(``runs/r15_release.rst``) met the same stop on B with both kinds of guide that
+the stage can give, the wire-drawn ones and ones from the global router for
+the nets alone (``grt::add_net_to_route``, then ``global_route``). In both
+attempts the router found none of the nets' pins in their guides: 166 pins
+were "not covered" (DRT-0215), all 129 pins of the tie-low net ``_21196_``
+among them, and six nets then stopped on DRT-0218.
+
+The same 13 nets on the same database (the stage's database before the round,
+written by it) routed in an OpenROAD session of their own with the stage's own
+procedures and the wire-drawn guides: no DRT-0215, 85 violations after
+iteration 0 and none at the end, 451 s on 8 threads and 10.8 GB. The router's
+second ``detailed_route`` in one session therefore does not read its pins as
+the first one did. Since commit 6cfe40e each repair round runs
+``flow/eco.tcl`` with ``CHEST_REPAIR_DB`` set, in a session of its own, on the
+database that the round before it wrote; the checker of the next round reads
+that database. A round whose route stops (on either kind of guide) writes
+nothing, and the stage keeps the database from before the round, whose markers
+are listed in ``reports/eco_check_N.rpt`` and left to sign-off.
+
+The stage as committed at 676a212, with ``CHEST_ECO_ROUTE=nets`` on a copy of
+B's routed database of run r15 (6 threads, beside B's sign-off), moved the
+slow clock leaf, routed 95 nets in 585 s, and found the same 13 nets on 517
+markers (152 s). Round 1 routed them in a session of its own in 295 s (no
+violation), round 2 two nets of 429 markers in 81 s, and the third check left
+7 markers, on the nets of round 2, which the stage then leaves to sign-off.
+The route of changed nets therefore still leaves markers on B; B's default is
+the whole-die route (below).
+
+``make eco-repair-check`` (part of ``make test``) runs the procedures on the
+flow's small example design ``gcd``, routed by the stock flow: six nets routed
+again on each kind of guide with every other net held, no router marker after;
+guides that cover only each pin's own gcell on M1, which cannot be joined,
+must stop the router on DRT-0218 and give every held wire back; the same nets
+then route on the global router's guides in the same session. ``make
+checks-fail`` shows it failing on a copy of the stage whose stopped route
+keeps the other nets held. The example design is too small to show the
+second-route fault above.
+
+The nets route left two other faults on B in run r15 that no router report
+showed: after the second ECO stage's route of 7 nets ("0 violations"), sign-off
+found two of those nets open (``u_correlator.g_group[0].u_group/_00685_`` and
+``u_correlator.bank_lanes_in_phase[31]``, each with one pin on M1 not reached).
+The cause is not known. Revision B therefore takes the whole-die ECO route by
+default (``CHEST_ECO_ROUTE=die``), which left no router marker on revision A
+in run r11.

@@ -15,3 +15,6 @@ r11,dd62fd7,24,revision B routed in detail; ECO stopped (DRT-1231),-0.0222,-0.05
 r13,8f6bf7d,24,revision A from a clean checkout (record run; clone brought forward during the run),0.0086,0,0.0074,0,0,79999,17018,50.0,SIGNOFF FAIL on routing only (9 router-rule markers beside wires held by the changed-nets ECO); clock slew 57.6 ps closed; ECO 25 min in two rounds against 59
 r13,8f6bf7d,24,revision B from a clean checkout (record run),0.0074,0,0.0053,0,0,80391,17055,53.3,SIGNOFF FAIL on routing (5 markers) and clock slew 118.6 ps behind pursuit lane 1's gate; frozen and equivalence with A passed; first sign-off of B
 r14,a045a70,24,revision A from the clock tree on (record run; build of r13 reused; clone brought forward during the run),0.0042,0,0.0047,0,0,79952,17017,50.0,SIGNOFF PASS (27 checks); clock slew 40.2 ps; no ECO repair needed; detailed route 89 min side by side; own clock arrival check fails on the reset synchronizer (38.5 ps)
+r15,2479ee7,24,revision A from an empty build folder on a new machine (record and release runs; clone brought forward during the run),0.0042,0,0.0047,0,0,79952,17017,50.0,SIGNOFF PASS in record (27 checks) and release (28) runs; layout byte for byte run r14's; detailed route 36.9 min side by side; own clock arrival check fails on the reset synchronizer (38.5 ps)
+r15,a1a300f,24,revision B from an empty build folder with the ECO route of changed nets (record run),0.0056,0,0.0081,0,0,80548,,,SIGNOFF FAIL on routing (2 open nets and 10 router markers) and LVS and parasitics (the same 2 nets); clock slew 64.6 ps on 11 pins (pending row); the ECO's repair round stopped on DRT-0218 with both kinds of guide
+r15,9355d0f,24,revision B from its ECO on: whole-die ECO route and one clock leaf moved to its registers (record and release runs; second clone),0.0044,0,0.0014,0,0,80546,17068,53.3,SIGNOFF PASS in record and release runs; clock slew 51.6 ps; 0 router markers; own clock arrival check fails on the reset synchronizer (33.0 ps)

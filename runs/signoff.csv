@@ -16,16 +16,16 @@ chest,timed_endpoints,31152
 chest,wire_length_um,487985
 chest-b,bench_frame_cycles,23413
 chest-b,bench_iteration_cycles,65
-chest-b,cell_area_um2,10225.4
+chest-b,cell_area_um2,10238.6
 chest-b,core_area_um2,37460.7
 chest-b,die_area_um2,39211.5
 chest-b,excepted_endpoints,532
 chest-b,exceptions,14
-chest-b,hold_slack_ns,0.005334
+chest-b,hold_slack_ns,0.001404
 chest-b,max_delays_ns,1
 chest-b,period_ns,1
-chest-b,power_mw,105.368
-chest-b,setup_slack_ns,0.007391
+chest-b,power_mw,105.407
+chest-b,setup_slack_ns,0.004415
 chest-b,synth_cells,76226
 chest-b,timed_endpoints,31152
-chest-b,wire_length_um,515705
+chest-b,wire_length_um,516742

@@ -13,83 +13,91 @@ south edge.
 
 | Revision A (`chest`), final layout | Revision B (`chest-b`), final layout |
 |---|---|
-| ![routed design, revision A](runs/r14_final_a.png) | ![routed design, revision B](runs/r13_final_b.png) |
+| ![routed design, revision A](runs/r14_final_a.png) | ![routed design, revision B](runs/r15_final_b.png) |
 
-A's picture is of run r14, B's of run r13: capture SRAMs at the west edge, correlation banks
+Both pictures are of run r15 (A's layout repeats run r14's: the same
+figures, and a picture equal byte for byte to r14's, whose file it keeps): capture SRAMs at the west edge, correlation banks
 along the south edge, rebuild tables against the notch. B's die starts 8.10 µm
 higher, where A's south band lies. Fill, taps and layers M5 and above are
 hidden.
 
 ## Status
 
-Revision A is signed off: in run r14 (record `runs/r14_release.rst`) its
-record run gave **SIGNOFF PASS** for `chest`, 27 checks passed, on a build
-of commit a045a70 whose later commits do not change A's result. Run r14
-rebuilt both revisions from the clock tree on, in a fresh clone with the build
-folder of run r13, and was brought forward while it ran. A's release run
-(`signoff run --release`) passed too, 28 checks. Revision B is not signed off:
-its ECO stopped in run r14 in the router's repair round (DRT-0218), also after
-commit 9f018ac, so B has no r14 layout. B's figures below are run r13's.
-Release 1.0 has not been cut, since B has not passed.
+Both revisions are signed off. In run r15 (record `runs/r15_release.rst`) the
+sign-off command gave **SIGNOFF PASS** for `chest` and for `chest-b`, in the
+record run (`--record`) and in the release run (`--release`) of each level.
+Release 1.0 is cut from run r15 (section Release 1.0).
 
-- `chest` (A), run r14: **SIGNOFF PASS**. The own clock arrival check still
+- `chest` (A): **SIGNOFF PASS**, 27 checks in the record run, 28 in the
+  release run. The own checks pass except the clock arrival check, which
   fails on the first stage of the core reset synchronizer (38.5 ps against
-  its own 30 ps); the other own checks and every read-back of the views pass.
-- `chest-b` (B), run r13: **SIGNOFF FAIL** on `routing` (5 router markers)
-  and `clocks` (118.6 ps of clock slew behind one clock gate). Run r14 carries
-  the fixes of both causes into B, but its ECO's repair round stops before the
-  route (`runs/r14_release.rst`).
+  its own 30 ps); every read-back of the views passes.
+- `chest-b` (B): **SIGNOFF PASS**, 28 checks in the record run, 29 in the
+  release run. The own checks pass
+  except the same clock arrival check (33.0 ps); every read-back of the views
+  passes.
+
+Run r15 ran from an empty build folder on a new machine, but not as one
+uninterrupted `make signoff` of one commit: it was brought forward twice while
+it ran, and B's level was continued from its ECO in a second clone at commit
+676a212 (`runs/r15_release.rst`). Every stage of both levels ran on inputs
+whose content the stage stamps show equal to those of the release commit.
 
 ## Targets and results
 
-Revision A's figures come from the record run of run r14, B's from that of run
-r13 (sign-off at commit 8f6bf7d), unless the row says otherwise.
+Figures of both revisions come from the record runs of run r15 (A's equal
+run r14's in every figure), unless the row says otherwise.
 
-| Target | Limit | Revision A, run r14 | Revision B, run r13 | Source |
+| Target | Limit | Revision A, run r15 | Revision B, run r15 | Source |
 |---|---|---|---|---|
 | frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | sign-off `bench`, `goals` |
 | frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | sign-off `bench` |
 | pursuit iteration | 80 cycles | 65 | 65 | sign-off `bench`, `goals` |
-| setup, `func` at SS / TT / FF | ≥ 0 | +4.2 / +177.1 / +273.2 ps | +7.4 / +185.2 / +268.3 ps | sign-off `slack` |
-| hold, `func` at SS / TT / FF | ≥ 0 | +19.7 / +13.7 / +4.7 ps | +25.1 / +14.2 / +5.3 ps | sign-off `slack` |
-| setup, `shift` at SS / TT / FF | ≥ 0 | +762.3 / +836.4 / +880.7 ps | +751.0 / +830.5 / +876.3 ps | sign-off `slack` |
-| hold, `shift` at SS / TT / FF | ≥ 0 | +19.7 / +13.7 / +4.7 ps | +25.1 / +14.2 / +5.3 ps | sign-off `slack` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +4.2 / +177.1 / +273.2 ps | +4.4 / +169.5 / +260.9 ps | sign-off `slack` |
+| hold, `func` at SS / TT / FF | ≥ 0 | +19.7 / +13.7 / +4.7 ps | +23.0 / +13.6 / +1.4 ps | sign-off `slack` |
+| setup, `shift` at SS / TT / FF | ≥ 0 | +762.3 / +836.4 / +880.7 ps | +751.5 / +833.0 / +879.0 ps | sign-off `slack` |
+| hold, `shift` at SS / TT / FF | ≥ 0 | +19.7 / +13.7 / +4.7 ps | +23.0 / +13.6 / +1.4 ps | sign-off `slack` |
 | TNS, every mode and corner | 0 | 0 | 0 | sign-off `slack` |
-| clock slew at TT | 60 ps | 40.2 ps | **118.6 ps on 48 of 7,318 pins** | sign-off `clocks` |
-| port registers off the mean arrival | 50 ps | 14.7 ps (`clk`) at SS | 17.9 ps (`clk`) at SS | sign-off `clocks` |
-| port registers off the mean, own check | 30 ps | **38.5 ps** at the first stage of the core reset synchronizer, others within 30 ps | **33.2 ps**, the same register | `make clock-check` |
-| SRAM clock pins off the register mean | 50 ps | −2.5 to +32.9 ps | within 50 ps | `make clock-check` |
+| clock slew at TT | 60 ps | 40.2 ps | 51.6 ps | sign-off `clocks` |
+| port registers off the mean arrival | 50 ps | 14.7 ps (`clk`) at SS | 18.2 ps (`clk`) at SS | sign-off `clocks` |
+| port registers off the mean, own check | 30 ps | **38.5 ps** at the first stage of the core reset synchronizer, others within 30 ps | **33.0 ps**, the same register | `make clock-check` |
+| SRAM clock pins off the register mean | 50 ps | −2.5 to +32.9 ps | −12.9 to +47.6 ps | `make clock-check` |
 | slew, capacitance and fanout at every pin | sign-off `electrical` | met | met | sign-off `electrical` |
-| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.8%) | 53.3% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
+| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.8%) | 53.3% (west arm 54.3%, east arm 50.2%) | `make layout-check` |
 | die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
-| SLVT share of cells | 25% | 2.7% (2,141 of 79,952) | 3.3% (2,619 of 80,391) | `make layout-check` |
-| placed cells | about 48,000 planned | 79,952 (76,226 synthesized) | 80,391 | sign-off `placement`, `size` |
+| SLVT share of cells | 25% | 2.7% (2,141 of 79,952) | 3.0% (2,425 of 80,546) | `make layout-check` |
+| placed cells | about 48,000 planned | 79,952 (76,226 synthesized) | 80,546 | sign-off `placement`, `size` |
 | static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
-| power, sustained workload at TT | none | 105.1 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.78 mW | sign-off `power` |
-| routing | no opens, shorts or router markers | 0 opens, 0 shorts, 0 markers; 487,985 µm, 818,548 vias | 0 of 81,118 open, 0 shorts, **5 markers**; 515,705 µm | sign-off `routing` |
-| DRC | no marker beyond a stock block's | 0 judged (32,249 in the rules that stock blocks break) | 0 judged (30,467) | sign-off `drc` |
-| LVS | clean | clean, SRAMs as black boxes | clean | sign-off `lvs` |
-| equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | proved, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
-| lines and branches covered | 90% | 100% and 100% | same RTL | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | same RTL | sign-off `mutants` |
+| power, sustained workload at TT | none | 105.1 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | sign-off `power` |
+| routing | no opens, shorts or router markers | 0 opens, 0 shorts, 0 markers; 487,985 µm, 818,548 vias | 0 of 81,273 open, 0 shorts, 0 markers; 516,742 µm, 839,475 vias | sign-off `routing` |
+| DRC | no marker beyond a stock block's | 0 judged (32,249 in the rules that stock blocks break) | 0 judged (30,697) | sign-off `drc` |
+| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
+| equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | 7,322 registers and 141 outputs, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
+| lines and branches covered | 90% | 100% and 100% | 100% and 100% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | 93% (28 of 30), 90% (18 of 20) | sign-off `mutants` |
 | own checks: scan shift, reset state, placed design | pass | pass | pass | `make checks` |
 
-In run r14 both detailed routes ran side by side without the router lock and
-took 89.4 (A) and 93.6 (B) minutes on 8 threads each, peaking at 27.4 and 26.9
-GB with up to 5.5 GB of swap (run r13: 114.8 and 111.9 minutes, 15 GB of
-swap). The ECO stage routes only the nets that it changes and holds every
-other wire as special wiring, except wires on M1 and M2 over a new or resized
-cell (`runs/eco_nets.rst`). The router judges held wires by fewer rules than
-its own nets, which left run r13's router markers, so the stage now runs the
-router's checker around every net that it routed, in a session of its own, and
-routes the nets of each marker again with all else held, for at most three
-rounds. A second round repairs what the first round's own wires show. In run
-r14 A's detailed route met every target, so neither ECO round changed it.
-`CHEST_ECO_ROUTE=die` routes the whole die again.
+In run r15 both detailed routes ran side by side without the router lock and
+took 36.9 (A) and 37.9 (B) minutes on 8 threads each, peaking at 25.8 and 25.1
+GB with up to 2.8 GB of swap, on a faster machine than that of run r14 (89.4
+and 93.6 minutes). The ECO stage of A routes only the nets that it changes and
+holds every other wire as special wiring, except wires on M1 and M2 over a new
+or resized cell (`runs/eco_nets.rst`); it then runs the router's checker around
+every net that it routed, in a session of its own, and routes the nets of each
+marker again, each round in a session of its own, for at most three rounds.
+In run r15 A's detailed route met every target, so neither ECO round changed
+it. Revision B's ECO routes the whole die again (`CHEST_ECO_ROUTE=die`, B's
+default): in run r15 the route of changed nets left two of B's nets open and
+router markers that its repair rounds then could not route in the ECO's own
+session. The ECO also moves a leaf buffer of the clock to the centre of its
+registers when one of them is over the clock slew limit; in run r15 that
+moved one leaf of B (pursuit lane 1's gated clock) by 31 µm and took B's clock
+slew from 64.6 to 51.6 ps. `CHEST_ECO_ROUTE=nets` or `die` chooses the route
+for either revision.
 
 ### Surviving mutants
 
-Four mutants survived the sign-offs of runs r11, r13 and r14, and none of them changes a port
+Four mutants survived the sign-offs of runs r11, r13, r14 and r15, and none of them changes a port
 under any input. In all eleven bench runs their ports match those of the
 unchanged RTL in every cycle.
 
@@ -204,13 +212,14 @@ CI (`.ci/run`) runs the parts of `make test` side by side with `make -j 4 -k
 together. The function checks and the early sign-off keep to four cores while
 the flow runs beside them (`SIGNOFF_CORES=4`), and take every core when a kept
 build is up to date. The flow runs with its usual settings.
-A cold CI run took 2,116 s (35 minutes) at commit dd62fd7, measured by
-`.ci/run` in a fresh clone with an empty HOME while run r11 loaded the same
-machine (load average about 13 on 15 cores). Global placement with its timing
-repair is most of it (23 minutes under that load, 16.5 in run r06 alone), and
-the function checks finish beside it. Stopping CI after placement and running
-its parts side by side took it from about 60 minutes (CI of an earlier landing,
-3,294 s) to this figure, still above the 20-minute aim.
+A cold CI run took 1,227 s (20.5 minutes) at commit 9355d0f, measured by
+`.ci/run` in a fresh clone with an empty HOME on the machine of run r15 while
+revision B's sign-off ran beside it. On the machine of run r11 the same kind of
+run took 2,116 s (commit dd62fd7, load average about 13 on 15 cores): the
+difference is the machine, not the CI. Global placement with its timing repair
+is most of it, and the function checks finish beside it. Stopping CI after
+placement and running its parts side by side took it from about 60 minutes
+(CI of an earlier landing, 3,294 s) to 35 minutes on the older machine.
 
 The own checks cover what the sign-off command does not measure:
 
@@ -239,21 +248,20 @@ macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
 pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
 merged in at the top. The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. A's views of run r14 and B's of run r13 were written,
-with each SRAM as its abstract in the GDS, and every read-back passed on both:
-the LEF and the Liberty model of each corner in OpenROAD around the small top,
+section Hand-off views. Both revisions' views of run r15 were written, with
+each SRAM as its abstract in the GDS, and every read-back passed on both: the
+LEF and the Liberty model of each corner in OpenROAD around the small top,
 both netlists against the layout, the GDS's pins and size against the LEF, and
 the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below.
 
 | Mode, corner | A setup, views / sign-off | A hold, views / sign-off | B setup, views / sign-off | B hold, views / sign-off |
 |---|---|---|---|---|
-| `func`, SS | +3.9 / +4.2 | +19.7 / +19.7 | +7.4 / +7.4 | +25.1 / +25.1 |
-| `func`, FF | +273.5 / +273.2 | +4.7 / +4.7 | +268.2 / +268.3 | +5.3 / +5.3 |
-| `shift`, SS | +762.3 / +762.3 | +23.9 / +19.7 | +751.0 / +751.0 | +25.3 / +25.1 |
-| `shift`, FF | +880.7 / +880.7 | +5.3 / +4.7 | +876.3 / +876.3 | +6.7 / +5.3 |
+| `func`, SS | +3.9 / +4.2 | +19.7 / +19.7 | +4.4 / +4.4 | +23.0 / +23.0 |
+| `func`, FF | +273.5 / +273.2 | +4.7 / +4.7 | +260.8 / +260.9 | +1.4 / +1.4 |
+| `shift`, SS | +762.3 / +762.3 | +23.9 / +19.7 | +751.5 / +751.5 | +28.0 / +23.0 |
+| `shift`, FF | +880.7 / +880.7 | +5.3 / +4.7 | +879.0 / +879.0 | +8.1 / +1.4 |
 
-Times are in ps, from OpenSTA on the views against the sign-off of run r14 (A)
-and run r13 (B).
+Times are in ps, from OpenSTA on the views of run r15 against its sign-off.
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
 
@@ -272,36 +280,49 @@ corner itself.
 | `doc/` | specification, interface, integration manual with its pin tables, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
+## Release 1.0
+
+Release 1.0 is commit 9355d0f, whose files built and signed off run r15
+(`runs/r15_release.rst`); the commits after it add only the run's records and
+this text. In run r15 `chest` and `chest-b` each gave **SIGNOFF PASS** in
+their record and release runs, with `signoff/pending` empty, and every view of
+both revisions was built and read back. What the release leaves open is listed
+below; the clock arrival check is the project's own and not a sign-off item.
+
 ## Open items
 
-- Revision B is not signed off. Its last verdict is run r13's (router markers
-  and clock slew). In run r14 its ECO's repair round of the router's markers
-  stopped twice on DRT-0218 (guides not connected to the design), before and
-  after commit 9f018ac; the cause is not known. The ECO's whole-die route
-  (`CHEST_ECO_ROUTE=die`) or a fix of the repair's guides is the next step.
-- The own clock arrival check fails on revision A (run r14) and B (run r13):
-  the first stage of the core reset synchronizer, `u_core_reset.stage1`, is
-  clocked 38.5 ps (A) and 33.2 ps (B) before the mean at SS, against the
-  check's 30 ps. The tree builder hangs it directly on a trunk buffer
+- Run r15 was not one uninterrupted `make signoff` of one commit. It started
+  from an empty build folder at commit 2479ee7, took commits a1a300f and
+  6cfe40e while it ran, and B's level went on from its ECO in a second clone
+  at commit 676a212 with a copy of the build folder; the pending list was
+  emptied (9355d0f) before B's last record and release runs. The stage stamps
+  show that every stage ran on inputs equal in content to the release
+  commit's (`make -n route` has nothing to do for either revision there).
+- The own clock arrival check fails on both revisions (run r15): the first
+  stage of the core reset synchronizer, `u_core_reset.stage1`, is clocked
+  38.5 ps (A) and 33.0 ps (B) before the mean at SS, against the check's
+  30 ps. The tree builder hangs it directly on a trunk buffer
   (`clkbuf_5_11_0_clk_regs`, 12 sinks in A) instead of a leaf. `rst_n` has no
   port budget (the SDC times it by a maximum delay of 1 ns), so sign-off's
   port check does not count this register, and every other port register is
   within 30 ps. No fix has been tried.
-- Release 1.0 has not been cut: B has not passed, and no run of one commit
-  from an empty build folder has been made since run r13.
-- Run r14 reused run r13's build folder and was brought forward during the run
-  (`runs/r14_release.rst`); B's global route ran once by hand with the command
-  that the flow's retry runs.
-- Revision B's global route stops with signal 11 in the setup repair of its
-  second round; the flow then runs the stage again with later rounds by sizing
-  alone. The cause inside the tool is not known.
+- The ECO's route of changed nets (A's default) left two open nets on B in
+  run r15 that the router had reported clean; the cause is not known, and B
+  takes the whole-die route instead. On B's routed database of run r15 the
+  repair rounds, each in a session of its own, routed the nets of the router's
+  markers in two rounds, and 7 markers remained after the third check
+  (`runs/eco_nets.rst`).
+- Revision B's global route stopped with signal 11 in run r14 (not in r15);
+  the flow then runs the stage again with later rounds by sizing alone. The
+  cause inside the tool is not known.
 - Detailed route takes about 26 GB for each revision. Both routers run side by
   side only with `CHEST_ROUTE_LOCK=none` and a swap file; the committed default
   lets them take turns on a lock file.
 - The placed cell count is far above the planned 48,000 even at the smallest
   accepted lane count (24), see `runs/r01_first_synthesis.rst`.
-- CI took 2,118 s at the last landing (commit 784050c), above the 20-minute
-  aim. Global placement with its repair, which CI must run as the flow does,
-  takes about 20 minutes of it.
+- CI took 1,227 s (20.5 minutes) for `.ci/run` in a fresh clone of commit
+  9355d0f with an empty HOME, on the machine of run r15 while B's sign-off
+  ran beside it; the aim is 20 minutes. Global placement with its repair,
+  which CI must run as the flow does, is most of it.
 - The lock check reports N/A in a clone outside the project's workspace; in
   this checkout `signoff lock` passed.
