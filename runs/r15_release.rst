@@ -271,6 +271,16 @@ hold +23.0 / +23.0; ``func`` FF +260.8 / +260.9, +1.4 / +1.4; ``shift`` SS
 The views were read back against the record run before the pending list was
 emptied, whose slack figures are those of the run above.
 
+Own checks on bad inputs
+------------------------
+
+``make checks-fail`` ran on r15's builds of both revisions, A in the first
+clone (commit 6cfe40e, whose checks and bad inputs are those of 9355d0f) and B
+in the second (9355d0f): each of the 9 bad inputs failed for the reason given,
+the new one among them (the ECO's repair procedures with a stopped route that
+keeps the other nets held), and each read-back of the views failed on its bad
+input, on both revisions.
+
 Stamps
 ------
 
@@ -286,6 +296,3 @@ Open
 - Run r15 was not one uninterrupted ``make signoff``; see "How it ran".
 - The route of changed nets leaves markers and open nets on B; B takes the
   whole-die route (``runs/eco_nets.rst``).
-- ``make checks-fail`` was not run on r15's builds. Its new bad input (the
-  ECO's repair with a stopped route that keeps the other nets held) was run by
-  hand with the same command and failed as it must.
