@@ -114,6 +114,65 @@ foreach {iterm net_name} $sram_clocks {
   puts [format "%s clock from the net of %s, %.1f um away, buffered halfway" [$sram getName] [$nearest getName] \
     [expr {$distance / 1000.0}]]
 }
+
+# a register that the builder left on a trunk net (one that also drives tree buffers or clock gates)
+# is clocked a level or more ahead of the leaves: in run r15 the core reset synchronizer's first stage
+# hung on a trunk buffer of clk_regs and arrived 38.5 ps (revision A) and 33.0 ps (B) ahead of the
+# mean, while its second stage sat on a leaf. Each such register moves to the nearest leaf below
+# that trunk net. The builder's dummy loads (clkload*, no output) and the sram buffers don't count.
+proc live_tree_cell {inst} {
+  if {[[$inst getMaster] isBlock]} { return 0 }
+  if {[string match clkbuf_sram_* [$inst getName]]} { return 0 }
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|CKINV|ICG)} $cell]} { return 0 }
+  set output [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
+  expr {$output ne "NULL" && [$output getNet] ne "NULL"}
+}
+proc is_register {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[live_tree_cell $inst]} {
+      incr branches
+    } elseif {[is_register $inst]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$branches || ![llength $registers]} continue
+  set leaves [leaf_buffers $net]
+  if {![llength $leaves]} {
+    puts "trunk net [$net getName]: [llength $registers] registers and no leaf buffer below it, left as they are"
+    continue
+  }
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    lassign [$register getLocation] register_x register_y
+    set nearest ""
+    set distance inf
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set d [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $leaf
+      }
+    }
+    set leaf_net [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr moved_registers
+    puts [format "trunk register %s moved from %s to leaf %s, %.1f um away" [$register getName] [$net getName] \
+      [$leaf_net getName] [expr {$distance / 1000.0}]]
+  }
+}
+puts "trunk registers moved to leaves: $moved_registers"
 global_connect
 
 # latency of each register group, by the gate that it sits behind
