@@ -983,7 +983,8 @@ Clocking
 
 ``clk`` enters at the north edge. The flow builds its tree with TritonCTS on
 SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``, a ``BUFx16f`` root), with
-leaf clusters of at most 20 sinks within 40 µm, and estimates the clock wires
+leaf clusters of at most 10 sinks within 20 µm (with 20 within 40 µm, the far
+sinks of a leaf saw 62 ps of clock slew at TT), and estimates the clock wires
 on M5 (``set_wire_rc -clock -layer M5``) because the trunks are routed there.
 SLVT costs about 500 cells, which is well inside the SLVT limit, and shortens
 the insertion delay and with it the share that the 5% derate takes from each
@@ -1000,6 +1001,17 @@ carries the whole distance. A macro then sits at the depth of the flops around
 it. The
 budgets from and into an SRAM assume no skew between the macro and its
 registers.
+
+The tree builder also leaves a few registers on trunk nets, which drive tree
+buffers or clock gates, so that they are clocked a level or more ahead of the
+leaves: in run r15 the first stage of the core reset synchronizer hung on a
+trunk buffer of ``clk_regs`` and arrived 38.5 ps (A) and 33.0 ps (B) ahead of
+the mean, outside the 30 ps that the project's clock arrival check allows a
+port register. After the tree, the clock tree script moves each such register
+to the nearest leaf buffer below its trunk net. The builder's dummy loads
+(``clkload*``, no output) and the SRAMs' own buffers are neither trunk
+branches nor registers for this rule. On run r15's placed database of A it
+moved 4 registers.
 
 The tree builder can leave a leaf buffer of a gated tree far from its
 registers, with an SRAM between them (revision B, run r15: 32 µm, and 64.6 ps

@@ -212,9 +212,10 @@ CI (`.ci/run`) runs the parts of `make test` side by side with `make -j 4 -k
 together. The function checks and the early sign-off keep to four cores while
 the flow runs beside them (`SIGNOFF_CORES=4`), and take every core when a kept
 build is up to date. The flow runs with its usual settings.
-A cold CI run took 1,227 s (20.5 minutes) at commit 9355d0f, measured by
-`.ci/run` in a fresh clone with an empty HOME on the machine of run r15 while
-revision B's sign-off ran beside it. On the machine of run r11 the same kind of
+CI's own run of commit 5d247ed took 1,072 s (17.9 minutes), inside the
+20-minute aim. A cold run of `.ci/run` at commit 9355d0f, in a fresh clone with
+an empty HOME on the machine of run r15 while revision B's sign-off ran beside
+it, took 1,227 s (20.5 minutes). On the machine of run r11 the same kind of
 run took 2,116 s (commit dd62fd7, load average about 13 on 15 cores): the
 difference is the machine, not the CI. Global placement with its timing repair
 is most of it, and the function checks finish beside it. Stopping CI after
@@ -320,9 +321,5 @@ below; the clock arrival check is the project's own and not a sign-off item.
   lets them take turns on a lock file.
 - The placed cell count is far above the planned 48,000 even at the smallest
   accepted lane count (24), see `runs/r01_first_synthesis.rst`.
-- CI took 1,227 s (20.5 minutes) for `.ci/run` in a fresh clone of commit
-  9355d0f with an empty HOME, on the machine of run r15 while B's sign-off
-  ran beside it; the aim is 20 minutes. Global placement with its repair,
-  which CI must run as the flow does, is most of it.
 - The lock check reports N/A in a clone outside the project's workspace; in
   this checkout `signoff lock` passed.
