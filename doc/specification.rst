@@ -1008,10 +1008,15 @@ leaves: in run r15 the first stage of the core reset synchronizer hung on a
 trunk buffer of ``clk_regs`` and arrived 38.5 ps (A) and 33.0 ps (B) ahead of
 the mean, outside the 30 ps that the project's clock arrival check allows a
 port register. After the tree, the clock tree script moves each such register
-to the nearest leaf buffer below its trunk net. The builder's dummy loads
-(``clkload*``, no output) and the SRAMs' own buffers are neither trunk
-branches nor registers for this rule. On run r15's placed database of A it
-moved 4 registers.
+to the nearest leaf buffer below its trunk net when that buffer is within the
+leaf diameter of 20 µm; otherwise the register gets a leaf buffer of its own
+(``BUFx4``, SLVT, named ``clkbuf_trunk_*``) beside it, fed from the trunk net,
+since the nearest leaf can be far (75 µm for the ring reset synchronizer's
+first stage on B's placed database of run r16's first start). The builder's
+dummy loads (``clkload*``, no output) and the SRAMs' own buffers are neither
+trunk branches nor registers for this rule. On the placed databases of run r16
+it moved 3 registers of A and 1 of B to leaves and gave 1 of A and 3 of B a
+buffer of their own.
 
 The tree builder can leave a leaf buffer of a gated tree far from its
 registers, with an SRAM between them (revision B, run r15: 32 µm, and 64.6 ps

@@ -118,8 +118,13 @@ foreach {iterm net_name} $sram_clocks {
 # a register that the builder left on a trunk net (one that also drives tree buffers or clock gates)
 # is clocked a level or more ahead of the leaves: in run r15 the core reset synchronizer's first stage
 # hung on a trunk buffer of clk_regs and arrived 38.5 ps (revision A) and 33.0 ps (B) ahead of the
-# mean, while its second stage sat on a leaf. Each such register moves to the nearest leaf below
-# that trunk net. The builder's dummy loads (clkload*, no output) and the sram buffers don't count.
+# mean, while its second stage sat on a leaf. Each such register moves to the nearest leaf below that
+# trunk net if that leaf's buffer is within the leaf diameter above; a farther leaf would take a long
+# wire (75 um for the ring reset synchronizer on B in a first try), so the register then gets a leaf
+# buffer of its own, the smallest of the tree, beside it. The builder's dummy loads (clkload*, no
+# output) and the sram buffers count neither as branches nor as registers.
+set trunk_leaf_reach 20000
+set trunk_leaf_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 proc live_tree_cell {inst} {
   if {[[$inst getMaster] isBlock]} { return 0 }
   if {[string match clkbuf_sram_* [$inst getName]]} { return 0 }
@@ -132,6 +137,7 @@ proc is_register {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
 set moved_registers 0
+set trunk_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set registers {}
@@ -147,10 +153,6 @@ foreach net [$block getNets] {
   }
   if {!$branches || ![llength $registers]} continue
   set leaves [leaf_buffers $net]
-  if {![llength $leaves]} {
-    puts "trunk net [$net getName]: [llength $registers] registers and no leaf buffer below it, left as they are"
-    continue
-  }
   foreach iterm $registers {
     set register [$iterm getInst]
     lassign [$register getLocation] register_x register_y
@@ -164,15 +166,30 @@ foreach net [$block getNets] {
         set nearest $leaf
       }
     }
-    set leaf_net [[$nearest findITerm Y] getNet]
     $iterm disconnect
-    $iterm connect $leaf_net
-    incr moved_registers
-    puts [format "trunk register %s moved from %s to leaf %s, %.1f um away" [$register getName] [$net getName] \
-      [$leaf_net getName] [expr {$distance / 1000.0}]]
+    if {$distance <= $trunk_leaf_reach} {
+      set leaf_net [[$nearest findITerm Y] getNet]
+      $iterm connect $leaf_net
+      incr moved_registers
+      puts [format "trunk register %s moved from %s to leaf %s, %.1f um away" [$register getName] [$net getName] \
+        [$leaf_net getName] [expr {$distance / 1000.0}]]
+    } else {
+      regsub -all {[^A-Za-z0-9_]} [$register getName] _ name
+      set buffer [odb::dbInst_create $block $trunk_leaf_buffer "clkbuf_trunk_$name"]
+      set leaf_net [odb::dbNet_create $block "clknet_trunk_$name"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf_net
+      $iterm connect $leaf_net
+      $buffer setLocation $register_x $register_y
+      $buffer setPlacementStatus PLACED
+      incr trunk_leaves
+      puts [format "trunk register %s on %s given a leaf buffer of its own, the nearest leaf %s" [$register getName] \
+        [$net getName] [expr {$nearest eq "" ? "none" : [format "%.1f um away" [expr {$distance / 1000.0}]]}]]
+    }
   }
 }
-puts "trunk registers moved to leaves: $moved_registers"
+puts "trunk registers moved to leaves: $moved_registers, given a leaf buffer of their own: $trunk_leaves"
 global_connect
 
 # latency of each register group, by the gate that it sits behind
