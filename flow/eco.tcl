@@ -127,8 +127,19 @@ report_to ${eco_target}_ports.rpt {
 # (stated at TT, judged here at SS): in run r15 the tree builder left a leaf of pursuit lane 1's gated
 # clock in revision B 32 um east of its 12 registers, beyond an SRAM, and its wire gave them up to
 # 64.6 ps at TT (66.0 ps at SS). Each such leaf moves to the centre of its registers, and its nets
-# are routed again. Clock gates' own clock pins are not registers and are not judged
+# are routed again. Clock gates' own clock pins are not registers and are not judged. The tree
+# builder's dummy loads (clkload*, a buffer or inverter whose output drives nothing) on such a leaf
+# move with it: in run r16 one hung on a far leaf of B, and the leaf was taken for a trunk and left
 set clock_slew_limit 60.0
+set leaf_dummies [dict create]
+proc dummy_load {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
 proc slow_clock_leaves {limit} {
   set leaves [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -137,9 +148,14 @@ proc slow_clock_leaves {limit} {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set driver NULL
     set loads {}
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+        continue
+      }
+      if {[dummy_load [$iterm getInst]]} {
+        lappend dummies [$iterm getInst]
         continue
       }
       set master [[$iterm getInst] getMaster]
@@ -154,6 +170,7 @@ proc slow_clock_leaves {limit} {
       continue
     }
     dict set leaves [$driver getName] $loads
+    dict set ::leaf_dummies [$driver getName] $dummies
   }
   return $leaves
 }
@@ -212,6 +229,13 @@ dict for {name loads} $slow_leaves {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set moved $name 1
+  foreach dummy [dict get $leaf_dummies $name] {
+    puts [format "eco: dummy load %s of %s moved with it from (%.2f, %.2f)" [$dummy getName] $name \
+      {*}[lmap v [$dummy getLocation] {expr {$v / 1000.0}}]]
+    $dummy setLocation $x $y
+    $dummy setPlacementStatus PLACED
+    dict set moved [$dummy getName] 1
+  }
 }
 
 # the routed database keeps no guides, so they are made again with the settings of global routing
