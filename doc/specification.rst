@@ -1022,7 +1022,11 @@ The tree builder can leave a leaf buffer of a gated tree far from its
 registers, with an SRAM between them (revision B, run r15: 32 µm, and 64.6 ps
 of clock slew at TT on 11 registers). The ECO stage therefore moves any leaf
 buffer with a register over the clock slew limit of 60 ps (judged at SS) to
-the centre of its registers, legalizes it and routes its nets again.
+the centre of its registers, legalizes it and routes its nets again. The tree
+builder's dummy loads on such a leaf's net (``clkload*``, a buffer or inverter
+whose output drives nothing) move with the leaf: in run r16 one of them made a
+far leaf of B look like a trunk, and the ECO left it, with 82.4 ps of clock
+slew at TT on 9 registers.
 
 Clock gates are only the ``chest_clock_gate`` wrapper, an ``ICGx1`` whose SE
 pin is ``scan_en``. They gate the correlator lanes, the pursuit lanes and the

@@ -18,3 +18,6 @@ r14,a045a70,24,revision A from the clock tree on (record run; build of r13 reuse
 r15,2479ee7,24,revision A from an empty build folder on a new machine (record and release runs; clone brought forward during the run),0.0042,0,0.0047,0,0,79952,17017,50.0,SIGNOFF PASS in record (27 checks) and release (28) runs; layout byte for byte run r14's; detailed route 36.9 min side by side; own clock arrival check fails on the reset synchronizer (38.5 ps)
 r15,a1a300f,24,revision B from an empty build folder with the ECO route of changed nets (record run),0.0056,0,0.0081,0,0,80548,,,SIGNOFF FAIL on routing (2 open nets and 10 router markers) and LVS and parasitics (the same 2 nets); clock slew 64.6 ps on 11 pins (pending row); the ECO's repair round stopped on DRT-0218 with both kinds of guide
 r15,9355d0f,24,revision B from its ECO on: whole-die ECO route and one clock leaf moved to its registers (record and release runs; second clone),0.0044,0,0.0014,0,0,80546,17068,53.3,SIGNOFF PASS in record and release runs; clock slew 51.6 ps; 0 router markers; own clock arrival check fails on the reset synchronizer (33.0 ps)
+r16,4d16fc1,24,revision A in one uninterrupted make signoff from an empty build folder (record and release runs),0.0045,0,0.0076,0,0,79974,17019,50.0,SIGNOFF PASS in record (27 checks) and release (28) runs; trunk registers moved to clock leaves; own clock arrival check passes (15.0 ps); detailed route 42.9 min side by side; ECO route of changed nets 14.7 min
+r16,4d16fc1,24,revision B in the same make signoff (record run),0.0051,0,0.0086,0,0,80622,,53.3,SIGNOFF FAIL on clocks alone: 82.4 ps of clock slew at TT on 9 pins of a leaf that the ECO left in place because of a dummy load on its net; own clock arrival check fails on pursuit lane 0's row SRAM (52.9 ps)
+r16b,3cd3c7d,24,revision B from run r16's detailed route with the ECO's dummy-load fix (record and release runs; second clone),0.0051,0,0.0086,0,0,80626,17076,53.3,SIGNOFF PASS in record (28 checks) and release (29) runs; three clock leaves moved; clock slew 54.5 ps; own clock arrival check fails on pursuit lane 0's row SRAM (52.9 ps against 50 ps)

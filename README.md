@@ -13,91 +13,93 @@ south edge.
 
 | Revision A (`chest`), final layout | Revision B (`chest-b`), final layout |
 |---|---|
-| ![routed design, revision A](runs/r14_final_a.png) | ![routed design, revision B](runs/r15_final_b.png) |
+| ![routed design, revision A](runs/r16_final_a.png) | ![routed design, revision B](runs/r16_final_b.png) |
 
-Both pictures are of run r15 (A's layout repeats run r14's: the same
-figures, and a picture equal byte for byte to r14's, whose file it keeps): capture SRAMs at the west edge, correlation banks
+A's picture is of run r16 and B's of run r16b (record `runs/r16_release.rst`): capture SRAMs at the west edge, correlation banks
 along the south edge, rebuild tables against the notch. B's die starts 8.10 µm
 higher, where A's south band lies. Fill, taps and layers M5 and above are
 hidden.
 
 ## Status
 
-Both revisions are signed off. In run r15 (record `runs/r15_release.rst`) the
-sign-off command gave **SIGNOFF PASS** for `chest` and for `chest-b`, in the
-record run (`--record`) and in the release run (`--release`) of each level.
-Release 1.0 is cut from run r15 (section Release 1.0).
+Both revisions are signed off (record `runs/r16_release.rst`). Release 1.1
+is cut from runs r16 and r16b (section Releases).
 
-- `chest` (A): **SIGNOFF PASS**, 27 checks in the record run, 28 in the
-  release run. The own checks pass except the clock arrival check, which
-  fails on the first stage of the core reset synchronizer (38.5 ps against
-  its own 30 ps); every read-back of the views passes.
-- `chest-b` (B): **SIGNOFF PASS**, 28 checks in the record run, 29 in the
-  release run. The own checks pass
-  except the same clock arrival check (33.0 ps); every read-back of the views
-  passes.
-
-Run r15 ran from an empty build folder on a new machine, but not as one
-uninterrupted `make signoff` of one commit: it was brought forward twice while
-it ran, and B's level was continued from its ECO in a second clone at commit
-676a212 (`runs/r15_release.rst`). Every stage of both levels ran on inputs
-whose content the stage stamps show equal to those of the release commit.
+- `chest` (A): **SIGNOFF PASS**, 27 checks in the record run and 28 in the
+  release run, in run r16: one uninterrupted `make signoff` of commit 4d16fc1
+  from a fresh clone with an empty build folder. Every own check passes, the
+  clock arrival check among them (worst port register 15.0 ps off the mean at
+  SS, own limit 30 ps), and every read-back of the views passes.
+- `chest-b` (B): **SIGNOFF PASS**, 28 checks in the record run and 29 in the release run, in run
+  r16b: B's ECO, sign-off, own checks and views again from run r16's detailed
+  route, at commit 3cd3c7d, whose ECO moves the tree builder's dummy loads
+  with their clock leaf. Reset state, scan shift and the placed design pass,
+  and every read-back of the views passes. The own clock arrival check
+  fails on one SRAM: pursuit lane 0's row SRAM is clocked 52.9 ps after the
+  register mean at SS, against the check's 50 ps (+47.6 ps in run r15); its
+  port registers are within 17.5 ps.
+- In run r16 itself, B's ECO left a leaf of pursuit lane 1's gated clock in
+  place, with 9 clock pins over 60 ps at SS, because a dummy load on its net
+  made it look like a trunk. Its record run there gave **SIGNOFF FAIL** on
+  `clocks` alone (82.4 ps of clock slew at TT on those 9 pins, limit 60 ps),
+  so the release run did not follow; commit 3cd3c7d fixes the ECO.
 
 ## Targets and results
 
-Figures of both revisions come from the record runs of run r15 (A's equal
-run r14's in every figure), unless the row says otherwise.
+Figures of A come from the record run of run r16 (commit 4d16fc1) and those of
+B from the record run of run r16b (commit 3cd3c7d), unless the row says
+otherwise.
 
-| Target | Limit | Revision A, run r15 | Revision B, run r15 | Source |
+| Target | Limit | Revision A, run r16 | Revision B, run r16b | Source |
 |---|---|---|---|---|
 | frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | sign-off `bench`, `goals` |
 | frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | sign-off `bench` |
 | pursuit iteration | 80 cycles | 65 | 65 | sign-off `bench`, `goals` |
-| setup, `func` at SS / TT / FF | ≥ 0 | +4.2 / +177.1 / +273.2 ps | +4.4 / +169.5 / +260.9 ps | sign-off `slack` |
-| hold, `func` at SS / TT / FF | ≥ 0 | +19.7 / +13.7 / +4.7 ps | +23.0 / +13.6 / +1.4 ps | sign-off `slack` |
-| setup, `shift` at SS / TT / FF | ≥ 0 | +762.3 / +836.4 / +880.7 ps | +751.5 / +833.0 / +879.0 ps | sign-off `slack` |
-| hold, `shift` at SS / TT / FF | ≥ 0 | +19.7 / +13.7 / +4.7 ps | +23.0 / +13.6 / +1.4 ps | sign-off `slack` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +4.5 / +192.1 / +276.1 ps | +5.1 / +174.7 / +260.7 ps | sign-off `slack` |
+| hold, `func` at SS / TT / FF | ≥ 0 | +24.3 / +14.7 / +7.6 ps | +24.1 / +16.5 / +8.6 ps | sign-off `slack` |
+| setup, `shift` at SS / TT / FF | ≥ 0 | +765.0 / +838.6 / +882.7 ps | +743.2 / +826.9 / +874.8 ps | sign-off `slack` |
+| hold, `shift` at SS / TT / FF | ≥ 0 | +24.3 / +14.7 / +7.6 ps | +24.1 / +16.5 / +8.6 ps | sign-off `slack` |
 | TNS, every mode and corner | 0 | 0 | 0 | sign-off `slack` |
-| clock slew at TT | 60 ps | 40.2 ps | 51.6 ps | sign-off `clocks` |
-| port registers off the mean arrival | 50 ps | 14.7 ps (`clk`) at SS | 18.2 ps (`clk`) at SS | sign-off `clocks` |
-| port registers off the mean, own check | 30 ps | **38.5 ps** at the first stage of the core reset synchronizer, others within 30 ps | **33.0 ps**, the same register | `make clock-check` |
-| SRAM clock pins off the register mean | 50 ps | −2.5 to +32.9 ps | −12.9 to +47.6 ps | `make clock-check` |
+| clock slew at TT | 60 ps | 55.8 ps | 54.5 ps | sign-off `clocks` |
+| port registers off the mean arrival | 50 ps | 15.0 ps (`clk`) at SS | 17.5 ps (`clk`) at SS | sign-off `clocks` |
+| port registers off the mean, own check | 30 ps | 15.0 ps at SS (`u_capture1.ram_data[13]`) | 17.5 ps at SS (`u_rebuild.u_buffer.eq_data[84]`) | `make clock-check` |
+| SRAM clock pins off the register mean | 50 ps | −2.8 to +32.2 ps | −12.1 to **+52.9 ps** (pursuit lane 0's row SRAM at SS) | `make clock-check` |
 | slew, capacitance and fanout at every pin | sign-off `electrical` | met | met | sign-off `electrical` |
 | utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.8%) | 53.3% (west arm 54.3%, east arm 50.2%) | `make layout-check` |
 | die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
-| SLVT share of cells | 25% | 2.7% (2,141 of 79,952) | 3.0% (2,425 of 80,546) | `make layout-check` |
-| placed cells | about 48,000 planned | 79,952 (76,226 synthesized) | 80,546 | sign-off `placement`, `size` |
+| SLVT share of cells | 25% | 2.8% (2,217 of 79,974) | 3.1% (2,537 of 80,626) | `make layout-check` |
+| placed cells | about 48,000 planned | 79,974 (76,226 synthesized) | 80,626 | sign-off `placement`, `size` |
 | static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
-| power, sustained workload at TT | none | 105.1 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | sign-off `power` |
-| routing | no opens, shorts or router markers | 0 opens, 0 shorts, 0 markers; 487,985 µm, 818,548 vias | 0 of 81,273 open, 0 shorts, 0 markers; 516,742 µm, 839,475 vias | sign-off `routing` |
-| DRC | no marker beyond a stock block's | 0 judged (32,249 in the rules that stock blocks break) | 0 judged (30,697) | sign-off `drc` |
+| power, sustained workload at TT | none | 105.2 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | sign-off `power` |
+| routing | no opens, shorts or router markers | 0 of 80,723 open, 0 shorts, 0 markers; 491,184 µm, 824,348 vias | 0 of 81,353 open, 0 shorts, 0 markers; 517,851 µm, 839,820 vias | sign-off `routing` |
+| DRC | no marker beyond a stock block's | 0 judged (32,388 in the rules that stock blocks break) | 0 judged (30,752) | sign-off `drc` |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
 | equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | 7,322 registers and 141 outputs, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
 | lines and branches covered | 90% | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | 93% (28 of 30), 90% (18 of 20) | sign-off `mutants` |
 | own checks: scan shift, reset state, placed design | pass | pass | pass | `make checks` |
 
-In run r15 both detailed routes ran side by side without the router lock and
-took 36.9 (A) and 37.9 (B) minutes on 8 threads each, peaking at 25.8 and 25.1
-GB with up to 2.8 GB of swap, on a faster machine than that of run r14 (89.4
-and 93.6 minutes). The ECO stage of A routes only the nets that it changes and
-holds every other wire as special wiring, except wires on M1 and M2 over a new
-or resized cell (`runs/eco_nets.rst`); it then runs the router's checker around
-every net that it routed, in a session of its own, and routes the nets of each
-marker again, each round in a session of its own, for at most three rounds.
-In run r15 A's detailed route met every target, so neither ECO round changed
-it. Revision B's ECO routes the whole die again (`CHEST_ECO_ROUTE=die`, B's
-default): in run r15 the route of changed nets left two of B's nets open and
-router markers that its repair rounds then could not route in the ECO's own
-session. The ECO also moves a leaf buffer of the clock to the centre of its
-registers when one of them is over the clock slew limit; in run r15 that
-moved one leaf of B (pursuit lane 1's gated clock) by 31 µm and took B's clock
-slew from 64.6 to 51.6 ps. `CHEST_ECO_ROUTE=nets` or `die` chooses the route
-for either revision.
+In run r16 both detailed routes ran side by side without the router lock and
+took 42.9 (A) and 42.0 (B) minutes on 8 threads each (38.3 minutes of B's in
+the router itself), peaking at 25.6 and 25.0 GB. The ECO stage of A routes only
+the nets that it changes and holds every other wire as special wiring, except
+wires on M1 and M2 over a new or resized cell (`runs/eco_nets.rst`); it then
+runs the router's checker around every net that it routed, in a session of its
+own, and routes the nets of each marker again, each round in a session of its
+own, for at most three rounds. In run r16 A's ECO moved one clock leaf, repaired
+setup (−7.9 ps on the extracted wires), slew and hold, and routed 99 nets
+again in 15 minutes with its two repair rounds. Revision B's ECO routes the
+whole die again (`CHEST_ECO_ROUTE=die`, B's default): in run r15 the route of
+changed nets left two of B's nets open and router markers that its repair
+rounds then could not route in the ECO's own session. The ECO moves a leaf
+buffer of the clock, with the tree builder's dummy loads on its net, to the
+centre of its registers when one of them is over the clock slew limit; in run
+r16b that moved three leaves of B (pursuit lane 1's gated clock) by 27 to
+35 µm. `CHEST_ECO_ROUTE=nets` or `die` chooses the route for either revision.
 
 ### Surviving mutants
 
-Four mutants survived the sign-offs of runs r11, r13, r14 and r15, and none of them changes a port
+Four mutants survived the sign-offs of runs r11, r13, r14, r15 and r16, and none of them changes a port
 under any input. In all eleven bench runs their ports match those of the
 unchanged RTL in every cycle.
 
@@ -249,7 +251,7 @@ macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
 pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
 merged in at the top. The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. Both revisions' views of run r15 were written, with
+section Hand-off views. A's views of run r16 and B's of run r16b were written, with
 each SRAM as its abstract in the GDS, and every read-back passed on both: the
 LEF and the Liberty model of each corner in OpenROAD around the small top,
 both netlists against the layout, the GDS's pins and size against the LEF, and
@@ -257,12 +259,13 @@ the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below.
 
 | Mode, corner | A setup, views / sign-off | A hold, views / sign-off | B setup, views / sign-off | B hold, views / sign-off |
 |---|---|---|---|---|
-| `func`, SS | +3.9 / +4.2 | +19.7 / +19.7 | +4.4 / +4.4 | +23.0 / +23.0 |
-| `func`, FF | +273.5 / +273.2 | +4.7 / +4.7 | +260.8 / +260.9 | +1.4 / +1.4 |
-| `shift`, SS | +762.3 / +762.3 | +23.9 / +19.7 | +751.5 / +751.5 | +28.0 / +23.0 |
-| `shift`, FF | +880.7 / +880.7 | +5.3 / +4.7 | +879.0 / +879.0 | +8.1 / +1.4 |
+| `func`, SS | +4.5 / +4.5 | +24.3 / +24.3 | +5.1 / +5.1 | +24.1 / +24.1 |
+| `func`, FF | +276.1 / +276.1 | +7.9 / +7.6 | +262.2 / +260.7 | +8.6 / +8.6 |
+| `shift`, SS | +765.0 / +765.0 | +24.3 / +24.3 | +743.2 / +743.2 | +27.9 / +24.1 |
+| `shift`, FF | +882.7 / +882.7 | +8.3 / +7.6 | +874.8 / +874.8 | +8.6 / +8.6 |
 
-Times are in ps, from OpenSTA on the views of run r15 against its sign-off.
+Times are in ps, from OpenSTA on the views of runs r16 (A) and r16b (B)
+against their sign-off.
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
 
@@ -281,39 +284,54 @@ corner itself.
 | `doc/` | specification, interface, integration manual with its pin tables, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
-## Release 1.0
+## Releases
+
+Release 1.1 is commit 3cd3c7d. Revision A was built and signed off by run r16,
+one uninterrupted `make signoff` of commit 4d16fc1 from a fresh clone with an
+empty build folder; commit 3cd3c7d changes only the ECO's handling of the
+tree builder's dummy loads, which A's ECO in run r16 did not meet, and its
+stamps for A's ECO were accepted on that ground. Revision B was built by run
+r16 up to its detailed route and then by run r16b at commit 3cd3c7d from its
+ECO on (`runs/r16_release.rst`). `chest` and `chest-b` each gave **SIGNOFF
+PASS** in their record and release runs, with `signoff/pending` empty, and
+every view of both revisions was built and read back, every read-back passing. Every own
+check passed on A; on B the clock arrival check fails on one SRAM (pursuit
+lane 0's row SRAM, +52.9 ps against the check's 50 ps), listed below. The commits after 3cd3c7d add only the runs' records and this text.
 
 Release 1.0 is commit 9355d0f, whose files built and signed off run r15
-(`runs/r15_release.rst`); the commits after it add only the run's records and
-this text. In run r15 `chest` and `chest-b` each gave **SIGNOFF PASS** in
-their record and release runs, with `signoff/pending` empty, and every view of
-both revisions was built and read back. What the release leaves open is listed
-below; the clock arrival check is the project's own and not a sign-off item.
+(`runs/r15_release.rst`); there the own clock arrival check failed on both
+revisions, at the core reset synchronizer's first stage (38.5 ps on A, 33.0
+ps on B against the check's 30 ps).
 
 ## Open items
 
-- Run r15 was not one uninterrupted `make signoff` of one commit. It started
-  from an empty build folder at commit 2479ee7, took commits a1a300f and
-  6cfe40e while it ran, and B's level went on from its ECO in a second clone
-  at commit 676a212 with a copy of the build folder; the pending list was
-  emptied (9355d0f) before B's last record and release runs. The stage stamps
-  show that every stage ran on inputs equal in content to the release
-  commit's (`make -n route` has nothing to do for either revision there).
-- The own clock arrival check fails on both revisions (run r15): the first
-  stage of the core reset synchronizer, `u_core_reset.stage1`, is clocked
-  38.5 ps (A) and 33.0 ps (B) before the mean at SS, against the check's
-  30 ps. The tree builder hangs it directly on a trunk buffer
-  (`clkbuf_5_11_0_clk_regs`, 12 sinks in A) instead of a leaf. `rst_n` has no
-  port budget (the SDC times it by a maximum delay of 1 ns), so sign-off's
-  port check does not count this register, and every other port register is
-  within 30 ps. No fix has been tried.
+- No single uninterrupted `make signoff` of one commit has yet signed off
+  both revisions. Run r16 did so for A (commit 4d16fc1); for B it failed sign-off on clock slew (82.4 ps
+  at TT on 9 pins of a clock leaf that its ECO did not move, section Status),
+  and B's passing layout comes from run r16b, which took r16's build folder
+  up to B's detailed route into a clone of commit 3cd3c7d.
+- The own clock arrival check fails on revision B (runs r16 and r16b): pursuit
+  lane 0's row SRAM is clocked 52.9 ps after the register mean at SS, over
+  the check's 50 ps (+34.8 ps at FF; +47.6 ps at SS in run r15). Its clock
+  buffer hangs, at the depth of a leaf, on a trunk net of lane 0's gated
+  tree, 32 µm from that net's driver and 21 µm from the SRAM's clock pin; the
+  likely cause, not measured further, is that lane 0's gated tree arrives
+  after the register mean and these two wires add to it. The
+  SRAM's paths pass sign-off (setup, hold and the SRAM clock pin's own
+  timing); no fix has been tried. On A the check passes (−2.8 to +32.2 ps).
 - The ECO's route of changed nets (A's default) left two open nets on B in
   run r15 that the router had reported clean; the cause is not known, and B
-  takes the whole-die route instead. On B's routed database of run r15 the
+  takes the whole-die route instead. On A in run r16 the same route passed
+  sign-off, while the router's last check still found 55 markers in 3 boxes,
+  none on a net that it had routed. On B's routed database of run r15 the
   repair rounds, each in a session of its own, routed the nets of the router's
   markers in two rounds, and 7 markers remained after the third check
   (`runs/eco_nets.rst`).
-- Revision B's global route stopped with signal 11 in run r14 (not in r15);
+- The whole-die ECO route of B stopped once on DRT-1231 (a pin without an
+  access point, on a net the ECO had not touched) in runs r16 and r16b; the
+  stage destroys that net's wires and routes again, which cost about 20
+  minutes each time.
+- Revision B's global route stopped with signal 11 in run r14 (not in r15 or r16);
   the flow then runs the stage again with later rounds by sizing alone. The
   cause inside the tool is not known.
 - Detailed route takes about 26 GB for each revision. Both routers run side by
