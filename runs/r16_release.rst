@@ -1,9 +1,9 @@
-r16: one uninterrupted ``make signoff`` from an empty build folder
-==================================================================
+r16: one ``make signoff`` of both revisions from an empty build folder
+======================================================================
 
 Run r16 is the first run of both revisions that was one ``make signoff`` of
-one commit, from a fresh clone with an empty build folder, left alone until it
-ended. It also carried the move of trunk registers to clock leaves, which the
+one commit, from a fresh clone with an empty build folder, run to its end; only
+B's second ECO round was paused for 53 minutes to give run r16b memory. It also carried the move of trunk registers to clock leaves, which the
 project's own clock arrival check had failed on in runs r13 to r15. Revision
 B's ECO then met a fault of the ECO script, fixed in commit 3cd3c7d, and B was
 run again from its detailed route with that commit (run r16b, below).
@@ -81,7 +81,7 @@ which it moved 33 µm to the centre of its 13 registers. It resized 6 cells,
 inserted one slew buffer and 10 hold buffers, and routed 99 nets again (50 of
 them over a new or resized cell) with 80,496 held. Two repair rounds, each in
 a session of its own, routed 13 and 6 nets of the router's markers again; the
-last check found 55 markers in 3 boxes, none on a net that the ECO had routed.
+last check found 55 markers in 3 boxes, none on the nets of the last round.
 The second ECO round found nothing to repair.
 
 The record run gave **SIGNOFF PASS**, 27 checks passed, and the release run
@@ -117,7 +117,7 @@ stand-alone SDC against sign-off: ``func`` SS setup +4.5 / +4.5 ps, hold
 Revision B
 ----------
 
-The whole-die ECO of B (B's default) in the uninterrupted run found three
+The whole-die ECO of B (B's default) in run r16 found three
 leaves of pursuit lane 1's gated clock with registers over 60 ps of clock
 slew at SS. It moved two of them (31 and 35 µm) and left the third,
 ``clkbuf_4_5__f_u_pursuit.g_lane[1].lane_clk``, 30 µm east of its 9
@@ -128,7 +128,7 @@ not a leaf", 9 clock pins). Commit 3cd3c7d moves such dummy loads with their
 leaf; it changes nothing where a moved leaf has none, as in A's ECO of this
 run, which met no such net.
 
-B's ECO took 52 minutes in the uninterrupted run: its die route stopped once
+B's ECO took 52 minutes in run r16: its die route stopped once
 on DRT-1231 (a pin of ``_00746_`` in correlator group 2 without an access
 point), and the stage destroyed that net's wires and routed again. Its second
 ECO round then found setup, slew or hold to repair and began another die
@@ -268,7 +268,7 @@ been accepted as described above.
 Open
 ----
 
-- No single uninterrupted ``make signoff`` has signed off both revisions: in
+- No single ``make signoff`` has signed off both revisions: in
   run r16 A passed and B failed on clock slew, from the ECO fault that
   3cd3c7d fixes; B's passing layout is run r16b's, from r16's detailed route.
 - The own clock arrival check fails on B at pursuit lane 0's row SRAM
@@ -276,4 +276,4 @@ Open
 - B's whole-die ECO route stopped once on DRT-1231 in both r16 and r16b and
   routed again, which cost about 20 minutes each time.
 - A's route of changed nets passed sign-off, while the router's own last check
-  still reported 55 markers in 3 boxes on nets it had not routed.
+  still reported 55 markers in 3 boxes, none on the nets of the last round.

@@ -26,8 +26,9 @@ Both revisions are signed off (record `runs/r16_release.rst`). Release 1.1
 is cut from runs r16 and r16b (section Releases).
 
 - `chest` (A): **SIGNOFF PASS**, 27 checks in the record run and 28 in the
-  release run, in run r16: one uninterrupted `make signoff` of commit 4d16fc1
-  from a fresh clone with an empty build folder. Every own check passes, the
+  release run, in run r16: one `make signoff` of commit 4d16fc1 from a fresh
+  clone with an empty build folder, whose level A ran without a pause or a
+  change. Every own check passes, the
   clock arrival check among them (worst port register 15.0 ps off the mean at
   SS, own limit 30 ps), and every read-back of the views passes.
 - `chest-b` (B): **SIGNOFF PASS**, 28 checks in the record run and 29 in the release run, in run
@@ -287,8 +288,8 @@ corner itself.
 ## Releases
 
 Release 1.1 is commit 3cd3c7d. Revision A was built and signed off by run r16,
-one uninterrupted `make signoff` of commit 4d16fc1 from a fresh clone with an
-empty build folder; commit 3cd3c7d changes only the ECO's handling of the
+one `make signoff` of commit 4d16fc1 from a fresh clone with an empty build
+folder, level A without a pause or a change; commit 3cd3c7d changes only the ECO's handling of the
 tree builder's dummy loads, which A's ECO in run r16 did not meet, and its
 stamps for A's ECO were accepted on that ground. Revision B was built by run
 r16 up to its detailed route and then by run r16b at commit 3cd3c7d from its
@@ -305,8 +306,8 @@ ps on B against the check's 30 ps).
 
 ## Open items
 
-- No single uninterrupted `make signoff` of one commit has yet signed off
-  both revisions. Run r16 did so for A (commit 4d16fc1); for B it failed sign-off on clock slew (82.4 ps
+- No single `make signoff` of one commit has yet signed off both revisions.
+  Run r16 did so for A (commit 4d16fc1); for B it failed sign-off on clock slew (82.4 ps
   at TT on 9 pins of a clock leaf that its ECO did not move, section Status),
   and B's passing layout comes from run r16b, which took r16's build folder
   up to B's detailed route into a clone of commit 3cd3c7d.
@@ -323,7 +324,7 @@ ps on B against the check's 30 ps).
   run r15 that the router had reported clean; the cause is not known, and B
   takes the whole-die route instead. On A in run r16 the same route passed
   sign-off, while the router's last check still found 55 markers in 3 boxes,
-  none on a net that it had routed. On B's routed database of run r15 the
+  none on the nets of the last repair round. On B's routed database of run r15 the
   repair rounds, each in a session of its own, routed the nets of the router's
   markers in two rounds, and 7 markers remained after the third check
   (`runs/eco_nets.rst`).
