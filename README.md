@@ -216,7 +216,8 @@ together. The function checks and the early sign-off keep to four cores while
 the flow runs beside them (`SIGNOFF_CORES=4`), and take every core when a kept
 build is up to date. The flow runs with its usual settings.
 CI's own run of commit 5d247ed took 1,072 s (17.9 minutes), inside the
-20-minute aim. A cold run of `.ci/run` at commit 9355d0f, in a fresh clone with
+20-minute aim, and a cold run of `.ci/run` at commit 86e41a3, in a fresh clone
+with an empty HOME on an otherwise idle machine, 875 s (14.6 minutes). A cold run of `.ci/run` at commit 9355d0f, in a fresh clone with
 an empty HOME on the machine of run r15 while revision B's sign-off ran beside
 it, took 1,227 s (20.5 minutes). On the machine of run r11 the same kind of
 run took 2,116 s (commit dd62fd7, load average about 13 on 15 cores): the
