@@ -998,9 +998,20 @@ leaf buffer of its own, a BUFx16f fed from the net that feeds the nearest leaf
 buffer of the same clock net and placed halfway between that leaf and the
 macro's clock pin, so that neither the feeding net nor the macro's own net
 carries the whole distance. A macro then sits at the depth of the flops around
-it. The
-budgets from and into an SRAM assume no skew between the macro and its
-registers.
+it, but arrives after them: its buffer's wire and its 25 fF clock pin made the
+pursuit lanes' SRAMs 10 to 20 ps later than the registers of their lanes at SS
+in runs r16 (A) and r16b (B), and on B the SRAM of pursuit lane 0 ended 52.9 ps
+after the register mean, outside the 50 ps that the project's clock arrival
+check allows a macro. So the script also tries each macro buffer one level
+higher, on the input net of the tree buffer that drives its feeding net (never
+above a clock gate or the root), and keeps the depth at which the macro's
+arrival at SS lies nearer the register mean on placement's estimate. On run
+r16's placed databases this lifts four macros of A and three of B, and brings
+every macro estimate within 12 ps of the mean except A's pursuit lane 3 at
++28.8 ps, which has no better depth. An earlier macro clock costs
+setup margin into the macro (76 ps at least in r16b) and widens the hold
+margin into it (8.6 to 29 ps at FF in r16b). The budgets from and into an SRAM
+assume no skew between the macro and its registers.
 
 The tree builder also leaves a few registers on trunk nets, which drive tree
 buffers or clock gates, so that they are clocked a level or more ahead of the

@@ -79,6 +79,7 @@ proc leaf_buffers {net} {
 set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 # a gated net small enough to have no buffer takes the sram as it is
+set sram_taps {}
 foreach {iterm net_name} $sram_clocks {
   set sram [$iterm getInst]
   set root [$block findNet $net_name]
@@ -105,9 +106,17 @@ foreach {iterm net_name} $sram_clocks {
   set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$name"]
   set net [odb::dbNet_create $block "clknet_sram_$name"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set feed [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  # the net one buffer level above, for the choice of depth below; none above a clock gate or the root
+  set up ""
+  set feed_driver [$feed getFirstOutput]
+  if {$feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+    set up [[[$feed_driver getInst] findITerm A] getNet]
+  }
+  lappend sram_taps $sram $buffer $feed $up
   lassign [$nearest getLocation] leaf_x leaf_y
   $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
@@ -192,13 +201,58 @@ foreach net [$block getNets] {
 puts "trunk registers moved to leaves: $moved_registers, given a leaf buffer of their own: $trunk_leaves"
 global_connect
 
-# latency of each register group, by the gate that it sits behind
+# depth of each sram buffer. Hung at the depth of the leaves, an sram arrives after the registers of
+# its lane: its buffer's wire and its 25 fF clock pin made the pursuit lanes' srams 10 to 20 ps later
+# than their lanes' registers in runs r16 (revision A) and r16b (B), and on B lane 0's sram ended
+# 52.9 ps after the register mean at SS, beyond the 50 ps of the clock arrival check. Each sram whose
+# feeding net is driven by a tree buffer is therefore also tried one level higher, on that buffer's
+# input net (never above a clock gate), and keeps the depth at which its arrival lies nearer the mean
+# of the registers at SS on placement's estimate. One level earlier costs srams no margin that is
+# short: in r16b the least setup slack into an sram was 76 ps and out of one 461 ps at SS, while the
+# hold slack into one was 8.6 to 29 ps at FF, which an earlier sram clock widens.
 set ::clock_tree_built 1
 source $::env(CHEST_FLOW)/read_constraints.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
+proc sram_offsets {taps} {
+  set mean_pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set total 0.0
+  dict for {pin corners} $mean_pins { set total [expr {$total + [dict get $corners ss]}] }
+  set mean [expr {$total / [dict size $mean_pins]}]
+  set offsets {}
+  foreach {sram buffer feed up} $taps {
+    set pin [get_pins "[$sram getName]/clk"]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend offsets [expr {([dict get $arrival clk ss] - $mean) * 1e12}]
+  }
+  return $offsets
+}
+set at_leaf_depth [sram_offsets $sram_taps]
+foreach {sram buffer feed up} $sram_taps {
+  if {$up eq ""} continue
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $up
+}
+estimate_parasitics -placement
+set one_higher [sram_offsets $sram_taps]
+foreach {sram buffer feed up} $sram_taps offset $at_leaf_depth higher $one_higher {
+  if {$up eq ""} {
+    puts [format "%s sram at leaf depth, %+.1f ps from the register mean at ss; no buffer above its net" [$sram getName] $offset]
+  } elseif {abs($higher) < abs($offset)} {
+    puts [format "%s sram one level above leaf depth on %s, %+.1f ps from the register mean at ss (%+.1f at leaf depth)" \
+      [$sram getName] [$up getName] $higher $offset]
+  } else {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    puts [format "%s sram at leaf depth on %s, %+.1f ps from the register mean at ss (%+.1f one level higher)" \
+      [$sram getName] [$feed getName] $offset $higher]
+  }
+}
+
+# latency of each register group, by the gate that it sits behind
+estimate_parasitics -placement
 proc clock_group {pin} {
   set net [$pin net]
   while {1} {
