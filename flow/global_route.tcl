@@ -46,14 +46,37 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
 
   # a net that the repair itself has just buffered has no global route yet, and rebuffering it again
-  # stops the repair (RSZ-0074, seen on revision B); the repair then goes on by sizing alone
+  # stops the repair (RSZ-0074, seen on revision B); the repair then goes on by sizing alone. In run
+  # r17 sizing alone stopped on it too, on B's second round, at a net of the pursuit multiplier whose
+  # incremental route covered one of its four pins (GRT-0304); the round then repairs on placement's
+  # wire estimate, which builds no tree from the global routes, and the check on the new routes at
+  # the round's end decides as before
+  set on_placement 0
   if {$round > 1 && $later_sizing} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
+    set failed [catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning} message]
   } elseif {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100} message]} {
     puts "setup repair stopped: $message"
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
+    set failed [catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning} message]
+  } else {
+    set failed 0
   }
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  if {$failed} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "setup repair by sizing stopped: $message; the round repairs on placement's wire estimate"
+    estimate_parasitics -placement
+    set on_placement 1
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
+  }
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
+    if {$on_placement || ![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "hold repair stopped: $message; it repairs on placement's wire estimate"
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  }
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
