@@ -1008,7 +1008,9 @@ above a clock gate or the root), and keeps the depth at which the macro's
 arrival at SS lies nearer the register mean on placement's estimate. On run
 r16's placed databases this lifts four macros of A and three of B, and brings
 every macro estimate within 12 ps of the mean except A's pursuit lane 3 at
-+28.8 ps, which has no better depth. An earlier macro clock costs
++28.8 ps, which has no better depth. In run r18, which made the same choices,
+the routed macros lie −17.0 to +22.3 ps (A) and −10.1 to +7.2 ps (B) from the
+register mean at SS, B's pursuit lane 0 at +2.1 ps. An earlier macro clock costs
 setup margin into the macro (76 ps at least in r16b) and widens the hold
 margin into it (8.6 to 29 ps at FF in r16b). The budgets from and into an SRAM
 assume no skew between the macro and its registers.

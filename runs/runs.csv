@@ -21,3 +21,6 @@ r15,9355d0f,24,revision B from its ECO on: whole-die ECO route and one clock lea
 r16,4d16fc1,24,revision A in one uninterrupted make signoff from an empty build folder (record and release runs),0.0045,0,0.0076,0,0,79974,17019,50.0,SIGNOFF PASS in record (27 checks) and release (28) runs; trunk registers moved to clock leaves; own clock arrival check passes (15.0 ps); detailed route 42.9 min side by side; ECO route of changed nets 14.7 min
 r16,4d16fc1,24,revision B in the same make signoff (record run),0.0051,0,0.0086,0,0,80622,,53.3,SIGNOFF FAIL on clocks alone: 82.4 ps of clock slew at TT on 9 pins of a leaf that the ECO left in place because of a dummy load on its net; own clock arrival check fails on pursuit lane 0's row SRAM (52.9 ps)
 r16b,3cd3c7d,24,revision B from run r16's detailed route with the ECO's dummy-load fix (record and release runs; second clone),0.0051,0,0.0086,0,0,80626,17076,53.3,SIGNOFF PASS in record (28 checks) and release (29) runs; three clock leaves moved; clock slew 54.5 ps; own clock arrival check fails on pursuit lane 0's row SRAM (52.9 ps against 50 ps)
+r17,7df8e7c,24,both revisions in one make signoff from an empty build folder (stopped),,,,,,,,,B's global route stopped with RSZ-0074 in its second repair round (sizing fallback stopped on the same net); A routed with its ECO and its own clock arrival check passed (SRAMs -16.3 to +21.6 ps) before the run was stopped to free the machine for r18
+r18,286eb6c,24,revision A in one make signoff of both revisions from an empty build folder (record and release runs),0.0069,0,0.0079,0,0,79877,17011,50.0,SIGNOFF PASS in record (27 checks) and release (28) runs; every own check passes (clock arrival: port registers 12.1 ps and SRAMs -17.0 to +22.3 ps at SS); clock slew 36.2 ps; detailed route 41.2 min side by side; ECO 12 min
+r18,286eb6c,24,revision B in the same make signoff (record and release runs),0.0076,0,0.0052,0,0,80386,17054,53.3,SIGNOFF PASS in record (28 checks) and release (29) runs; every own check passes (clock arrival: port registers 15.2 ps and SRAMs -10.1 to +7.2 ps at SS; pursuit lane 0's SRAM +2.1 ps against +52.9 in r16b); whole make signoff 2 h 34 min; B's whole-die ECO 28 min

@@ -13,94 +13,86 @@ south edge.
 
 | Revision A (`chest`), final layout | Revision B (`chest-b`), final layout |
 |---|---|
-| ![routed design, revision A](runs/r16_final_a.png) | ![routed design, revision B](runs/r16_final_b.png) |
+| ![routed design, revision A](runs/r18_final_a.png) | ![routed design, revision B](runs/r18_final_b.png) |
 
-A's picture is of run r16 and B's of run r16b (record `runs/r16_release.rst`): capture SRAMs at the west edge, correlation banks
+Both pictures are of run r18 (record `runs/r18_release.rst`): capture SRAMs at the west edge, correlation banks
 along the south edge, rebuild tables against the notch. B's die starts 8.10 µm
 higher, where A's south band lies. Fill, taps and layers M5 and above are
 hidden.
 
 ## Status
 
-Both revisions are signed off (record `runs/r16_release.rst`). Release 1.1
-is cut from runs r16 and r16b (section Releases).
+Both revisions are signed off by one `make signoff` of commit 286eb6c, run r18
+(record `runs/r18_release.rst`): a fresh clone with an empty build folder, run
+to its end without a pause or a change in 2 hours 34 minutes, exit status 0.
+Release 1.2 is cut from it (section Releases).
 
 - `chest` (A): **SIGNOFF PASS**, 27 checks in the record run and 28 in the
-  release run, in run r16: one `make signoff` of commit 4d16fc1 from a fresh
-  clone with an empty build folder, whose level A ran without a pause or a
-  change. Every own check passes, the
-  clock arrival check among them (worst port register 15.0 ps off the mean at
-  SS, own limit 30 ps), and every read-back of the views passes.
-- `chest-b` (B): **SIGNOFF PASS**, 28 checks in the record run and 29 in the release run, in run
-  r16b: B's ECO, sign-off, own checks and views again from run r16's detailed
-  route, at commit 3cd3c7d, whose ECO moves the tree builder's dummy loads
-  with their clock leaf. Reset state, scan shift and the placed design pass,
-  and every read-back of the views passes. The own clock arrival check
-  fails on one SRAM: pursuit lane 0's row SRAM is clocked 52.9 ps after the
-  register mean at SS, against the check's 50 ps (+47.6 ps in run r15); its
-  port registers are within 17.5 ps.
-- In run r16 itself, B's ECO left a leaf of pursuit lane 1's gated clock in
-  place, with 9 clock pins over 60 ps at SS, because a dummy load on its net
-  made it look like a trunk. Its record run there gave **SIGNOFF FAIL** on
-  `clocks` alone (82.4 ps of clock slew at TT on those 9 pins, limit 60 ps),
-  so the release run did not follow; commit 3cd3c7d fixes the ECO.
+  release run. Every own check passes, the clock arrival check among them
+  (port registers at most 12.1 ps off the mean at SS, own limit 30 ps; SRAMs
+  −17.0 to +22.3 ps, own limit 50 ps), and every read-back of the views
+  passes.
+- `chest-b` (B): **SIGNOFF PASS**, 28 checks in the record run and 29 in the
+  release run. Every own check passes, the clock arrival check among them
+  (port registers at most 15.2 ps off; SRAMs −10.1 to +7.2 ps, pursuit lane
+  0's row SRAM at +2.1 ps, which failed the check at +52.9 ps in run r16b),
+  and every read-back of the views passes.
 
 ## Targets and results
 
-Figures of A come from the record run of run r16 (commit 4d16fc1) and those of
-B from the record run of run r16b (commit 3cd3c7d), unless the row says
-otherwise.
+Every figure comes from run r18, one `make signoff` of commit 286eb6c, and for
+the sign-off rows from its record runs, unless the row says otherwise.
 
-| Target | Limit | Revision A, run r16 | Revision B, run r16b | Source |
+| Target | Limit | Revision A, run r18 | Revision B, run r18 | Source |
 |---|---|---|---|---|
 | frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | sign-off `bench`, `goals` |
 | frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | sign-off `bench` |
 | pursuit iteration | 80 cycles | 65 | 65 | sign-off `bench`, `goals` |
-| setup, `func` at SS / TT / FF | ≥ 0 | +4.5 / +192.1 / +276.1 ps | +5.1 / +174.7 / +260.7 ps | sign-off `slack` |
-| hold, `func` at SS / TT / FF | ≥ 0 | +24.3 / +14.7 / +7.6 ps | +24.1 / +16.5 / +8.6 ps | sign-off `slack` |
-| setup, `shift` at SS / TT / FF | ≥ 0 | +765.0 / +838.6 / +882.7 ps | +743.2 / +826.9 / +874.8 ps | sign-off `slack` |
-| hold, `shift` at SS / TT / FF | ≥ 0 | +24.3 / +14.7 / +7.6 ps | +24.1 / +16.5 / +8.6 ps | sign-off `slack` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +6.9 / +182.5 / +278.3 ps | +7.6 / +186.2 / +269.2 ps | sign-off `slack` |
+| hold, `func` at SS / TT / FF | ≥ 0 | +23.7 / +16.3 / +7.9 ps | +24.7 / +13.2 / +5.2 ps | sign-off `slack` |
+| setup, `shift` at SS / TT / FF | ≥ 0 | +760.3 / +835.2 / +879.9 ps | +731.6 / +822.4 / +871.8 ps | sign-off `slack` |
+| hold, `shift` at SS / TT / FF | ≥ 0 | +23.7 / +16.3 / +7.9 ps | +24.7 / +13.2 / +5.2 ps | sign-off `slack` |
 | TNS, every mode and corner | 0 | 0 | 0 | sign-off `slack` |
-| clock slew at TT | 60 ps | 55.8 ps | 54.5 ps | sign-off `clocks` |
-| port registers off the mean arrival | 50 ps | 15.0 ps (`clk`) at SS | 17.5 ps (`clk`) at SS | sign-off `clocks` |
-| port registers off the mean, own check | 30 ps | 15.0 ps at SS (`u_capture1.ram_data[13]`) | 17.5 ps at SS (`u_rebuild.u_buffer.eq_data[84]`) | `make clock-check` |
-| SRAM clock pins off the register mean | 50 ps | −2.8 to +32.2 ps | −12.1 to **+52.9 ps** (pursuit lane 0's row SRAM at SS) | `make clock-check` |
+| clock slew at TT | 60 ps | 36.2 ps | 51.1 ps | sign-off `clocks` |
+| port registers off the mean arrival | 50 ps | 12.9 ps (`clk`, FF) | 15.2 ps (`clk`, SS) | sign-off `clocks` |
+| port registers off the mean, own check | 30 ps | 12.1 ps at SS (`u_rebuild.u_buffer.eq_data[68]`), 12.9 at FF | 15.2 ps at SS (`u_rebuild.u_buffer.eq_data[84]`) | `make clock-check` |
+| SRAM clock pins off the register mean | 50 ps | −17.0 to +22.3 ps at SS | −10.1 to +7.2 ps at SS | `make clock-check` |
 | slew, capacitance and fanout at every pin | sign-off `electrical` | met | met | sign-off `electrical` |
-| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.8%) | 53.3% (west arm 54.3%, east arm 50.2%) | `make layout-check` |
+| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.8%) | 53.3% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
 | die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
-| SLVT share of cells | 25% | 2.8% (2,217 of 79,974) | 3.1% (2,537 of 80,626) | `make layout-check` |
-| placed cells | about 48,000 planned | 79,974 (76,226 synthesized) | 80,626 | sign-off `placement`, `size` |
+| SLVT share of cells | 25% | 2.7% (2,163 of 79,877) | 3.2% (2,601 of 80,386) | `make layout-check` |
+| placed cells | about 48,000 planned | 79,877 (76,226 synthesized) | 80,386 | sign-off `placement`, `size` |
 | static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
-| power, sustained workload at TT | none | 105.2 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | sign-off `power` |
-| routing | no opens, shorts or router markers | 0 of 80,723 open, 0 shorts, 0 markers; 491,184 µm, 824,348 vias | 0 of 81,353 open, 0 shorts, 0 markers; 517,851 µm, 839,820 vias | sign-off `routing` |
-| DRC | no marker beyond a stock block's | 0 judged (32,388 in the rules that stock blocks break) | 0 judged (30,752) | sign-off `drc` |
+| power, sustained workload at TT | none | 105.1 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.78 mW, 83.4 mW of SRAM estimates | sign-off `power` |
+| routing | no opens, shorts or router violations | 0 of 80,626 open, 0 shorts, 0 violations; 487,638 µm, 818,820 vias | 0 of 81,113 open, 0 shorts, 0 violations; 515,656 µm, 837,660 vias | sign-off `routing` |
+| DRC | no marker beyond a stock block's | 0 judged (32,336 in the rules that stock blocks break) | 0 judged (30,419) | sign-off `drc` |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
 | equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | 7,322 registers and 141 outputs, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
 | lines and branches covered | 90% | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | 93% (28 of 30), 90% (18 of 20) | sign-off `mutants` |
 | own checks: scan shift, reset state, placed design | pass | pass | pass | `make checks` |
 
-In run r16 both detailed routes ran side by side without the router lock and
-took 42.9 (A) and 42.0 (B) minutes on 8 threads each (38.3 minutes of B's in
-the router itself), peaking at 25.6 and 25.0 GB. The ECO stage of A routes only
+In run r18 both detailed routes ran side by side without the router lock and
+took 41.2 (A) and 41.1 (B) minutes on 8 threads each, peaking at 25.5 and
+24.8 GB. The ECO stage of A routes only
 the nets that it changes and holds every other wire as special wiring, except
 wires on M1 and M2 over a new or resized cell (`runs/eco_nets.rst`); it then
 runs the router's checker around every net that it routed, in a session of its
 own, and routes the nets of each marker again, each round in a session of its
-own, for at most three rounds. In run r16 A's ECO moved one clock leaf, repaired
-setup (−7.9 ps on the extracted wires), slew and hold, and routed 99 nets
-again in 15 minutes with its two repair rounds. Revision B's ECO routes the
+own, for at most three rounds. In run r18 A's ECO moved one clock leaf, repaired
+setup (−5.7 ps on the extracted wires), slew and hold, and routed 113 nets
+again in 12 minutes with one repair round. Revision B's ECO routes the
 whole die again (`CHEST_ECO_ROUTE=die`, B's default): in run r15 the route of
 changed nets left two of B's nets open and router markers that its repair
 rounds then could not route in the ECO's own session. The ECO moves a leaf
 buffer of the clock, with the tree builder's dummy loads on its net, to the
 centre of its registers when one of them is over the clock slew limit; in run
-r16b that moved three leaves of B (pursuit lane 1's gated clock) by 27 to
-35 µm. `CHEST_ECO_ROUTE=nets` or `die` chooses the route for either revision.
+r18 that moved two leaves of B (pursuit lanes 0 and 1) by 19 and 24 µm, and
+B's ECO took 28 minutes. `CHEST_ECO_ROUTE=nets` or `die` chooses the route for either revision.
 
 ### Surviving mutants
 
-Four mutants survived the sign-offs of runs r11, r13, r14, r15 and r16, and none of them changes a port
+Four mutants survived the sign-offs of runs r11, r13, r14, r15, r16 and r18, and none of them changes a port
 under any input. In all eleven bench runs their ports match those of the
 unchanged RTL in every cycle.
 
@@ -253,21 +245,20 @@ macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
 pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
 merged in at the top. The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. A's views of run r16 and B's of run r16b were written, with
-each SRAM as its abstract in the GDS, and every read-back passed on both: the
-LEF and the Liberty model of each corner in OpenROAD around the small top,
+section Hand-off views. The views of both revisions of run r18 were written,
+with each SRAM as its abstract in the GDS, and every read-back passed on both:
+the LEF and the Liberty model of each corner in OpenROAD around the small top,
 both netlists against the layout, the GDS's pins and size against the LEF, and
 the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below.
 
 | Mode, corner | A setup, views / sign-off | A hold, views / sign-off | B setup, views / sign-off | B hold, views / sign-off |
 |---|---|---|---|---|
-| `func`, SS | +4.5 / +4.5 | +24.3 / +24.3 | +5.1 / +5.1 | +24.1 / +24.1 |
-| `func`, FF | +276.1 / +276.1 | +7.9 / +7.6 | +262.2 / +260.7 | +8.6 / +8.6 |
-| `shift`, SS | +765.0 / +765.0 | +24.3 / +24.3 | +743.2 / +743.2 | +27.9 / +24.1 |
-| `shift`, FF | +882.7 / +882.7 | +8.3 / +7.6 | +874.8 / +874.8 | +8.6 / +8.6 |
+| `func`, SS | +7.5 / +6.9 | +23.7 / +23.7 | +7.6 / +7.6 | +24.7 / +24.7 |
+| `func`, FF | +278.2 / +278.3 | +7.9 / +7.9 | +269.2 / +269.2 | +5.7 / +5.2 |
+| `shift`, SS | +760.3 / +760.3 | +26.6 / +23.7 | +731.6 / +731.6 | +29.6 / +24.7 |
+| `shift`, FF | +879.9 / +879.9 | +8.3 / +7.9 | +871.8 / +871.8 | +6.9 / +5.2 |
 
-Times are in ps, from OpenSTA on the views of runs r16 (A) and r16b (B)
-against their sign-off.
+Times are in ps, from OpenSTA on the views of run r18 against its sign-off.
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
 
@@ -288,17 +279,19 @@ corner itself.
 
 ## Releases
 
+Release 1.2 is commit 286eb6c. Run r18 built both revisions from it in one
+`make signoff`, in a fresh clone with an empty build folder and without a
+pause or a change (`runs/r18_release.rst`). `chest` and `chest-b` each gave
+**SIGNOFF PASS** in their record and release runs, with `signoff/pending`
+empty; every own check of both passed, and every view of both revisions was
+built and read back, every read-back passing. The commits after 286eb6c add
+only the run's records and the documents.
+
 Release 1.1 is commit 3cd3c7d. Revision A was built and signed off by run r16,
-one `make signoff` of commit 4d16fc1 from a fresh clone with an empty build
-folder, level A without a pause or a change; commit 3cd3c7d changes only the ECO's handling of the
-tree builder's dummy loads, which A's ECO in run r16 did not meet, and its
-stamps for A's ECO were accepted on that ground. Revision B was built by run
-r16 up to its detailed route and then by run r16b at commit 3cd3c7d from its
-ECO on (`runs/r16_release.rst`). `chest` and `chest-b` each gave **SIGNOFF
-PASS** in their record and release runs, with `signoff/pending` empty, and
-every view of both revisions was built and read back, every read-back passing. Every own
-check passed on A; on B the clock arrival check fails on one SRAM (pursuit
-lane 0's row SRAM, +52.9 ps against the check's 50 ps), listed below. The commits after 3cd3c7d add only the runs' records and this text.
+one `make signoff` of commit 4d16fc1, and revision B by run r16 up to its
+detailed route and then by run r16b at commit 3cd3c7d (`runs/r16_release.rst`).
+Both gave **SIGNOFF PASS**; the own clock arrival check failed on B at pursuit
+lane 0's row SRAM (+52.9 ps against 50 ps), which release 1.2 fixes.
 
 Release 1.0 is commit 9355d0f, whose files built and signed off run r15
 (`runs/r15_release.rst`); there the own clock arrival check failed on both
@@ -307,36 +300,26 @@ ps on B against the check's 30 ps).
 
 ## Open items
 
-- No single `make signoff` of one commit has yet signed off both revisions.
-  Run r16 did so for A (commit 4d16fc1); for B it failed sign-off on clock slew (82.4 ps
-  at TT on 9 pins of a clock leaf that its ECO did not move, section Status),
-  and B's passing layout comes from run r16b, which took r16's build folder
-  up to B's detailed route into a clone of commit 3cd3c7d.
-- The own clock arrival check fails on revision B (runs r16 and r16b): pursuit
-  lane 0's row SRAM is clocked 52.9 ps after the register mean at SS, over
-  the check's 50 ps (+34.8 ps at FF; +47.6 ps at SS in run r15). Its clock
-  buffer hangs, at the depth of a leaf, on a trunk net of lane 0's gated
-  tree, 32 µm from that net's driver and 21 µm from the SRAM's clock pin; the
-  likely cause, not measured further, is that lane 0's gated tree arrives
-  after the register mean and these two wires add to it. The
-  SRAM's paths pass sign-off (setup, hold and the SRAM clock pin's own
-  timing); no fix has been tried. On A the check passes (−2.8 to +32.2 ps).
+- The repair at global route goes on with placement's wire estimate when the
+  resizer cannot build a net's tree from the global routes (RSZ-0074), since
+  run r17's B stopped there. That fallback did not act in run r18; it was run
+  only on a copy of r17's B database (`runs/r18_release.rst`).
 - The ECO's route of changed nets (A's default) left two open nets on B in
   run r15 that the router had reported clean; the cause is not known, and B
-  takes the whole-die route instead. On A in run r16 the same route passed
-  sign-off, while the router's last check still found 55 markers in 3 boxes,
-  none on the nets of the last repair round. On B's routed database of run r15 the
-  repair rounds, each in a session of its own, routed the nets of the router's
-  markers in two rounds, and 7 markers remained after the third check
-  (`runs/eco_nets.rst`).
+  takes the whole-die route instead. On A in runs r16 and r18 the same route
+  passed sign-off, while the router's last check still found 55 (r16) and 193
+  (r18) markers, none on the nets of the last repair round. On B's routed
+  database of run r15 the repair rounds, each in a session of its own, routed
+  the nets of the router's markers in two rounds, and 7 markers remained after
+  the third check (`runs/eco_nets.rst`).
 - The whole-die ECO route of B stopped once on DRT-1231 (a pin without an
-  access point, on a net the ECO had not touched) in runs r16 and r16b; the
-  stage destroys that net's wires and routes again, which cost about 20
-  minutes each time.
-- Revision B's global route stopped with signal 11 in run r14 (not in r15 or r16);
-  the flow then runs the stage again with later rounds by sizing alone. The
-  cause inside the tool is not known.
-- Detailed route takes about 26 GB for each revision. Both routers run side by
+  access point, on a net the ECO had not touched) in runs r16 and r16b, not in
+  r18; the stage destroys that net's wires and routes again, which cost about
+  20 minutes each time. The cause is not known.
+- Revision B's global route stopped with signal 11 in run r14 (not in r15, r16
+  or r18); the flow then runs the stage again with later rounds by sizing
+  alone. The cause inside the tool is not known.
+- Detailed route takes about 25 GB for each revision. Both routers run side by
   side only with `CHEST_ROUTE_LOCK=none` and a swap file; the committed default
   lets them take turns on a lock file.
 - The placed cell count is far above the planned 48,000 even at the smallest
