@@ -225,6 +225,23 @@ setup +7.6 / +7.6 ps, hold +24.7 / +24.7; ``func`` FF +269.2 / +269.2, +5.7 /
 +5.2; ``shift`` SS +731.6 / +731.6, +29.6 / +24.7; ``shift`` FF +871.8 /
 +871.8, +6.9 / +5.2.
 
+Own checks on bad inputs
+------------------------
+
+``make checks-fail NUM_CORES=8`` and ``make checks-fail REVISION=B
+NUM_CORES=8`` ran in run r18's clone on its builds, from 03:19 to 03:41, and
+both ended with exit status 0: on each revision all 9 bad inputs of the own
+checks (the clock arrival check's SRAM on the clock root among them) and all 7
+of the views' read-backs failed for the reason given. So the checks that now
+pass on both revisions are still seen to fail.
+
+CI
+--
+
+A cold run of ``.ci/run`` at commit 286eb6c, in a fresh clone with an empty
+HOME, exited 0 in 868 s, beside the bad-input runs above (r16's record: 875 s
+at commit 86e41a3 on an idle machine).
+
 Flow cost
 ---------
 

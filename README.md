@@ -207,9 +207,11 @@ CI (`.ci/run`) runs the parts of `make test` side by side with `make -j 4 -k
 together. The function checks and the early sign-off keep to four cores while
 the flow runs beside them (`SIGNOFF_CORES=4`), and take every core when a kept
 build is up to date. The flow runs with its usual settings.
-CI's own run of commit 5d247ed took 1,072 s (17.9 minutes), inside the
-20-minute aim, and a cold run of `.ci/run` at commit 86e41a3, in a fresh clone
-with an empty HOME on an otherwise idle machine, 875 s (14.6 minutes). A cold run of `.ci/run` at commit 9355d0f, in a fresh clone with
+A cold run of `.ci/run` at commit 286eb6c, in a fresh clone with an empty
+HOME, took 868 s (14.5 minutes) and exited 0, while the own checks' bad inputs
+of run r18 ran beside it. CI's own run of commit 5d247ed took 1,072 s
+(17.9 minutes), inside the 20-minute aim, and a cold run at commit 86e41a3 on
+an otherwise idle machine 875 s (14.6 minutes). A cold run of `.ci/run` at commit 9355d0f, in a fresh clone with
 an empty HOME on the machine of run r15 while revision B's sign-off ran beside
 it, took 1,227 s (20.5 minutes). On the machine of run r11 the same kind of
 run took 2,116 s (commit dd62fd7, load average about 13 on 15 cores): the
@@ -227,7 +229,9 @@ The own checks cover what the sign-off command does not measure:
 | utilization of the L and of each arm, SLVT share, notch, macros, pin sides, pin positions against `flow/pins.txt`, chains against `flow/scan_chains.txt` | the floorplan and scan targets | `flow/check_placed.tcl` |
 | skew and insertion delay at the port registers and the SRAMs | 30 ps and 50 ps from the register mean | `checks/clock_arrival.tcl` |
 
-Each was seen to fail on its bad input in `tests/cases/` (`make checks-fail`).
+Each was seen to fail on its bad input in `tests/cases/` (`make checks-fail`),
+last on run r18's builds of both revisions, where all 9 bad inputs of the own
+checks and all 7 of the views' read-backs failed as they must.
 The same target runs the stamp test (`tests/make_stamps.sh`, stand-in tools in
 `tests/stamps/`) with the ECO stage made date-based again, where it must fail.
 Icarus cannot compile one port connection of `rtl/chest_pursuit.sv` (a slice of
