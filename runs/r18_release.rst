@@ -129,6 +129,40 @@ The record run gave **SIGNOFF PASS**, 27 checks passed, and the release run
   leakage;
 - 79,877 placed cells (76,226 synthesized), 10,176.0 µm² of cells.
 
+.. list-table:: Revision A, sign-off record runs, before and after
+   :header-rows: 1
+
+   * - Figure
+     - r18 (286eb6c)
+     - r16 (4d16fc1)
+   * - setup ``func`` SS / TT / FF (ps)
+     - +6.9 / +182.5 / +278.3
+     - +4.5 / +192.1 / +276.1
+   * - setup ``shift`` SS / TT / FF (ps)
+     - +760.3 / +835.2 / +879.9
+     - +765.0 / +838.6 / +882.7
+   * - hold, both modes, SS / TT / FF (ps)
+     - +23.7 / +16.3 / +7.9
+     - +24.3 / +14.7 / +7.6
+   * - clock slew at TT (ps)
+     - 36.2
+     - 55.8
+   * - port registers off the mean, sign-off (ps)
+     - 12.9
+     - 15.0
+   * - SRAMs off the register mean, own check at SS (ps)
+     - −17.0 to +22.3
+     - −2.8 to +32.2
+   * - DRC judged (stock-rule markers)
+     - 0 (32,336)
+     - 0 (32,388)
+   * - power at TT (mW)
+     - 105.1
+     - 105.2
+   * - placed cells
+     - 79,877
+     - 79,974
+
 Own checks of A: reset state, scan shift, the placed design and the clock
 arrival check passed. Utilization 50.0% of the L (west arm 51.6%, east arm
 44.8%), SLVT 2.7% (2,163 of 79,877 cells), 370 of 370 pins in place, chains of
