@@ -38,7 +38,8 @@ if {[llength $unconnected]} {
   error "[llength $unconnected] supply pins on no net, first [lindex $unconnected 0]"
 }
 detailed_placement
-optimize_mirroring
+source $::env(CHEST_FLOW)/mirror.tcl
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -135,7 +135,7 @@ $(CHEST_STAMPS)/scan_stitch.sha: $(CHEST_FLOW)/scan_stitch.tcl $(CHEST_TIMING) $
 
 $(BUILD)/place.odb: $(BUILD)/stitch.odb $(CHEST_STAMPS)/place.sha
 	$(call chest_stage,place)
-$(CHEST_STAMPS)/place.sha: $(CHEST_FLOW)/place.tcl $(CHEST_TIMING)
+$(CHEST_STAMPS)/place.sha: $(CHEST_FLOW)/place.tcl $(CHEST_FLOW)/mirror.tcl $(CHEST_TIMING)
 
 $(BUILD)/place.png: $(BUILD)/place.odb $(CHEST_STAMPS)/place_picture.sha
 	cp $(CHEST_STAMPS)/place_picture.sha $(CHEST_STAMPS)/place_picture.built
@@ -149,7 +149,7 @@ $(CHEST_STAMPS)/clock_tree.sha: $(CHEST_FLOW)/clock_tree.tcl $(CHEST_TIMING)
 
 $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb $(CHEST_STAMPS)/cts.sha
 	$(call chest_stage,cts)
-$(CHEST_STAMPS)/cts.sha: $(CHEST_FLOW)/cts.tcl $(CHEST_TIMING)
+$(CHEST_STAMPS)/cts.sha: $(CHEST_FLOW)/cts.tcl $(CHEST_FLOW)/mirror.tcl $(CHEST_TIMING)
 
 # the setup repair of a later round can stop with signal 11 (revision B, run r14); the stage then
 # runs again with its later rounds repairing setup by sizing alone, the first attempt's log kept

@@ -29,7 +29,8 @@ if {[llength $unconnected]} {
   error "[llength $unconnected] supply pins on no net, first [lindex $unconnected 0]"
 }
 detailed_placement
-optimize_mirroring
+source $::env(CHEST_FLOW)/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # timing at both corners; clocks are still ideal, so hold is reported here and repaired after the tree
