@@ -141,6 +141,7 @@ checks-fail:
 	sed -f tests/cases/scan_order_swap.sed $(SCAN_ORDER) > $(CHECKS_BUILD)/scan_chains_swapped.txt
 	$(call expect_failure,scan_order_swapped,$(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(CHECKS_BUILD)/scan_chains_swapped.txt) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) $(CHEST_PLACED_CHECK),FAIL chain 0 in the netlist differs)
 	$(call expect_failure,clock_sram_on_root,$(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl,)
+	$(call expect_failure,eco_opens_wire_removed,$(CHEST_ENV) CHEST_OPENS_DB=$(abspath $(BUILD))/final.odb CHEST_OPENS_REPORT=$(abspath $(CHECKS_BUILD))/eco_opens_wire_removed.rpt CHEST_OPENS_EDIT=$(abspath tests/cases/opens_wire_removed.tcl) $(OPENROAD) -exit -no_init -no_splash flow/eco.tcl,signal nets open)
 	sed -f tests/cases/eco_repair_held_kept.sed flow/eco.tcl > $(CHECKS_BUILD)/eco_held_kept.tcl
 	$(call expect_failure,eco_repair_held_kept,tests/eco_repair.sh --build $(CHECKS_BUILD)/eco_repair --eco $(abspath $(CHECKS_BUILD)/eco_held_kept.tcl),signal nets still held)
 	$(MAKE) views-check-fail

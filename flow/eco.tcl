@@ -1,3 +1,217 @@
+# a net is open when its pins do not all lie on one body of touching shapes: its pins'
+# own shapes and its wire's segments and via boxes, joined where two shapes on one layer overlap or
+# abut. The router drops a net that has no guides without a word, and the ECO's route left two nets
+# of revision A without any wire that way (release check of 1.2): their guides had gone when they
+# were held in the first round, and the second round took their wires off over a resized cell.
+# So every signal net of the stage's result is checked after its last route.
+
+# a wire's shapes, each a list of boxes {layer x1 y1 x2 y2}: one for a segment, one on each of its
+# layers for a via
+proc wire_layer_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        continue
+      }
+      set point [$path_shape cget -point]
+      set x [$point x]
+      set y [$point y]
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set via_boxes {}
+      foreach box [$via getBoxes] {
+        lappend via_boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+      }
+      lappend boxes $via_boxes
+    }
+  }
+  return $boxes
+}
+
+proc union_root {name node} {
+  upvar 1 $name parent
+  while {$parent($node) != $node} {
+    set parent($node) $parent($parent($node))
+    set node $parent($node)
+  }
+  return $node
+}
+
+# the pins of a net that its largest body of shapes does not reach, each {pin x1 y1 x2 y2}, where
+# the box is that of the pin's shapes; empty for a net that is whole
+proc open_pins {net} {
+  set pins {}
+  set pin_boxes {}
+  set items {}
+  foreach iterm [$net getITerms] {
+    set node [llength $pins]
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set box {}
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer rect
+      set shape [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      lappend items [list $node {*}$shape]
+      set box [expr {$box eq "" ? [lrange $shape 1 end] : [list [expr {min([lindex $box 0], [lindex $shape 1])}] \
+        [expr {min([lindex $box 1], [lindex $shape 2])}] [expr {max([lindex $box 2], [lindex $shape 3])}] \
+        [expr {max([lindex $box 3], [lindex $shape 4])}]]}]
+    }
+    lappend pin_boxes $box
+  }
+  foreach bterm [$net getBTerms] {
+    set node [llength $pins]
+    lappend pins [$bterm getName]
+    set box {}
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        lappend items [list $node [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    lappend pin_boxes $box
+  }
+  if {[llength $pins] < 2} {
+    return {}
+  }
+  set node [llength $pins]
+  if {[$net getWire] ne "NULL"} {
+    foreach shape [wire_layer_boxes [$net getWire]] {
+      foreach box $shape {
+        lappend items [list $node {*}$box]
+      }
+      incr node
+    }
+  }
+  array set parent {}
+  for {set index 0} {$index < $node} {incr index} {
+    set parent($index) $index
+  }
+  array set by_layer {}
+  foreach item $items {
+    lappend by_layer([lindex $item 1]) $item
+  }
+  foreach layer [array names by_layer] {
+    set list $by_layer($layer)
+    set count [llength $list]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $list $i] a - ax1 ay1 ax2 ay2
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $list $j] b - bx1 by1 bx2 by2
+        if {$ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2} continue
+        set ra [union_root parent $a]
+        set rb [union_root parent $b]
+        if {$ra != $rb} {
+          set parent($ra) $rb
+        }
+      }
+    }
+  }
+  array set size {}
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set root [union_root parent $index]
+    incr size($root)
+  }
+  if {[array size size] == 1} {
+    return {}
+  }
+  set body ""
+  foreach root [lsort -integer [array names size]] {
+    if {$body eq "" || $size($root) > $size($body)} {
+      set body $root
+    }
+  }
+  set open {}
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    if {[union_root parent $index] != $body} {
+      lappend open [list [lindex $pins $index] {*}[lindex $pin_boxes $index]]
+    }
+  }
+  return $open
+}
+
+# the nets, other than those named, with a wire shape within 1 um of a pin that its net's largest
+# body does not reach
+proc open_neighbours {names} {
+  set block [ord::get_db_block]
+  set margin [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach name $names {
+    foreach pin [open_pins [$block findNet $name]] {
+      lassign $pin - x1 y1 x2 y2
+      if {$x1 eq ""} continue
+      lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net getName] in $names} continue
+    set near 0
+    foreach shape [wire_layer_boxes [$net getWire]] {
+      foreach layer_box $shape {
+        lassign $layer_box - x1 y1 x2 y2
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2
+          if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+            set near 1
+            break
+          }
+        }
+        if {$near} break
+      }
+      if {$near} break
+    }
+    if {$near} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# the open-net check over every signal net of a database, when the ECO runs this script in a session
+# of its own for it, or a check run alone (CHEST_OPENS_EDIT, a script run on the database first,
+# gives it a bad input): it writes each open net to CHEST_OPENS_REPORT with the pins that its
+# largest body does not reach, ends the report with its count, and stops with an error on any
+if {[info exists ::env(CHEST_OPENS_DB)]} {
+  set_thread_count $::env(NUM_CORES)
+  read_db $::env(CHEST_OPENS_DB)
+  if {[info exists ::env(CHEST_OPENS_EDIT)]} {
+    source $::env(CHEST_OPENS_EDIT)
+  }
+  set report $::env(CHEST_OPENS_REPORT)
+  file delete $report
+  set start [clock seconds]
+  set checked 0
+  set lines {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr checked
+    set pins [open_pins $net]
+    if {[llength $pins]} {
+      lappend lines "[$net getName] [llength $pins] [join $pins { ; }]"
+    }
+  }
+  set stream [open $report w]
+  foreach line $lines {
+    puts $stream $line
+  }
+  puts $stream "checked $checked signal nets, [llength $lines] open"
+  close $stream
+  puts "eco opens: $checked signal nets checked in [expr {[clock seconds] - $start}] s, [llength $lines] open"
+  if {[llength $lines]} {
+    error "eco opens: [llength $lines] of $checked signal nets open, first [lindex [lindex $lines 0] 0]"
+  }
+  exit
+}
+
 # the router's checker over boxes of a database, when the ECO runs this script in a session of its
 # own for it: run in the ECO's session, the checker kept 12 GB after 17 boxes and made the next route
 # read three times the pin groups
@@ -56,9 +270,22 @@ if {[info exists ::env(CHEST_REPAIR_DB)]} {
   set fix [split [string trim [read $stream]] \n]
   close $stream
   set report $::env(CHEST_REPAIR_REPORT)
+  # open nets (CHEST_REPAIR_GUIDES=global) go on the global router's guides at once, since an open
+  # net's wire may be partial or none, and with CHEST_REPAIR_NEIGHBOURS=1 the nets beside their
+  # open pins are routed again with them
+  set guides [expr {[info exists ::env(CHEST_REPAIR_GUIDES)] ? $::env(CHEST_REPAIR_GUIDES) : "wire"}]
+  if {[info exists ::env(CHEST_REPAIR_NEIGHBOURS)] && $::env(CHEST_REPAIR_NEIGHBOURS)} {
+    set neighbours [open_neighbours $fix]
+    puts "eco repair: [llength $neighbours] nets beside the open pins routed again too: [join $neighbours {, }]"
+    lappend fix {*}$neighbours
+  }
   # guides from the net's own wire, also for a net that the ECO has just routed: the guides that
   # the router kept of such nets missed their pins (DRT-0215, DRT-0218 on revision B, run r14)
-  set stopped [route_again $fix wire $report.rpt]
+  if {$guides eq "wire"} {
+    set stopped [route_again $fix wire $report.rpt]
+  } else {
+    set stopped "global guides asked for"
+  }
   if {$stopped ne ""} {
     puts "eco repair: on guides along the old wires: $stopped"
     set stopped [route_again $fix global ${report}_global.rpt]
@@ -89,6 +316,75 @@ proc report_to {name body} {
   utl::redirectFileBegin $::build/reports/$name
   uplevel 1 $body
   utl::redirectFileEnd
+}
+
+# open nets of a database, as a dictionary of each open net's name and its report line, from the
+# check in a session of its own; a check that stops without its report's last line stops the stage
+proc open_nets {database report} {
+  file delete $report
+  set failed [catch {exec env CHEST_OPENS_DB=$database CHEST_OPENS_REPORT=$report openroad -exit -no_init \
+                       -no_splash -threads $::env(NUM_CORES) $::env(CHEST_FLOW)/eco.tcl \
+                       > [file rootname $report].log 2>@1} message]
+  if {![file exists $report]} {
+    error "eco: the open-net check wrote no report ([file rootname $report].log): $message"
+  }
+  set stream [open $report]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  if {![regexp {^checked (\d+) signal nets, (\d+) open$} [lindex $lines end] -> checked count] ||
+      $count != [llength $lines] - 1 || ($count > 0) != $failed} {
+    error "eco: the open-net check's report $report does not end as it must: [lindex $lines end]"
+  }
+  set opens [dict create]
+  foreach line [lrange $lines 0 end-1] {
+    if {![regexp {^(\S+) (\d+) } $line -> name pins]} {
+      error "eco: unread line in the open-net check: $line"
+    }
+    dict set opens $name $line
+  }
+  puts "eco: open-net check of $checked signal nets, $count open"
+  return $opens
+}
+
+# every signal net of the result is checked for opens; an open net is routed again on the global
+# router's guides with every other net held, then once more with the nets beside its open pins
+# released too, and a net still open stops the stage
+proc settle_opens {current} {
+  set build $::build
+  set eco_target $::eco_target
+  set opens_round 0
+  while 1 {
+    incr opens_round
+    set opens [open_nets $current $build/reports/${eco_target}_opens_$opens_round.rpt]
+    if {![dict size $opens]} break
+    dict for {name line} $opens {
+      puts "eco: open $line"
+    }
+    if {$opens_round == 3} {
+      error "eco: [dict size $opens] nets still open after two routes of their own: [join [dict keys $opens] {, }]"
+    }
+    set nets_file $build/${eco_target}_opens_$opens_round.nets
+    set stream [open $nets_file w]
+    puts $stream [join [dict keys $opens] \n]
+    close $stream
+    set after $build/${eco_target}_opens_$opens_round.odb
+    file delete $after
+    set start [clock seconds]
+    if {[catch {exec env CHEST_REPAIR_DB=$current CHEST_REPAIR_NETS=$nets_file CHEST_REPAIR_OUT=$after \
+                  CHEST_REPAIR_REPORT=${eco_target}_route_drc_opens_$opens_round CHEST_REPAIR_GUIDES=global \
+                  CHEST_REPAIR_NEIGHBOURS=[expr {$opens_round == 2}] openroad -exit -no_init -no_splash \
+                  -threads $::env(NUM_CORES) $::env(CHEST_FLOW)/eco.tcl \
+                  > $build/logs/${eco_target}_opens_$opens_round.log 2>@1} message] || ![file exists $after]} {
+      error "eco: the route of [dict size $opens] open nets stopped ($build/logs/${eco_target}_opens_$opens_round.log):\
+        $message"
+    }
+    puts "eco: [dict size $opens] open nets routed again in [expr {[clock seconds] - $start}] s"
+    if {$current ne "$build/$::eco_source.odb"} {
+      file delete $current
+    }
+    set current $after
+  }
+  return $current
 }
 
 # parasitics of the routed wires at both corners, extracted in a session of their own
@@ -183,8 +479,13 @@ report_check_types -max_slew -max_capacitance -violators
 set electrical [string trim [utl::teeStringEnd]]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $electrical eq "" &&
     ![dict size $slow_leaves]} {
-  puts "eco: no violation, the routed database stands"
-  file copy -force $build/$eco_source.odb $build/$eco_target.odb
+  puts "eco: no violation, the routed database stands once the open-net check has passed"
+  set result [settle_opens $build/$eco_source.odb]
+  if {$result eq "$build/$eco_source.odb"} {
+    file copy -force $result $build/$eco_target.odb
+  } else {
+    file rename -force $result $build/$eco_target.odb
+  }
   exit
 }
 
@@ -443,6 +744,49 @@ proc over_footprint {wire} {
   return 0
 }
 
+# guides along a net's own wire, one gcell around each shape, on both layers of each via
+proc guides_from_wire {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set origin_x [lindex $xs 0]
+  set origin_y [lindex $ys 0]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  set guides [dict create]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set x1 [expr {$origin_x + ([$shape xMin] - $origin_x) / $step_x * $step_x}]
+      set y1 [expr {$origin_y + ([$shape yMin] - $origin_y) / $step_y * $step_y}]
+      set x2 [expr {$origin_x + (([$shape xMax] - $origin_x) / $step_x + 1) * $step_x}]
+      set y2 [expr {$origin_y + (([$shape yMax] - $origin_y) / $step_y + 1) * $step_y}]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      foreach layer $layers {
+        dict set guides [list [$layer getName] $x1 $y1 $x2 $y2] $layer
+      }
+    }
+  }
+  dict for {key layer} $guides {
+    lassign $key name x1 y1 x2 y2
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+}
+
 proc release_net {net wire} {
   $net destroySWires
   $net clearSpecial
@@ -460,10 +804,17 @@ if {$route_nets} {
   sta::clear_sta
   set start [clock seconds]
   set routed {}
+  set unguided {}
   set uncovered 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    # a net held in an earlier round lost its guides then, and the global router draws none for a
+    # net with a wire: such a net gets its guides from its old wire before the wire goes
     if {[$net getWire] ne "NULL" && [over_footprint [$net getWire]]} {
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      guides_from_wire $net
       odb::dbWire_destroy [$net getWire]
       incr uncovered
     }
@@ -471,10 +822,17 @@ if {$route_nets} {
       dict set held [$net getName] [hold_net $net]
     } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend routed [$net getName]
+      if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+      }
     }
   }
   puts "eco: [llength $routed] nets to route, $uncovered of them over a new or resized cell,\
     [dict size $held] held as special wiring in [expr {[clock seconds] - $start}] s"
+  # the router leaves a net without guides alone; the open-net check after the last route finds it
+  if {[llength $unguided]} {
+    puts "eco: [llength $unguided] nets to route have no guides: [join $unguided {, }]"
+  }
 }
 
 # the router lock is for whole-die routes, whose 26 GB two routers cannot share; a route that stops
@@ -657,49 +1015,6 @@ proc check_nets {names {source ""}} {
   return $markers
 }
 
-# guides along a net's own wire, one gcell around each shape, on both layers of each via
-proc guides_from_wire {net} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
-  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
-  set origin_x [lindex $xs 0]
-  set origin_y [lindex $ys 0]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  set guides [dict create]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set x1 [expr {$origin_x + ([$shape xMin] - $origin_x) / $step_x * $step_x}]
-      set y1 [expr {$origin_y + ([$shape yMin] - $origin_y) / $step_y * $step_y}]
-      set x2 [expr {$origin_x + (([$shape xMax] - $origin_x) / $step_x + 1) * $step_x}]
-      set y2 [expr {$origin_y + (([$shape yMax] - $origin_y) / $step_y + 1) * $step_y}]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [$via getBottomLayer] [$via getTopLayer]]
-      } else {
-        set layers [list [$shape getTechLayer]]
-      }
-      foreach layer $layers {
-        dict set guides [list [$layer getName] $x1 $y1 $x2 $y2] $layer
-      }
-    }
-  }
-  dict for {key layer} $guides {
-    lassign $key name x1 y1 x2 y2
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-  }
-}
-
 # every other routed net held as special wiring, for a route of the nets in routed
 proc hold_all {} {
   set ::held [dict create]
@@ -808,24 +1123,22 @@ if {$route_nets} {
     # markers of the next round can only be on the wires just drawn
     set touched $fix
   }
-  # the last round's database is the stage's result; the session's own is that of the first route
-  if {$current ne ""} {
-    file rename -force $current $build/$eco_target.odb
-    foreach file [glob -nocomplain $build/${eco_target}_before_repair.odb] {
-      file delete $file
-    }
-    exit
-  }
   foreach file [glob -nocomplain $build/${eco_target}_before_repair.odb] {
     file delete $file
   }
 }
 
-global_connect
-set unconnected [unconnected_supplies]
-if {[llength $unconnected]} {
-  error "[llength $unconnected] supply pins on no net, first [lindex $unconnected 0]"
+# the last round's database is the stage's result; without rounds the session's own is
+if {!$route_nets || $current eq ""} {
+  global_connect
+  set unconnected [unconnected_supplies]
+  if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins on no net, first [lindex $unconnected 0]"
+  }
+  check_placement -verbose
+  set current $build/${eco_target}_routed.odb
+  write_db $current
 }
-check_placement -verbose
 
-write_db $build/$eco_target.odb
+set current [settle_opens $current]
+file rename -force $current $build/$eco_target.odb

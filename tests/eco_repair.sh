@@ -39,7 +39,7 @@ fi
 [ -f "$database" ] || fail "$database not made"
 
 status=0
-for mode in wire global bad bad_then_global; do
+for mode in wire global bad bad_then_global open; do
   if CHEST_ECO_TCL=$eco CHEST_TEST_DB=$database CHEST_TEST_OUT=$work/$mode CHEST_TEST_MODE=$mode \
       openroad -exit -no_init -no_splash "$root/tests/eco_repair.tcl" > "$work/$mode.log" 2>&1 \
       && grep -q "^eco repair test: PASS $mode\$" "$work/$mode.log"; then

@@ -3,7 +3,8 @@
 # or from the global router (global). With bad, the nets get guides that cover only their pins' own
 # gcells on M1, which the router cannot join (DRT-0218): the route must come back with the router's
 # message and every held wire back in place; bad_then_global then routes them on the global
-# router's guides in the same session, as the ECO does after such a stop
+# router's guides in the same session, as the ECO does after such a stop. Every route must leave no
+# open net, and with open the open-net check must find the one net whose wire is taken off
 set stream [open $::env(CHEST_ECO_TCL)]
 set text [read $stream]
 close $stream
@@ -19,7 +20,7 @@ foreach line [split $text \n] {
     set command ""
   }
 }
-foreach name {route_again route_changed hold_all hold_net release_net guides_from_wire} {
+foreach name {route_again route_changed hold_all hold_net release_net guides_from_wire open_pins} {
   if {[info procs $name] eq ""} {
     error "eco repair test: $::env(CHEST_ECO_TCL) has no proc $name"
   }
@@ -56,7 +57,34 @@ proc wired {} {
 }
 set wires_before [wired]
 
+# signal nets whose pins the wire does not join
+proc open_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [open_pins $net]]} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 set mode $::env(CHEST_TEST_MODE)
+if {$mode eq "open"} {
+  set opens [open_nets]
+  if {[llength $opens]} {
+    error "eco repair test: [llength $opens] nets open as routed: $opens"
+  }
+  set name [lindex $fix 0]
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+  set opens [open_nets]
+  puts "eco repair test: open nets once $name lost its wire: $opens"
+  if {$opens ne [list $name]} {
+    error "eco repair test: the open-net check found '$opens', not $name"
+  }
+  puts "eco repair test: PASS open"
+  exit
+}
 if {$mode in {bad bad_then_global}} {
   set gcell [lindex [[$block getGCellGrid] getGridX] 1]
   set m1 [[ord::get_db_tech] findLayer M1]
@@ -107,6 +135,10 @@ foreach name $fix {
 }
 if {[wired] != $wires_before} {
   error "eco repair test: [wired] wired nets after the route, $wires_before before"
+}
+set opens [open_nets]
+if {[llength $opens]} {
+  error "eco repair test: [llength $opens] nets open after the route: $opens"
 }
 set report $::build/check_$mode.rpt
 drt::check_drc -output_file $report
