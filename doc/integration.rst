@@ -473,11 +473,13 @@ and ``make views REVISION=B`` those of revision B to ``build/chest-b/views``.
 The die is a rectangle whose north-east notch is a hard blockage, so the LEF's
 ``SIZE`` and the DEF's ``DIEAREA`` are that rectangle. The L is drawn by the
 LEF's obstruction, which covers the die less the notch, and the notch is left
-free for the level above. Rails, straps and a few wires reach up to 59 nm past
-the notch's edges, so ``flow/lef_notch.py`` adds each such shape of the GDS,
-clipped to the notch, to its own layer's obstruction. No layer then covers more
-than 0.02% of the notch. No ``OVERLAP`` layer is written, so a placer at the
-top must take the notch from the obstruction.
+free for the level above. The hand-off GDS draws the die area as the L and
+carries no shape in the notch on any layer. The routing blockage covers the
+notch to its edges, so wires keep their spacing to it and the straps end short
+of it, and the row below the notch ends at the notch's west edge, so no rail
+lies on the south edge. The equalizer's pins end on the two edges from the L's
+side. No ``OVERLAP`` layer is written, so a placer at the top must take the
+notch from the obstruction.
 
 Revision B's die starts 8.10 µm up in A's coordinates, which its DEF, GDS and
 ``chest_pins.txt`` keep. Its LEF counts from the die's own corner

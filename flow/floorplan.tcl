@@ -88,10 +88,12 @@ set notch_left [expr {$core_left + round(($die_width * (1 - $notch_width_share) 
 set notch_bottom [expr {$core_bottom + round(($die_height * (1 - $notch_height_share) - $core_bottom) / $row_height) * $row_height}]
 puts "notch from x $notch_left um and y $notch_bottom um"
 
-# rows in the notch's height end at its west edge
+# rows in the notch's height end at its west edge, and so does the row below it: its top rail lies
+# on the notch's south edge, and half of that rail's width, in its cells and in the grid's rails,
+# would reach into the notch (9 nm, release check of 1.2)
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($notch_bottom * $dbu)} continue
+  if {[$box yMax] < round($notch_bottom * $dbu)} continue
   set name [$row getName]
   set site [$row getSite]
   set origin [$row getOrigin]
@@ -101,14 +103,14 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [expr {round($site_width * $dbu)}]
 }
 
-# hard blockages keep cells and wires out of the notch; the routing blockage starts 0.1 um inside it,
-# so that pins ending on the notch's edges keep their spacing to it
+# hard blockages keep cells and wires out of the notch. The routing blockage covers the notch to its
+# edges, so that the router keeps every wire its spacing away and the grid's straps end short of
+# them; the equalizer's pins end on the edges from the L's side. A blockage that started
+# 0.1 um inside (release 1.2) let wires, vias and strap ends reach up to 59 nm into the notch
 set notch [list $notch_left $notch_bottom $die_width $die_height]
 set notch_blockage [odb::dbBlockage_create $block {*}[lmap value $notch {expr {round($value * $dbu)}}]]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [expr {round(($notch_left + 0.1) * $dbu)}] [expr {round(($notch_bottom + 0.1) * $dbu)}] \
-    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $notch {expr {round($value * $dbu)}}]
 }
 
 # srams

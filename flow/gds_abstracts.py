@@ -55,8 +55,54 @@ def main():
     if not filled:
         sys.exit(f"no cell matches {args.cells}")
 
+    # the die area as the L that it is, and no placement blockage: the stream draws the DEF's die
+    # area as a rectangle over the notch and the notch's placement blockage on a layer of its own,
+    # and neither may reach the equalizer's layout at the top level
+    with open(args.def_file) as file:
+        text = file.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    blockages = re.search(r"\nBLOCKAGES \d+ ;\n(.*?)\nEND BLOCKAGES", text, re.S)
+    notches = re.findall(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                         blockages.group(1) if blockages else "")
+    if len(notches) != 1:
+        sys.exit(f"{args.def_file}: {len(notches)} placement blockages, where the notch is the only one")
+    notch = [float(value) / units for value in notches[0]]
+
+    def box(values):
+        return kdb.Box(*(round(value / layout.dbu) for value in values))
+
+    top = layout.top_cells()[0]
+    with open(args.tech) as file:
+        layer_map = {name: (int(layer), int(datatype))
+                     for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", file.read())}
+    mapped = set(layer_map.values())
+    die_layer = [info for info in (layout.get_info(index) for index in layout.layer_indexes())
+                 if (info.layer, info.datatype) == layer_map.get("DIEAREA")]
+    if len(die_layer) != 1:
+        sys.exit(f"{args.gds}: no die area layer")
+    die_index = layout.layer(die_layer[0])
+    top.shapes(die_index).clear()
+    outline = (kdb.Region(box(die)) - kdb.Region(box(notch))).merged()
+    top.shapes(die_index).insert(outline)
+    removed = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes = top.shapes(index)
+        if (info.layer, info.datatype) in mapped or shapes.size() != 1:
+            continue
+        shape = next(iter(shapes.each()))
+        if shape.is_box() and shape.box == box(notch):
+            shapes.clear()
+            removed.append(f"{info.layer}/{info.datatype}")
+    if len(removed) != 1:
+        sys.exit(f"{args.gds}: the notch's placement blockage was found on {len(removed)} layers")
+
     layout.write(args.output)
-    print(f"abstracts in {', '.join(filled)}")
+    print(f"abstracts in {', '.join(filled)}; die area drawn as the L, "
+          f"placement blockage on layer {removed[0]} left out")
+
 
 
 if __name__ == "__main__":

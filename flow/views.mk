@@ -21,12 +21,10 @@ define chest_view
 		> $(BUILD)/logs/views_$(1).log 2>&1 || { tail -40 $(BUILD)/logs/views_$(1).log; exit 1; }
 endef
 
-# abstract and both netlists; the abstract's obstruction then takes the layout's shapes that
-# reach into the notch
-$(CHEST_VIEW_LAYOUT) &: $(BUILD)/final.odb $(BUILD)/final.gds $(CHEST_FLOW)/views.tcl $(CHEST_FLOW)/lef_notch.py
+# abstract and both netlists
+$(CHEST_VIEW_LAYOUT) &: $(BUILD)/final.odb $(CHEST_FLOW)/views.tcl
 	$(call chest_view,layout)
-	$(KLAYOUT_PYTHON) $(CHEST_FLOW)/lef_notch.py --lef $(BUILD)/views_raw/chest.lef --gds $(BUILD)/final.gds \
-		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(CHEST_VIEWS)/chest.lef
+	cp $(BUILD)/views_raw/chest.lef $(CHEST_VIEWS)/chest.lef
 
 # layout with each sram's abstract in its cell, and the flow's parasitics
 $(CHEST_VIEWS)/chest.gds: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/klayout.lyt $(CHEST_FLOW)/gds_abstracts.py
@@ -76,6 +74,10 @@ chest_view_netlist = $(call chest_view_check,$(1),$(CHEST_VIEW_CHECK_ENV) $(2) \
 chest_view_layout = $(call chest_view_check,$(1),$(KLAYOUT_PYTHON) checks/views_layout.py --views $(CHEST_VIEWS) \
 	--pins flow/pins.txt --south-band $(SOUTH_BAND) $(2))
 
+# every shape of the GDS outside the notch that the LEF leaves free; $(2) overrides
+chest_view_notch = $(call chest_view_check,$(1),$(KLAYOUT_PYTHON) checks/notch_shapes.py --lef $(CHEST_VIEWS)/chest.lef \
+	--gds $(CHEST_VIEWS)/chest.gds $(2))
+
 # netlist, SPEF and SDC $(3) at CORNER $(1) in OpenSTA, against sign-off's slack in MODE $(2)
 chest_view_timing = $(call chest_view_check,timing_$(2)_$(1)$(4),$(CHEST_VIEW_CHECK_ENV) CHEST_VIEW_CORNER=$(1) \
 	CHEST_VIEW_MODE=$(2) CHEST_VIEW_SDC=$(abspath $(3)) CHEST_SIGNOFF_REPORT=$(abspath $(CHEST_VIEW_SIGNOFF)) \
@@ -89,6 +91,7 @@ views-check: views
 	$(call chest_view_abstract,ff,abstract_ff)
 	$(call chest_view_netlist,netlist)
 	$(call chest_view_layout,layout)
+	$(call chest_view_notch,notch)
 	$(call chest_view_timing,ss,func,$(CHEST_VIEWS)/chest_func.sdc)
 	$(call chest_view_timing,ff,func,$(CHEST_VIEWS)/chest_func.sdc)
 	$(call chest_view_timing,ss,shift,$(CHEST_VIEWS)/chest_shift.sdc)
@@ -108,6 +111,8 @@ views-check-fail: views
 	! $(call chest_view_layout,layout_bad_lef,--lef $(CHEST_VIEW_BAD)/chest.lef)
 	! $(call chest_view_layout,layout_bad_pins,--pins tests/cases/pins_swapped.txt)
 	! $(call chest_view_layout,layout_bad_gds,--gds $(BUILD)/final.gds)
+	$(KLAYOUT_PYTHON) tests/cases/notch_shape_added.py --gds $(CHEST_VIEWS)/chest.gds --output $(CHEST_VIEW_BAD)/chest.gds
+	! $(call chest_view_notch,notch_bad,--gds $(CHEST_VIEW_BAD)/chest.gds)
 	sed -f tests/cases/views_period.sed $(CHEST_VIEWS)/chest_func.sdc > $(CHEST_VIEW_BAD)/chest_func.sdc
 	! $(call chest_view_timing,ss,func,$(CHEST_VIEW_BAD)/chest_func.sdc,_bad)
 

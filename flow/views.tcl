@@ -128,7 +128,6 @@ suppress_message STA 1111
 
 # abstract and netlists
 if {$view eq "layout"} {
-  # the layout's shapes in the notch are added after this session (flow/lef_notch.py)
   set abstract $build/views_raw/chest.lef
   file mkdir [file dirname $abstract]
   write_abstract_lef -bloat_occupied_layers $abstract
