@@ -22,21 +22,24 @@ hidden.
 
 ## Status
 
-Both revisions are signed off by one `make signoff` of commit 286eb6c, run r18
-(record `runs/r18_release.rst`): a fresh clone with an empty build folder, run
-to its end without a pause or a change in 2 hours 34 minutes, exit status 0.
-Release 1.2 is cut from it (section Releases).
+Release 1.2 (commit 286eb6c) did not repeat its sign-off in a clean checkout.
+The release check of 1.2, one `make signoff` of commit 91a4617 (release 1.2's
+files and their records) in a clean checkout with an empty build folder and
+the default router lock, gave:
 
-- `chest` (A): **SIGNOFF PASS**, 27 checks in the record run and 28 in the
-  release run. Every own check passes, the clock arrival check among them
-  (port registers at most 12.1 ps off the mean at SS, own limit 30 ps; SRAMs
-  −17.0 to +22.3 ps, own limit 50 ps), and every read-back of the views
-  passes.
-- `chest-b` (B): **SIGNOFF PASS**, 28 checks in the record run and 29 in the
-  release run. Every own check passes, the clock arrival check among them
-  (port registers at most 15.2 ps off; SRAMs −10.1 to +7.2 ps, pursuit lane
-  0's row SRAM at +2.1 ps, which failed the check at +52.9 ps in run r16b),
-  and every read-back of the views passes.
+- `chest` (A): **SIGNOFF FAIL** in the record run (25 checks passed; routing,
+  lvs and parasitics failed), so the release run was not started. Two of
+  80,643 signal nets had no wire after the ECO's second round of changed-net
+  routes (`net8981` and `clknet_leaf_150_clk_regs`). Every own check and every
+  read-back of the views passed; setup `func` at SS was +8.0 ps and hold at FF
+  +8.2 ps.
+- `chest-b` (B): **SIGNOFF PASS** in the record run (29 checks) and the
+  release run (30), with every own check and read-back passing and every
+  figure equal to run r18's.
+
+The cause and its fix are described in section Open items until a new release
+repeats its sign-off. The figures below are those of run r18, which the release
+check repeated for B and did not repeat for A.
 
 ## Targets and results
 
@@ -303,6 +306,27 @@ revisions, at the core reset synchronizer's first stage (38.5 ps on A, 33.0
 ps on B against the check's 30 ps).
 
 ## Open items
+
+- Release 1.2's ECO stage left two of A's nets without a wire in the release
+  check of 1.2. Both had lost their guides when they were
+  held as special wiring in the ECO's first round, the global router draws no
+  guides for a net that has a wire, and the second round then took their
+  wires off because they ran over a resized cell. The router leaves a net
+  without guides unrouted and reports nothing. The ECO now draws such a net's
+  guides from its old wire before the wire goes, checks every signal net of
+  its result for opens (`flow/eco.tcl`), and routes an open net again on the
+  global router's guides, then with the nets beside its open pins, and stops
+  if a net is still open. On a copy of run r17's databases, which the release
+  check repeated for A, the two nets routed and no net was open.
+- The placer's `optimize_mirroring` mirrored 27,299, 27,298 and 27,299 cells of
+  A from the same input in runs r17 and r18 and in the release check of 1.2,
+  and the layouts went different ways from there. `flow/mirror.tcl` replaces
+  it in placement and after the clock tree.
+- The routed layout of release 1.2 reached up to 59 nm into the notch (7,256
+  shapes on 17 layers of run r18's GDS). The routing blockage now covers the
+  notch to its edges, the row below the notch ends at its west edge, the
+  hand-off GDS draws the die area as the L, and `checks/notch_shapes.py`
+  fails on any shape in the notch.
 
 - The repair at global route goes on with placement's wire estimate when the
   resizer cannot build a net's tree from the global routes (RSZ-0074), since
