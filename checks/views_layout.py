@@ -106,9 +106,9 @@ def main():
 
     die = to_gds((0.0, 0.0, size[0], size[1]))
     outline_layer = layout.find_layer(*layer_map["DIEAREA"])
-    outlines = [shape.box for shape in top.shapes(outline_layer).each()] if outline_layer is not None else []
-    if outlines != [die]:
-        faults.append(f"die {[str(box) for box in outlines]} in the GDS, {die} from the LEF")
+    outline = kdb.Region(top.shapes(outline_layer)) if outline_layer is not None else kdb.Region()
+    if outline.bbox() != die:
+        faults.append(f"die {outline.bbox()} in the GDS, {die} from the LEF")
     if not top.bbox().inside(die):
         faults.append(f"layout {top.bbox()} reaches outside the die {die}")
     print(f"die: {die.width() * dbu:.3f} x {die.height() * dbu:.3f} um at "
@@ -169,6 +169,9 @@ def main():
               f"at most {share:.2%} of it obstructed on one of {len(covered)} layers")
         if share > 0.01:
             faults.append(f"{share:.2%} of the notch obstructed on one layer")
+        if not (outline.merged() ^ (kdb.Region(die) - kdb.Region(notch))).is_empty():
+            faults.append(f"the die area in the GDS, {[str(polygon) for polygon in outline.merged().each()]}, "
+                          f"is not the die less the notch")
         pin_regions = {}
         for pin in lef_pins.values():
             for layer, rect in pin["rects"]:
