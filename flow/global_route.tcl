@@ -43,7 +43,15 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
 
   # extracted wires gave up to 2% more slew than these estimates (run r06), hence the margin
-  repair_design -slew_margin 10 -cap_margin 10
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "electrical repair stopped: $message; it repairs on placement's wire estimate"
+    estimate_parasitics -placement
+    repair_design -slew_margin 10 -cap_margin 10
+    estimate_parasitics -global_routing
+  }
 
   # a net that the repair itself has just buffered has no global route yet, and rebuffering it again
   # stops the repair (RSZ-0074, seen on revision B); the repair then goes on by sizing alone. In run
@@ -80,6 +88,13 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+  # the incremental route can leave a net that the repair rebuffered with its pins uncovered
+  # (GRT-0304, "fail to restore routing segments from guides"), and the next round's repair then stops
+  # on it (RSZ-0074; run r19, revision B's third round, a net of the pursuit multiplier with 10 of its
+  # 11 pins uncovered). So every round ends with a whole global route, which takes about 30 s, and
+  # the next round and the detailed route start from complete routes
+  global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_round_$round.rpt
 
   estimate_parasitics -global_routing
   set setup [sta::worst_slack_cmd max]
