@@ -42,7 +42,14 @@ set start [clock seconds]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
 
-  # extracted wires gave up to 2% more slew than these estimates (run r06), hence the margin
+  # extracted wires gave up to 2% more slew than these estimates (run r06), hence the margin. The
+  # incremental route can leave a net that a repair rebuffered with pins that its route misses
+  # (GRT-0304, then EST-0026), and the next round's electrical repair stopped on it (RSZ-0074, run
+  # r19, B's third round, a pursuit multiplier net with 10 of its 11 pins unreached), so it falls back
+  # on placement's estimate as the setup and hold repairs do. Routing every net again at each round's
+  # end instead (a trial on r19's B) left B's rounds at -124.0, -51.6 and -39.2 ps of setup, since each
+  # repair then met routes that had all moved, and taking a pin off and back did not route such a net
+  # again
   if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
@@ -88,13 +95,6 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-
-  # the incremental route can leave a net that the repair rebuffered with its pins uncovered
-  # (GRT-0304, "fail to restore routing segments from guides"), and the next round's repair then stops
-  # on it (RSZ-0074; run r19, revision B's third round, a net of the pursuit multiplier with 10 of its
-  # 11 pins uncovered). So every round ends with a whole global route, which takes about 30 s, and
-  # the next round and the detailed route start from complete routes
-  global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_round_$round.rpt
 
   estimate_parasitics -global_routing
   set setup [sta::worst_slack_cmd max]
