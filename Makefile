@@ -115,6 +115,8 @@ CHEST_PLACED_CHECK = $(OPENROAD) -exit -no_init -no_splash flow/check_placed.tcl
 CHEST_PLACED_ENV = $(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(SCAN_ORDER))
 CHEST_WRONG_BAND = $(if $(filter B,$(REVISION)),0,8.10)
 
+comma = ,
+
 # $(1) log name, $(2) command, $(3) text that the failure must print
 define expect_failure
 	mkdir -p $(CHECKS_BUILD)
@@ -132,15 +134,15 @@ eco-repair-check:
 	tests/eco_repair.sh --build $(CHECKS_BUILD)/eco_repair
 
 checks-fail:
-	$(call expect_failure,stamps_eco_by_date,tests/make_stamps.sh --build $(CHECKS_BUILD)/make_stamps_by_date --patch tests/cases/stamps_eco_by_date.patch,)
-	$(call expect_failure,scan_broken_link,checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl,)
-	$(call expect_failure,reset_eq_valid,checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state_eq_valid --patch tests/cases/reset_eq_valid.patch,)
+	$(call expect_failure,stamps_eco_by_date,tests/make_stamps.sh --build $(CHECKS_BUILD)/make_stamps_by_date --patch tests/cases/stamps_eco_by_date.patch,fresh checkout$(comma) nothing planned: expected \[\]$(comma) got \[chest:eco)
+	$(call expect_failure,scan_broken_link,checks/scan_shift.sh --database $(SCAN_DATABASE) --chains $(SCAN_ORDER) --build $(CHECKS_BUILD)/scan_shift_broken --edit tests/cases/scan_broken_link.tcl,FAIL chain 3:)
+	$(call expect_failure,reset_eq_valid,checks/reset_state.sh --build $(CHECKS_BUILD)/reset_state_eq_valid --patch tests/cases/reset_eq_valid.patch,FAIL cycle 10: eq_valid)
 	$(call expect_failure,pins_swapped,$(CHEST_PLACED_ENV) CHEST_PINS=$(abspath tests/cases/pins_swapped.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) $(CHEST_PLACED_CHECK),FAIL rx0_tdata\[3\] at)
 	$(call expect_failure,south_band_wrong,$(CHEST_PLACED_ENV) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(CHEST_WRONG_BAND) $(CHEST_PLACED_CHECK),FAIL ring_in_valid at)
 	$(call expect_failure,west_arm_crowded,$(CHEST_PLACED_ENV) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) CHEST_PLACED_EDIT=$(abspath tests/cases/placed_west_arm_crowded.tcl) $(CHEST_PLACED_CHECK),FAIL west arm utilization)
 	sed -f tests/cases/scan_order_swap.sed $(SCAN_ORDER) > $(CHECKS_BUILD)/scan_chains_swapped.txt
 	$(call expect_failure,scan_order_swapped,$(CHEST_ENV) CHEST_DATABASE=final CHEST_SCAN_ORDER=$(abspath $(CHECKS_BUILD)/scan_chains_swapped.txt) CHEST_PINS=$(abspath flow/pins.txt) CHEST_PINS_SOUTH_OFFSET=$(SOUTH_BAND) $(CHEST_PLACED_CHECK),FAIL chain 0 in the netlist differs)
-	$(call expect_failure,clock_sram_on_root,$(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl,)
+	$(call expect_failure,clock_sram_on_root,$(CHEST_ENV) CHEST_CLOCK_EDIT=$(abspath tests/cases/clock_sram_on_root.tcl) $(OPENROAD) -exit -no_init -no_splash checks/clock_arrival.tcl,u_macro/clk at ss is .* off the register mean$(comma) over 50 ps)
 	$(call expect_failure,eco_opens_wire_removed,$(CHEST_ENV) CHEST_OPENS_DB=$(abspath $(BUILD))/final.odb CHEST_OPENS_REPORT=$(abspath $(CHECKS_BUILD))/eco_opens_wire_removed.rpt CHEST_OPENS_EDIT=$(abspath tests/cases/opens_wire_removed.tcl) $(OPENROAD) -exit -no_init -no_splash flow/eco.tcl,signal nets open)
 	sed -f tests/cases/eco_repair_held_kept.sed flow/eco.tcl > $(CHECKS_BUILD)/eco_held_kept.tcl
 	$(call expect_failure,eco_repair_held_kept,tests/eco_repair.sh --build $(CHECKS_BUILD)/eco_repair --eco $(abspath $(CHECKS_BUILD)/eco_held_kept.tcl),signal nets still held)
