@@ -145,3 +145,5 @@ checks-fail:
 	sed -f tests/cases/eco_repair_held_kept.sed flow/eco.tcl > $(CHECKS_BUILD)/eco_held_kept.tcl
 	$(call expect_failure,eco_repair_held_kept,tests/eco_repair.sh --build $(CHECKS_BUILD)/eco_repair --eco $(abspath $(CHECKS_BUILD)/eco_held_kept.tcl),signal nets still held)
 	$(MAKE) views-check-fail
+
+include eco/eco.mk

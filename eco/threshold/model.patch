@@ -1,0 +1,337 @@
+diff -ruN a/model/chest_model.py b/model/chest_model.py
+--- a/model/chest_model.py
++++ b/model/chest_model.py
+@@ -259,22 +259,32 @@
+     return large + (small >> 1)
+ 
+ 
++def stop_level(value):
++    """Bits 21:6 of a magnitude, or 0xFFFF from 2^22 on."""
++    if value >> 22:
++        return 0xFFFF
++    return value >> 6
++
++
+ class PursuitResult:
+     def __init__(self):
+         self.slots = []
+         self.iterations = 0
+         self.stop = None
+         self.selected = []
++        self.magnitudes = []
+         self.residual_saturations = 0
+         self.tap_saturations = 0
+ 
+ 
+-def pursue(corr_i, corr_q, row_words, settings, exact_select=False, exact_stop=False):
++def pursue(corr_i, corr_q, row_words, settings, exact_select=False, exact_stop=False, stop_rule=stop_level):
+     """Thin one channel to at most 16 taps; slots hold [lag, value I, value Q].
+ 
+     exact_select selects on I^2 + Q^2 and exact_stop compares the integer square
+     root of I^2 + Q^2 with the threshold. The block does neither, and both are
+-    kept only to measure what m(d) costs (model/magnitude_cost.py)."""
++    kept only to measure what m(d) costs (model/magnitude_cost.py). stop_rule
++    gives the level that meets the threshold; other rules serve only to show
++    that a test case tells them apart (model/generate_cases.py)."""
+     residual_i = list(corr_i)
+     residual_q = list(corr_q)
+     row = [unpack_row_word(word) for word in row_words]
+@@ -297,7 +307,8 @@
+         else:
+             level = magnitude(g_i, g_q)
+ 
+-        if (level >> 8) < settings.threshold:
++        result.magnitudes.append(level)
++        if stop_rule(level) < settings.threshold:
+             result.stop = "threshold"
+             break
+ 
+@@ -500,14 +511,21 @@
+     ranked_q = [0] * 256
+     ranked[3], ranked_q[3] = 100 << 8, 50 << 8
+     ranked[7] = 118 << 8
+-    assert pursue(ranked, ranked_q, row, Settings(threshold=112, cap=1)).selected == [3]
+-    assert pursue(ranked, ranked_q, row, Settings(threshold=112, cap=1), exact_select=True).selected == [7]
+-    assert pursue(ranked, ranked_q, row, Settings(threshold=112, cap=1), exact_stop=True).stop == "threshold"
+-    assert pursue(ranked, ranked_q, row, Settings(threshold=112, cap=1), True, True).selected == [7]
++    assert pursue(ranked, ranked_q, row, Settings(threshold=448, cap=1)).selected == [3]
++    assert pursue(ranked, ranked_q, row, Settings(threshold=448, cap=1), exact_select=True).selected == [7]
++    assert pursue(ranked, ranked_q, row, Settings(threshold=448, cap=1), exact_stop=True).stop == "threshold"
++    assert pursue(ranked, ranked_q, row, Settings(threshold=448, cap=1), True, True).selected == [7]
+     boundary = [0] * 256
+-    boundary[9] = 511 << 8
++    boundary[9] = 511 << 6
+     assert pursue(boundary, [0] * 256, row, Settings(threshold=511, cap=1)).selected == [9]
+     assert pursue(boundary, [0] * 256, row, Settings(threshold=512, cap=1)).stop == "threshold"
++    boundary[9] = (511 << 6) - 1
++    assert pursue(boundary, [0] * 256, row, Settings(threshold=511, cap=1)).stop == "threshold"
++    assert stop_level(3 << 22) == 0xFFFF and stop_level((1 << 22) + 63) == 0xFFFF
++    assert stop_level((1 << 22) - 1) == 0xFFFF and stop_level((1 << 22) - 65) == 0xFFFE
++    saturated = [0] * 256
++    saturated[9] = 1 << 22
++    assert pursue(saturated, [0] * 256, row, Settings(threshold=0xFFFF, cap=1)).selected == [9]
+     return True
+ 
+ 
+diff -ruN a/model/generate_cases.py b/model/generate_cases.py
+--- a/model/generate_cases.py
++++ b/model/generate_cases.py
+@@ -157,7 +157,7 @@
+ def case_workload():
+     rng = random.Random(101)
+     case = Case("workload")
+-    settings = model.Settings(threshold=64, cap=24, shift=11)
++    settings = model.Settings(threshold=256, cap=24, shift=11)
+     row = model.row_from_pulse(WORKLOAD_PULSE)
+     case.settings = [settings]
+     case.rows = [row]
+@@ -202,7 +202,7 @@
+ def case_lags():
+     rng = random.Random(103)
+     case = Case("lags")
+-    settings = model.Settings(threshold=16, cap=24, shift=11)
++    settings = model.Settings(threshold=64, cap=24, shift=11)
+     case.settings = [settings]
+     transmitter = Transmitter(rng)
+     delays = [0, 31, 32, 33, -1]
+@@ -220,7 +220,7 @@
+ def case_range():
+     rng = random.Random(104)
+     case = Case("range")
+-    settings = model.Settings(threshold=8, cap=24, shift=10)
++    settings = model.Settings(threshold=32, cap=24, shift=10)
+     case.settings = [settings]
+     transmitter = Transmitter(rng)
+     layouts = [
+@@ -266,9 +266,9 @@
+     case.settings = [
+         model.Settings(threshold=0, cap=24, shift=11),
+         model.Settings(threshold=0, cap=31, shift=6),
+-        model.Settings(threshold=0x0200, cap=24, shift=11),
++        model.Settings(threshold=0x0800, cap=24, shift=11),
+         model.Settings(threshold=0, cap=6, shift=0),
+-        model.Settings(threshold=16, cap=3, shift=11),
++        model.Settings(threshold=64, cap=3, shift=11),
+     ]
+ 
+     # ties (three-way with the lowest lag in lane 2, and across lag 0), sixteen taps, zero residual
+@@ -309,7 +309,7 @@
+     corr_i, corr_q = result.correlations[0]
+     threshold = case.settings[2].threshold
+     below = model.magnitude(corr_i[150], corr_q[150])
+-    check(model.magnitude(corr_i[60], corr_q[60]) >> 8 == threshold and below >> 8 == threshold - 1 and below & 0xFF >= 0x80,
++    check(model.magnitude(corr_i[60], corr_q[60]) >> 8 == threshold >> 2 and below >> 8 == (threshold >> 2) - 1 and below & 0xFF >= 0x80,
+           "limits: boundary magnitudes")
+     check(result.results[0].selected == [60], "limits: threshold boundary")
+     check(result.results[1].selected == [0, 1, 255], "limits: centred tie")
+@@ -348,17 +348,22 @@
+ def case_settings():
+     rng = random.Random(106)
+     case = Case("settings")
+-    old = model.Settings(threshold=0x0180, cap=24, shift=11)
+-    new = model.Settings(threshold=0x0060, cap=24, shift=11)
++    old = model.Settings(threshold=0x0600, cap=24, shift=11)
++    new = model.Settings(threshold=0x0180, cap=24, shift=11)
+     case.settings = [old, new]
+-    halves = [0x0180, 0x0060, 0x0160, 0x0080]
++    halves = [old.threshold, new.threshold, (old.threshold & 0xFF00) | (new.threshold & 0x00FF),
++              (new.threshold & 0xFF00) | (old.threshold & 0x00FF)]
++
++    # a real path of gain g has level 8g, so the gains put levels between neighbouring thresholds and above them
++    levels = sorted(halves)
++    gains = [(low + high) // 16 for low, high in zip(levels, levels[1:])] + [levels[-1] // 8 + 16]
+     transmitter = Transmitter(rng)
+     f = 0
+     attempts = 0
+     while f < 6:
+         attempts += 1
+         check(attempts <= RETRIES, "settings: no frame tells the four thresholds apart")
+-        channel_paths = [[(d, complex(m, 0)) for d, m in zip(random_delays(rng, 3, 3), rng.sample([56, 100, 184, 210, 120], 3))]
++        channel_paths = [[(d, complex(m, 0)) for d, m in zip(random_delays(rng, 3, 3), rng.sample(gains, 3))]
+                          for _ in range(4)]
+         payload = transmitter.previous
+         frame = transmitter.frame(channel_paths, noise=1.0)
+@@ -375,8 +380,8 @@
+ def case_commit():
+     rng = random.Random(111)
+     case = Case("commit")
+-    old = model.Settings(threshold=16, cap=24, shift=11)
+-    new = model.Settings(threshold=16, cap=24, shift=10)
++    old = model.Settings(threshold=64, cap=24, shift=11)
++    new = model.Settings(threshold=64, cap=24, shift=10)
+     case.settings = [old, new]
+     transmitter = Transmitter(rng)
+     for f in range(2):
+@@ -392,7 +397,7 @@
+ def case_capture():
+     rng = random.Random(107)
+     case = Case("capture")
+-    settings = model.Settings(threshold=16, cap=24, shift=11)
++    settings = model.Settings(threshold=64, cap=24, shift=11)
+     case.settings = [settings]
+     transmitter = Transmitter(rng)
+     frames = [transmitter.frame(sparse_channel(rng, [2, 3, 2, 3], 80, 400), noise=2.0) for _ in range(9)]
+@@ -442,7 +447,7 @@
+ def case_backpressure():
+     rng = random.Random(108)
+     case = Case("backpressure")
+-    settings = model.Settings(threshold=16, cap=24, shift=11)
++    settings = model.Settings(threshold=64, cap=24, shift=11)
+     case.settings = [settings]
+     transmitter = Transmitter(rng)
+     channel_paths = sparse_channel(rng, [3, 3, 3, 3], 150, 400, spacing=3)
+@@ -458,7 +463,7 @@
+ def case_ring():
+     rng = random.Random(109)
+     case = Case("ring")
+-    settings = model.Settings(threshold=16, cap=24, shift=11)
++    settings = model.Settings(threshold=64, cap=24, shift=11)
+     case.settings = [settings]
+     transmitter = Transmitter(rng)
+     for f in range(3):
+@@ -472,8 +477,8 @@
+ def case_reset():
+     rng = random.Random(110)
+     case = Case("reset")
+-    first = model.Settings(threshold=16, cap=24, shift=11)
+-    second = model.Settings(threshold=0x0030, cap=24, shift=11)
++    first = model.Settings(threshold=64, cap=24, shift=11)
++    second = model.Settings(threshold=0x00C0, cap=24, shift=11)
+     case.settings = [first, second]
+     transmitter = Transmitter(rng)
+     frames = []
+@@ -483,7 +488,7 @@
+         frames.append(transmitter.frame(channel_paths, noise=2.0))
+     for frame in frames:
+         case.both(frame)
+-    check(distinct_thresholds(frames[3], [16, 0x30]) and distinct_thresholds(frames[5], [16, 0x30]),
++    check(distinct_thresholds(frames[3], [64, 0xC0]) and distinct_thresholds(frames[5], [64, 0xC0]),
+           "reset: thresholds give the same estimate")
+     case.expect_frame(frames[0], NOMINAL_ROW, first, "f0 cut by core reset")
+     case.expect_frame(frames[3], NOMINAL_ROW, second, "f3 after commit")
+@@ -491,12 +496,112 @@
+     return case
+ 
+ 
++# stop levels that the finer threshold must tell apart from its own
++STOP_RULES = [
++    ("bits 21:6 unsaturated", lambda value: (value >> 6) & 0xFFFF),
++    ("saturated on bit 23 alone", lambda value: 0xFFFF if value >> 23 else (value >> 6) & 0xFFFF),
++    ("saturated on bit 22 alone", lambda value: 0xFFFF if (value >> 22) & 1 else (value >> 6) & 0xFFFF),
++    ("bits 7:6 dropped", lambda value: model.stop_level(value) & 0xFFFC),
++    ("bit 7 dropped", lambda value: model.stop_level(value) & 0xFFFD),
++    ("bit 6 dropped", lambda value: model.stop_level(value) & 0xFFFE),
++    ("bits 23:8", lambda value: value >> 8),
++]
++
++
++def rule_words(frame, row, settings, stop_rule):
++    channel_bins = []
++    for p in range(model.CHANNELS):
++        rx, t = p >> 1, p & 1
++        corr_i, corr_q = model.correlate(frame.fields[rx][0], frame.fields[rx][1], t)
++        result = model.pursue(corr_i, corr_q, row, settings, stop_rule=stop_rule)
++        channel_bins.append(model.rebuild(model.tap_slots(result), QUARTER))
++    return model.eq_words(channel_bins)
++
++
++def tuned(frame, rx, t, lag, target):
++    """The frame with one window sample of rx moved, so that channel (rx, t) correlates to target at lag in I."""
++    sample_i = frame.fields[rx][0].copy()
++    corr_i, _ = model.correlate(sample_i, frame.fields[rx][1], t)
++    sample_i[model.WINDOW_A] += model.MATRICES[t][0][lag][0] * (target - corr_i[lag])
++    check(model.SAMPLE_MIN <= sample_i[model.WINDOW_A] <= model.SAMPLE_MAX, "threshold: tuned sample out of range")
++    fields = list(frame.fields)
++    fields[rx] = (sample_i, frame.fields[rx][1])
++    return Frame(fields)
++
++
++# finer stop threshold: levels on both sides of odd thresholds, the largest threshold, saturated magnitudes
++def case_threshold():
++    rng = random.Random(112)
++    case = Case("threshold")
++    transmitter = Transmitter(rng)
++    saturating_row = [0] * model.ROW_SPAN
++    saturating_row[16] = model.pack_row_word(model.ROW_ONE, 0)
++    saturating_row[15] = model.pack_row_word(-(1 << 22), 0)
++    saturating_row[17] = model.pack_row_word(-(1 << 22), 0)
++    case.rows = [NOMINAL_ROW, NOMINAL_ROW, NOMINAL_ROW, saturating_row]
++    case.settings = [
++        model.Settings(threshold=4 * 100 + 1, cap=24, shift=11),
++        model.Settings(threshold=4 * 3000 + 3, cap=24, shift=11),
++        model.Settings(threshold=0xFFFF, cap=24, shift=11),
++        model.Settings(threshold=0x0101, cap=24, shift=11),
++    ]
++    told_apart = set()
++
++    # first selections of 64T - 1 and 64T, one on each receive polarization, with other paths beside them
++    boundaries = [(0, 2, 60, 600), (3, 1, 50, 250)]
++    for phase, (below, above, low, high) in enumerate(boundaries):
++        threshold = case.settings[phase].threshold
++        targets = {below: 64 * threshold - 1, above: 64 * threshold}
++        delays = random_delays(rng, 6, 3, margin=2)
++        channel_paths = []
++        for p in range(model.CHANNELS):
++            if p in targets:
++                channel_paths.append([(delays.pop(), complex(targets[p] // 512, 0))])
++            else:
++                channel_paths.append([(delays.pop(), random_gain(rng, low, high)) for _ in range(2)])
++        frame = transmitter.frame(channel_paths)
++        for p, target in targets.items():
++            frame = tuned(frame, p >> 1, p & 1, channel_paths[p][0][0] % model.LAGS, target)
++        case.both(frame)
++        result = case.expect_frame(frame, case.rows[phase], case.settings[phase], "threshold 0x%04x" % threshold)
++        check(result.results[below].magnitudes[:1] == [targets[below]] and result.results[below].iterations == 0,
++              "threshold: 64T - 1 does not stop the first iteration")
++        check(result.results[above].magnitudes[:1] == [targets[above]] and result.results[above].iterations > 0,
++              "threshold: 64T stops the first iteration")
++        for name, rule in STOP_RULES:
++            if rule_words(frame, case.rows[phase], case.settings[phase], rule) != case.blocks[-1]:
++                told_apart.add(name)
++
++    # the largest threshold stops every first iteration, since a correlation stays below 2^21
++    frame = transmitter.frame(sparse_channel(rng, [2, 2, 2, 2], 400, 900))
++    case.both(frame)
++    result = case.expect_frame(frame, case.rows[2], case.settings[2], "threshold 0xffff")
++    check(all(r.stop == "threshold" and r.iterations == 0 for r in result.results), "threshold: 0xffff does not stop")
++
++    # residuals doubled by the row until they saturate: magnitudes of 2^22 and more with bits 21:6 below the threshold
++    threshold = case.settings[3].threshold
++    delays = random_delays(rng, 2, 40, margin=4)
++    frame = transmitter.frame([[(delays[0], complex(-1639, 0))], [], [(delays[1], complex(-1000, -1000))], []])
++    case.both(frame)
++    result = case.expect_frame(frame, case.rows[3], case.settings[3], "saturation")
++    for bits in (1, 2, 3):
++        check(any(value >> 22 == bits and (value >> 6) & 0xFFFF < threshold
++                  for r in result.results for value in r.magnitudes[:r.iterations]),
++              "threshold: no saturated magnitude with bits 23:22 at %d and small bits 21:6" % bits)
++    for name, rule in STOP_RULES:
++        if rule_words(frame, case.rows[3], case.settings[3], rule) != case.blocks[-1]:
++            told_apart.add(name)
++    missed = [name for name, _ in STOP_RULES if name not in told_apart]
++    check(not missed, "threshold: no frame tells the stop level from " + ", ".join(missed))
++    return case
++
++
+ def generate(directory, verbose):
+     os.makedirs(directory, exist_ok=True)
+     write_hex(directory, "quarter_nominal.hex", QUARTER, 8)
+     write_hex(directory, "row_nominal.hex", NOMINAL_ROW, 12)
+     for build in (case_workload, case_cap, case_lags, case_range, case_limits, case_settings,
+-                  case_capture, case_backpressure, case_ring, case_reset, case_commit):
++                  case_capture, case_backpressure, case_ring, case_reset, case_commit, case_threshold):
+         build().write(directory, verbose)
+ 
+ 
+diff -ruN a/model/magnitude_cost.py b/model/magnitude_cost.py
+--- a/model/magnitude_cost.py
++++ b/model/magnitude_cost.py
+@@ -119,7 +119,7 @@
+     # the frame loop of the workload case, continued past its six frames
+     committed = [committed_beats(rx) for rx in range(2)]
+     rng = random.Random(seed)
+-    settings = model.Settings(threshold=64, cap=24, shift=11)
++    settings = model.Settings(threshold=256, cap=24, shift=11)
+     row = model.row_from_pulse(cases.WORKLOAD_PULSE)
+     pulse_gain = sum(abs(c.real) + abs(c.imag) for c in cases.WORKLOAD_PULSE.values())
+     scale = pulse_center(cases.WORKLOAD_PULSE) / (1 << settings.shift)

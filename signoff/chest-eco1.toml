@@ -1,0 +1,35 @@
+include = ["signoff/chest.limits.toml", "signoff/chest.common.toml"]
+name = "chest-eco1"
+design = "$copy/design.json"
+patience = 4
+
+# ECO 1 on revision A: the released sources with the patches of eco/threshold/ in copy, and the
+# layout that the edit makes from release 1.3's final database
+[vars]
+copy = "build/eco1"
+stage = "final"
+build = "build/chest-eco1"
+
+[files]
+synth = "build/chest-eco1/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/final.gds"
+
+# the edit adds cells and rewires pins of released ones, and removes none, so nothing is excepted
+[frozen]
+start = "build/chest/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on revision A's signed-off layout keeps every released cell, pin and clock buffer in place"
+
+# targets of the edit
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
