@@ -50,7 +50,7 @@ checkout() {
   local folder=$work/$1
   rm -rf "$folder"
   mkdir -p "$folder"
-  (cd "$root" && cp -r Makefile flow constraints rtl "$folder/")
+  (cd "$root" && cp -r Makefile flow constraints rtl eco "$folder/")
   if [ -n "$patch_file" ]; then
     patch -d "$folder" -p1 --batch --forward --quiet < "$patch_file" || fail "$patch_file does not apply"
   fi
