@@ -41,10 +41,10 @@ eco1-cases:
 	mkdir -p $(ECO1_CASES)
 	for file in $(ECO1_COPY)/tests/cases/*.hex; do cmp -s $$file tests/cases/$${file##*/} || cp $$file $(ECO1_CASES)/; done
 
-# the equivalence reference of both ECO levels, made by the released synthesis from the patched RTL
-eco1-synth: $(ECO1_BUILD)/synth.v
-
-$(ECO1_BUILD)/synth.v: eco1-copy
+# the equivalence reference of both ECO levels in $(ECO1_BUILD)/synth.v, made by the released synthesis
+# from the patched RTL and remade when the content of that RTL changes. No rule here names the
+# netlist itself, since the make below, which reads this file too, has its own
+eco1-synth: eco1-copy
 	$(MAKE) synth REVISION=A BUILD=$(ECO1_BUILD) RTL_DIR=$(ECO1_COPY)/rtl NUM_CORES=$(CORES_A)
 
 # what CI runs of the ECO levels, on the patched copy; revision B's level has the same sources
@@ -71,7 +71,7 @@ eco1-checks-fail:
 	$(call eco1_bad_copy,level_bits_dropped,$(ECO1_CASES)/level_bits_dropped.patch)
 	$(call expect_failure,eco1_level_bits_dropped,signoff run $(ECO1_CONFIG) -D copy=$(ECO1_CHECKS)/level_bits_dropped --only bench --out build/signoff/eco1_level_bits_dropped,FAIL  bench)
 	$(call eco1_bad_copy,case_changed,)
-	sed -i '100s/^\(.\)/f/' $(ECO1_CHECKS)/case_changed/tests/cases/threshold_eq.hex
+	sed -i '100y/0123456789abcdef/123456789abcdef0/' $(ECO1_CHECKS)/case_changed/tests/cases/threshold_eq.hex
 	$(call expect_failure,eco1_case_changed,$(PYTHON) $(ECO1_CHECKS)/case_changed/model/generate_cases.py --check,threshold_eq.hex: differs from line 100)
 	cp tests/cases/lags_settings.hex $(ECO1_CHECKS)/case_changed/tests/cases/
 	$(call expect_failure,eco1_threshold_released,$(PYTHON) eco/threshold/compare_released.py tests/cases $(ECO1_CHECKS)/case_changed/tests/cases,lags_settings.hex: word 0)
