@@ -53,24 +53,26 @@ eco1-function: eco1-copy
 
 test: eco1-function
 
-# each check of the ECO's function on its bad input: a selection without the saturation and one
-# without bits 7:6 must fail a bench run, and vectors that disagree with the generator or with the
-# released estimates must fail their checks
+# each check of the ECO's function on its bad input: stop levels without the saturation, without
+# bits 7:6, saturated on one bit alone or with one bit held on the selections from one source must fail
+# the bench run threshold, and vectors that disagree with the generator or with the released estimates
+# must fail their checks
 ECO1_CHECKS = $(CHECKS_BUILD)/eco1
+ECO1_BENCH_FAULTS = level_unsaturated level_bits_dropped level_bit23_alone level_bit22_alone \
+	lower_block_bit6_high upper_block_bit7_low untouched_bit7_high
 
-# $(1) name, $(2) patch of the copy's sources
-define eco1_bad_copy
+# $(1) the bad input's name, a patch of the copy's RTL in $(ECO1_CASES)
+define eco1_bench_fault
 	mkdir -p $(ECO1_CHECKS)
-	$(call eco1_copy,$(ECO1_CHECKS)/$(1),$(2))
+	$(call eco1_copy,$(ECO1_CHECKS)/$(1),$(ECO1_CASES)/$(1).patch)
+	$(call expect_failure,eco1_$(1),$(SIGNOFF_CI_RUN) $(ECO1_CONFIG) -D copy=$(ECO1_CHECKS)/$(1) --only bench --out build/signoff/eco1_$(1),fail run/test=threshold: BENCH FAIL)
+
 endef
 
 eco1-checks-fail:
-	$(call eco1_bad_copy,level_unsaturated,$(ECO1_CASES)/level_unsaturated.patch)
-	$(call expect_failure,eco1_level_unsaturated,signoff run $(ECO1_CONFIG) -D copy=$(ECO1_CHECKS)/level_unsaturated --only bench --out build/signoff/eco1_level_unsaturated,FAIL  bench)
-	grep -q 'run/test=threshold.*FAIL\|FAIL.*run/test=threshold' $(CHECKS_BUILD)/eco1_level_unsaturated.log
-	$(call eco1_bad_copy,level_bits_dropped,$(ECO1_CASES)/level_bits_dropped.patch)
-	$(call expect_failure,eco1_level_bits_dropped,signoff run $(ECO1_CONFIG) -D copy=$(ECO1_CHECKS)/level_bits_dropped --only bench --out build/signoff/eco1_level_bits_dropped,FAIL  bench)
-	$(call eco1_bad_copy,case_changed,)
+	$(foreach fault,$(ECO1_BENCH_FAULTS),$(call eco1_bench_fault,$(fault)))
+	mkdir -p $(ECO1_CHECKS)
+	$(call eco1_copy,$(ECO1_CHECKS)/case_changed,)
 	sed -i '100y/0123456789abcdef/123456789abcdef0/' $(ECO1_CHECKS)/case_changed/tests/cases/threshold_eq.hex
 	$(call expect_failure,eco1_case_changed,$(PYTHON) $(ECO1_CHECKS)/case_changed/model/generate_cases.py --check,threshold_eq.hex: differs from line 100)
 	cp tests/cases/lags_settings.hex $(ECO1_CHECKS)/case_changed/tests/cases/

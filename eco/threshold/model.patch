@@ -209,7 +209,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
            "reset: thresholds give the same estimate")
      case.expect_frame(frames[0], NOMINAL_ROW, first, "f0 cut by core reset")
      case.expect_frame(frames[3], NOMINAL_ROW, second, "f3 after commit")
-@@ -491,12 +496,112 @@
+@@ -491,12 +496,146 @@
      return case
  
  
@@ -255,14 +255,17 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    saturating_row[16] = model.pack_row_word(model.ROW_ONE, 0)
 +    saturating_row[15] = model.pack_row_word(-(1 << 22), 0)
 +    saturating_row[17] = model.pack_row_word(-(1 << 22), 0)
-+    case.rows = [NOMINAL_ROW, NOMINAL_ROW, NOMINAL_ROW, saturating_row]
++    case.rows = [NOMINAL_ROW] * 5 + [saturating_row]
 +    case.settings = [
 +        model.Settings(threshold=4 * 100 + 1, cap=24, shift=11),
 +        model.Settings(threshold=4 * 3000 + 3, cap=24, shift=11),
++        model.Settings(threshold=4 * 200 + 1, cap=24, shift=11),
++        model.Settings(threshold=4 * 150 + 3, cap=24, shift=11),
 +        model.Settings(threshold=0xFFFF, cap=24, shift=11),
 +        model.Settings(threshold=0x0101, cap=24, shift=11),
 +    ]
 +    told_apart = set()
++    sides = set()
 +
 +    # first selections of 64T - 1 and 64T, one on each receive polarization, with other paths beside them
 +    boundaries = [(0, 2, 60, 600), (3, 1, 50, 250)]
@@ -285,28 +288,59 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +              "threshold: 64T - 1 does not stop the first iteration")
 +        check(result.results[above].magnitudes[:1] == [targets[above]] and result.results[above].iterations > 0,
 +              "threshold: 64T stops the first iteration")
++        sides |= {("untouched", threshold & 3, "below"), ("untouched", threshold & 3, "above")}
 +        for name, rule in STOP_RULES:
 +            if rule_words(frame, case.rows[phase], case.settings[phase], rule) != case.blocks[-1]:
 +                told_apart.add(name)
 +
++    # second selections beside a stronger first path, from the lower and the upper block that the first
++    # one's window touched: 64T - 1 below 4T + 1 and 64T at 4T + 3, which every single fault of bits 7:6 turns
++    for phase, side, lanes in ((2, "below", (0, 2)), (3, "above", (1, 3))):
++        threshold = case.settings[phase].threshold
++        targets = {p: 64 * threshold - (side == "below") for p in lanes}
++        firsts = dict(zip(lanes, (50, 40)))
++        channel_paths = [[] for _ in range(model.CHANNELS)]
++        for p, target in targets.items():
++            channel_paths[p] = [(firsts[p], complex(target // 512 + 100, 0)), (firsts[p] + 5, complex(target // 512, 0))]
++        for p in range(model.CHANNELS):
++            if p not in targets:
++                channel_paths[p] = [(rng.randint(120, 200), random_gain(rng, 100, 300))]
++        frame = transmitter.frame(channel_paths)
++        for p, target in targets.items():
++            frame = tuned(frame, p >> 1, p & 1, firsts[p] + 5, target)
++        case.both(frame)
++        result = case.expect_frame(frame, case.rows[phase], case.settings[phase], "threshold 0x%04x second" % threshold)
++        for p in lanes:
++            pursuit = result.results[p]
++            check(pursuit.selected[:2] == [firsts[p], firsts[p] + 5][:len(pursuit.selected)] and pursuit.magnitudes[1:2] == [targets[p]],
++                  "threshold: second selection not at 64T - 1 or 64T")
++            check(pursuit.iterations == 1 if side == "below" else pursuit.iterations > 1, "threshold: second selection stops wrongly")
++            block = "lower" if (firsts[p] + 5) >> 5 == ((firsts[p] - 16) % model.LAGS) >> 5 else "upper"
++            sides.add((block, threshold & 3, side))
++        for name, rule in STOP_RULES:
++            if rule_words(frame, case.rows[phase], case.settings[phase], rule) != case.blocks[-1]:
++                told_apart.add(name)
++    needed = {(block, bits, side) for block in ("untouched", "lower", "upper") for bits, side in ((1, "below"), (3, "above"))}
++    check(needed <= sides, "threshold: no boundary for %s" % sorted(needed - sides))
++
 +    # the largest threshold stops every first iteration, since a correlation stays below 2^21
 +    frame = transmitter.frame(sparse_channel(rng, [2, 2, 2, 2], 400, 900))
 +    case.both(frame)
-+    result = case.expect_frame(frame, case.rows[2], case.settings[2], "threshold 0xffff")
++    result = case.expect_frame(frame, case.rows[4], case.settings[4], "threshold 0xffff")
 +    check(all(r.stop == "threshold" and r.iterations == 0 for r in result.results), "threshold: 0xffff does not stop")
 +
 +    # residuals doubled by the row until they saturate: magnitudes of 2^22 and more with bits 21:6 below the threshold
-+    threshold = case.settings[3].threshold
++    threshold = case.settings[5].threshold
 +    delays = random_delays(rng, 2, 40, margin=4)
 +    frame = transmitter.frame([[(delays[0], complex(-1639, 0))], [], [(delays[1], complex(-1000, -1000))], []])
 +    case.both(frame)
-+    result = case.expect_frame(frame, case.rows[3], case.settings[3], "saturation")
++    result = case.expect_frame(frame, case.rows[5], case.settings[5], "saturation")
 +    for bits in (1, 2, 3):
 +        check(any(value >> 22 == bits and (value >> 6) & 0xFFFF < threshold
 +                  for r in result.results for value in r.magnitudes[:r.iterations]),
 +              "threshold: no saturated magnitude with bits 23:22 at %d and small bits 21:6" % bits)
 +    for name, rule in STOP_RULES:
-+        if rule_words(frame, case.rows[3], case.settings[3], rule) != case.blocks[-1]:
++        if rule_words(frame, case.rows[5], case.settings[5], rule) != case.blocks[-1]:
 +            told_apart.add(name)
 +    missed = [name for name, _ in STOP_RULES if name not in told_apart]
 +    check(not missed, "threshold: no frame tells the stop level from " + ", ".join(missed))
