@@ -3,16 +3,14 @@
 
 ECO1_COPY ?= build/eco1
 ECO1_BUILD ?= build/chest-eco1
-ECO1_BUILD_B ?= build/chest-b-eco1
 ECO1_PATCHES = eco/threshold/rtl.patch eco/threshold/model.patch eco/threshold/tb.patch
 ECO1_CASES = eco/threshold/cases
 ECO1_CONFIG = signoff/chest-eco1.toml
-ECO1_CONFIG_B = signoff/chest-b-eco1.toml
 
 .PHONY: eco1-copy eco1-cases eco1-cases-check eco1-synth eco1-function eco1-checks-fail
 
-# copy $(1): the released rtl, model, tb and tests with the patches and the ECO's committed vectors, and
-# a design.json that names them. The copy is made aside and replaces $(1) only when its content
+# copy $(1): the released rtl, model, tb and tests with the ECO's patches and any patches $(2), the
+# ECO's committed vectors, and a design.json that names them. The copy is made aside and replaces $(1) only when its content
 # differs, so that its files keep their dates and a content stamp reads them unchanged
 define eco1_copy
 	rm -rf $(1).new
@@ -49,7 +47,7 @@ eco1-synth: eco1-copy
 
 # what CI runs of the ECO levels, on the patched copy; revision B's level has the same sources
 eco1-function: eco1-copy
-	$(SIGNOFF_CI_RUN) $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
+	$(SIGNOFF_CI_RUN) $(ECO1_CONFIG) -D copy=$(ECO1_COPY) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
 
 test: eco1-function
 
