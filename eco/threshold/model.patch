@@ -209,7 +209,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
            "reset: thresholds give the same estimate")
      case.expect_frame(frames[0], NOMINAL_ROW, first, "f0 cut by core reset")
      case.expect_frame(frames[3], NOMINAL_ROW, second, "f3 after commit")
-@@ -491,12 +496,146 @@
+@@ -491,12 +496,181 @@
      return case
  
  
@@ -233,6 +233,16 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +        result = model.pursue(corr_i, corr_q, row, settings, stop_rule=stop_rule)
 +        channel_bins.append(model.rebuild(model.tap_slots(result), QUARTER))
 +    return model.eq_words(channel_bins)
++
++
++def untouched_saturated(result, threshold):
++    """Whether a later iteration selects a magnitude of 2^22 or more with bits 21:6 below the threshold
++    from a block that the window before it left untouched."""
++    for previous, lag, value in zip(result.selected, result.selected[1:], result.magnitudes[1:result.iterations]):
++        window = ((previous - 16) % model.LAGS) >> 5
++        if lag >> 5 not in (window, (window + 1) % 8) and value >> 22 and (value >> 6) & 0xFFFF < threshold:
++            return True
++    return False
 +
 +
 +def tuned(frame, rx, t, lag, target):
@@ -341,6 +351,31 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +              "threshold: no saturated magnitude with bits 23:22 at %d and small bits 21:6" % bits)
 +    for name, rule in STOP_RULES:
 +        if rule_words(frame, case.rows[5], case.settings[5], rule) != case.blocks[-1]:
++            told_apart.add(name)
++
++    # a saturated magnitude left by an earlier window and selected from an untouched block, from rows of
++    # random large words, of which only about one in two hundred gives one
++    settings = model.Settings(threshold=0x0101, cap=24, shift=11)
++    attempts = 0
++    while True:
++        attempts += 1
++        check(attempts <= 10 * RETRIES, "threshold: no saturated selection from an untouched block")
++        row = [0] * model.ROW_SPAN
++        row[16] = model.pack_row_word(model.ROW_ONE, 0)
++        for address in rng.sample([a for a in range(model.ROW_SPAN) if a != 16], rng.randint(2, 6)):
++            row[address] = model.pack_row_word(rng.randint(-(1 << 22), (1 << 22) - 1), rng.randint(-(1 << 22), (1 << 22) - 1))
++        payload = transmitter.previous
++        frame = transmitter.frame([[(d, random_gain(rng, 300, 900))] for d in random_delays(rng, 4, 40)])
++        result = model.estimate(frame.fields[0], frame.fields[1], row, QUARTER, settings)
++        if any(untouched_saturated(r, settings.threshold) for r in result.results):
++            break
++        transmitter.previous = payload
++    case.rows.append(row)
++    case.settings.append(settings)
++    case.both(frame)
++    case.expect_frame(frame, row, settings, "saturation untouched")
++    for name, rule in STOP_RULES:
++        if rule_words(frame, row, settings, rule) != case.blocks[-1]:
 +            told_apart.add(name)
 +    missed = [name for name, _ in STOP_RULES if name not in told_apart]
 +    check(not missed, "threshold: no frame tells the stop level from " + ", ".join(missed))
