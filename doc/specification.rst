@@ -193,9 +193,10 @@ magnitude unit, and each pair keeps the largest of each touched block as they
 go by. The
 pairs are merged into the maxima of the two touched blocks. Meanwhile the six
 untouched blocks are compared one a cycle, and the new selection is the larger
-of the two touched blocks and the best untouched block. The stop test takes
-bits 23:8 of the selected magnitude, so a channel stops when ``m(i) >> 8`` is
-less than the threshold.
+of the two touched blocks and the best untouched block. The selection also
+registers a 16-bit level of the selected magnitude (``selected_level``), and a
+channel stops on the threshold when that level is less than the threshold. The
+level is formed by the rule of the layout, as `Stop level`_ gives it.
 
 The schedule of an iteration is given in `Pursuit and rebuild side`_.
 
@@ -221,16 +222,17 @@ drops at most half an LSB, and ``a·(1 + t/2)`` is never below ``|g|``, so::
 The upper bound, +11.80%, is reached exactly when the larger part is twice the
 smaller and the smaller is even (``m(4, 2) = 5 = (√5/2)·√20``). The lower bound
 matters only for small values. The worst case is ``I = Q = ±1``, where ``m`` is
-1 against 1.414. A residual that passes a threshold of 1 or more has ``m`` of at
-least 256 and ``|g|`` above 228, so there the truncation costs less than
-0.22%. For the pursuit the bounds have two consequences:
+1 against 1.414. Under the released stop rule (see `Stop level`_) a residual
+that passes a threshold of 1 or more has ``m`` of at least 256 and ``|g|``
+above 228, so there the truncation costs less than 0.22%. For the pursuit the
+bounds have two consequences:
 
 * The selection can take a lag whose true magnitude is up to 10.6% below that
   of another lag (1/1.118 = 0.894).
-* The stop test passes a residual whose true magnitude is as low as
-  ``256·threshold / 1.118``. Against the true magnitude, the threshold
-  therefore acts as a value from about ``229·threshold`` to ``256·threshold``,
-  depending on the phase of ``g(i)``.
+* Under the released stop rule the stop test passes a residual whose true
+  magnitude is as low as ``256·threshold / 1.118``. Against the true
+  magnitude, the threshold therefore acts as a value from about
+  ``229·threshold`` to ``256·threshold``, depending on the phase of ``g(i)``.
 
 ``model/magnitude_cost.py`` checks these bounds over 3.6 million phases, every
 pair of parts below 2^11 and 4 million random 24-bit pairs. It also runs the
@@ -279,6 +281,99 @@ without a tap, because the weakest path of a channel falls below the threshold
 that ``m(i)`` lets it pass. On these channels the approximation therefore costs
 no accuracy. The Coltsfoot-CHEST requirements set no accuracy limit for the
 estimate.
+
+Stop level
+~~~~~~~~~~
+
+The selected magnitude ``m(i)`` has 24 bits and is at most 3·2^22, a larger
+part of 2^23 and half of a smaller one. The stop test compares a 16-bit level
+of it with the 16-bit threshold, and a channel stops on the threshold when the
+level is less than the threshold. The level is formed by one of two rules,
+depending on the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Level of ``m(i)``
+     - Step of the threshold
+     - Layouts
+   * - released
+     - bits 23:8 (``m(i) >> 8``)
+     - 256
+     - ``chest`` (A) and ``chest-b`` (B) of releases up to 1.3, which make
+       still builds from the frozen RTL
+   * - ECO 1
+     - 0xFFFF when bit 23 or 22 is set (``m(i) ≥ 2^22``), bits 21:6
+       (``m(i) >> 6``) otherwise
+     - 64
+     - ``chest-eco1`` (A) and ``chest-b-eco1`` (B) of release 1.4, made from
+       release 1.3's routed databases by the ECO
+
+Under both rules threshold 0 never stops a channel, because no level is less
+than 0. Under ECO 1 a saturated level never stops one, because no 16-bit
+threshold is above 0xFFFF. The level is formed where the selection registers
+the winner (``selected_level``), from the same magnitude registers under both
+rules. The stop test in the pursuit, the selection's compares on all 24 bits
+and the schedule of an iteration are the same, and ECO 1 adds no register.
+
+ECO 1 makes the step finer. Most runs of the testbench use thresholds of 8 to
+64 (the sustained workload 64), where one step of 256 is 12.5% to 1.6% of the
+threshold, too coarse to set the threshold just above the noise floor of a
+weak channel. ECO 1's step is a quarter of that.
+
+For every threshold ``T`` below 2^14, threshold ``4T`` under ECO 1 stops
+exactly where ``T`` stops under the released rule. ``4T`` is at most 65,532,
+so it fits the register. At a selected magnitude ``m``:
+
+* If ``m`` is below 2^22, the ECO 1 level is ``⌊m/64⌋``. Because ``4T`` is a
+  whole number, ``⌊m/64⌋ < 4T`` holds exactly when ``m < 256T``, which is
+  exactly when ``⌊m/256⌋ < T``. Both rules stop, or neither does.
+* If ``m`` is 2^22 or more, the ECO 1 level is 0xFFFF, above ``4T``, and the
+  released level ``⌊m/256⌋`` is at least 2^14, above ``T``. Neither rule
+  stops.
+
+The selection does not depend on the rule, so up to the stop both make the same
+selections, taps and residuals. Every channel therefore ends at the same
+iteration with the same taps, and the estimates are bit-identical.
+
+A 16-bit level cannot hold ``m >> 6`` once ``m`` reaches 2^22, which is why
+ECO 1 saturates. Without it such a level would wrap: ``m = 2^22 + 320`` would
+give level 5 and stop the channel at threshold 64, where the released rule
+(level 16,385 against 16) goes on. The saturation acts only where an update
+has driven a residual outside the 22-bit range of the correlation. The
+correlator's sums are exact in 22 bits, so each part of a correlation lies in
+−2^21 to 2^21 − 1, and its magnitude is at most 2^21 + 2^20 = 1.5·2^21
+(3,145,728), below 2^22 (4,194,304). Because ``m`` is at most 1.5 times its
+larger part, a magnitude of 2^22 or more needs a part of at least 2^23/3,
+which lies outside that range. The first selection of every channel is made on
+its correlation and is never saturated.
+
+A controller that moves from a layout of the released rule to one of ECO 1
+writes ``min(4T, 0xFFFF)`` in place of a released threshold ``T``. Below 2^14
+this stops exactly where ``T`` did, as shown above. From 2^14 on, the released
+rule stops every channel at its first selection (unless a cap of 0 stops it
+before, under both rules alike), because the magnitude of that selection is
+below 2^22 ≤ ``256T``. Threshold 0xFFFF does the same under ECO 1, because that
+magnitude is below 65,535 x 64 = 2^22 − 64, where the level is at most 0xFFFE.
+The converted threshold therefore stops where the released one did at every
+value. Without the limit, ``4T`` taken to 16 bits would wrap (``T = 0x4000``
+would give 0, which never stops). The Coltsfoot-CHEST integration manual gives
+the bytes that a controller writes.
+
+Under ECO 1 the bounds of `Magnitude error`_ apply with 64 in place of 256. A
+residual that passes threshold 1 has ``m`` of at least 64 and ``|g|`` above
+57, where the truncation costs less than 0.9%, and against the true magnitude
+the threshold acts as a value from about ``57·threshold`` to
+``64·threshold``.
+
+The released bench runs, with every threshold multiplied by 4, must give
+bit-identical estimates on ECO 1, except run ``settings``, which ECO 1
+generates again. Because each such threshold is a multiple of 4, these runs
+never test magnitude bits 7:6. They do not test the saturation either, since
+the only frame whose selected magnitudes reach 2^22, the fourth frame of run
+``limits``, runs at threshold 0. The bench runs that cover both are given in
+the Coltsfoot-CHEST change notice for ECO 1, section Tests.
 
 Rebuild
 ~~~~~~~
