@@ -175,7 +175,7 @@ following iteration.
 1. If ``cap`` iterations have run, stop.
 2. Select ``i``, the ``d`` of largest ``m(d)``. On a tie the lowest ``d``
    wins.
-3. If ``m(i) >> 8`` is less than ``threshold``, stop.
+3. If the level of ``m(i)`` is less than ``threshold``, stop.
 4. If no tap holds lag ``i`` and 16 taps are in use, stop.
 5. Add ``g(i) >>> shift`` (I and Q apart) to the tap of lag ``i``, or open a
    new tap for lag ``i`` in the next free slot. Each part of a tap value
@@ -193,6 +193,28 @@ following iteration.
 ``>>>`` is an arithmetic shift (rounding down) and ``sat24`` saturates to
 −2^23 to 2^23 − 1. Taps fill slots 0 to 15 in the order in which their lags
 are first selected. Unused slots hold lag 0 and value 0.
+
+The level of step 3 is 16 bits wide, and its rule depends on the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Level of ``m(i)``
+     - Step of ``threshold``
+   * - releases up to 1.3 (``chest``, ``chest-b``)
+     - ``m(i) >> 8``
+     - 256
+   * - release 1.4, ECO 1 (``chest-eco1``, ``chest-b-eco1``)
+     - 0xFFFF when ``m(i) ≥ 2^22`` (bit 23 or 22 set), ``m(i) >> 6``
+       otherwise
+     - 64
+
+Under both rules ``threshold`` 0 never stops a channel, and under ECO 1 a level
+of 0xFFFF stops it at no threshold. For every ``T`` below 2^14, ``threshold``
+``4T`` under ECO 1 stops at exactly the selections at which ``T`` stops under
+the rule of releases up to 1.3, so the estimates are the same. The
+Coltsfoot-CHEST specification derives this in section Stop level.
 
 The row table holds ``R(δ)`` for ``δ = −16`` to 15 at address ``δ + 16``. I
 is in bits 22:0 and Q in bits 45:23, both 23-bit two's complement, with
@@ -309,6 +331,14 @@ idle. A frame therefore never sees part of an update. The active enable
 decides whether a capture takes a packet at beat 0. Fields taken before an
 enable is cleared are processed to the end.
 
+The 16-bit threshold is staged as two bytes, ``THRESHOLD_LO`` and
+``THRESHOLD_HI``, each written by a packet of its own, and a commit sends the
+value that the two registers hold at that time. A commit between the two
+writes therefore makes a half-written value active, one new byte and one old.
+Going from 0x0180 to 0x0060 with the low byte first, that value is 0x0160. The
+threshold is then compared with the level of the selected magnitude by the
+rule of the layout (see `Matching pursuit`_).
+
 The core is idle when no field is held or being taken, no frame is in
 process and no bin waits to leave.
 
@@ -382,12 +412,14 @@ ignore writes.
      - ``THRESHOLD_LO``
      - RW
      - 0x00
-     - threshold bits 7:0 (staged)
+     - threshold bits 7:0 (staged); the threshold counts in steps of 256 of
+       the selected magnitude up to release 1.3 and of 64 in release 1.4,
+       with the level saturated at 2^22 (see `Matching pursuit`_)
    * - 0x03
      - ``THRESHOLD_HI``
      - RW
      - 0x00
-     - threshold bits 15:8 (staged)
+     - threshold bits 15:8 (staged), steps as for ``THRESHOLD_LO``
    * - 0x04
      - ``ITERATION_CAP``
      - RW
