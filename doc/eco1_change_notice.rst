@@ -1,0 +1,254 @@
+Coltsfoot-CHEST change notice for ECO 1
+=======================================
+
+ECO 1 changes the stop rule of the pursuit on the signed-off layouts of
+release 1.3, revisions A and B, and is released as 1.4. The threshold is
+compared with the selected magnitude in steps of 64 instead of 256. The frozen
+design's RTL and flow scripts stay as they are, so make still builds release
+1.3. The change is a patch of the sources, which make applies to a copy, and a
+script that edits each revision's routed database.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4 (ECO 1)
+   * - level of the selected magnitude ``m(i)`` that the threshold is
+       compared with
+     - bits 23:8
+     - 0xFFFF when bit 23 or 22 is set, bits 21:6 otherwise
+   * - step of the threshold, in units of ``m(i)``
+     - 256
+     - 64
+   * - stop on the threshold
+     - level less than the threshold
+     - level less than the threshold
+   * - threshold 0
+     - never stops
+     - never stops
+   * - threshold 0xFFFF
+     - stops at every selection
+     - stops where ``m(i)`` is below 2^22 − 64
+   * - threshold that stops where release 1.3's ``T`` stops
+     - ``T``
+     - ``min(4T, 0xFFFF)``
+
+The derivation, the reason for the saturation and the layouts of each rule are
+given in the Coltsfoot-CHEST specification, section Stop level, and the
+controller's conversion in the Coltsfoot-CHEST integration manual, section
+Stop threshold. Ports, pins, registers and their reset values, scan chains,
+clocks, resets and timing budgets are those of release 1.3, and no register is
+added. In the RTL the change is confined to the three loads of
+``selected_level`` in ``chest_select`` and to the stop rule of the reference
+model.
+
+Levels
+------
+
+Each revision has an ECO level with a sign-off configuration of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Configuration
+     - Start
+     - Die-area goal
+   * - ``chest-eco1``
+     - A
+     - ``signoff/chest-eco1.toml``
+     - A's ``final.odb`` of release 1.3
+     - as A's
+   * - ``chest-b-eco1``
+     - B
+     - ``signoff/chest-b-eco1.toml``
+     - B's ``final.odb`` of release 1.3
+     - 39,212 µm², as B's
+
+Both configurations include the locked limits (``signoff/chest.limits.toml``)
+and point their design at the patched copy of the sources. Their equivalence
+reference is the patched RTL's netlist, synthesized with the released
+synthesis settings. Their ``[frozen]`` table starts from the revision's
+``final.odb`` of release 1.3 and keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``clock_tree`` and ``placement``. Its ``except`` list names only
+the cells that the edit removes, each with its reason.
+
+The ECO's own targets are goals in both configurations. Filler cells are not
+counted in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - ``cells_moved``
+     - 0
+   * - ``cells_added``
+     - at most 100
+   * - ``nets_rerouted``
+     - at most 400
+   * - every locked limit
+     - as for the released levels
+
+The patch lies in ``eco/threshold/`` and covers the RTL of the selection, the
+reference model's stop rule, the testbench and the case generator. Make applies
+it to a copy of ``rtl/``, ``model/``, ``tb/`` and ``tests/`` in the build
+folder. The database edit is ``flow/eco1.tcl``. ``make eco1-function`` runs
+the function checks of both ECO levels on the patched copy, and
+``make eco1-checks-fail`` runs their bad inputs, each of which must fail.
+``make signoff`` builds and signs off ``chest`` and ``chest-b`` as released and
+then each ECO level from its revision's ``final.odb``.
+
+Netlist edit
+------------
+
+The edit runs on each revision's routed database of release 1.3:
+
+#. The fillers are removed, because the released database is filled to every
+   site, and every released instance is locked.
+#. The cells that load the D inputs of the ``selected_level`` registers are
+   found by query. A cell in these cones that also drives the selection's
+   compares (a buffer or inverter on a magnitude bit) is left as it is. Only
+   pins of cells whose whole fanout lies in the cone of one bit are rewired.
+#. Bits 7:6 and the saturation are taken from the magnitude registers through
+   new cells, which are placed on free sites beside their fan-in. No released
+   cell moves.
+#. Setup, hold and slew are repaired on the touched nets only, by sizing and
+   buffering.
+#. Only the nets that the edit touched are routed. Every signal net is then
+   checked for opens, and an open net is routed again with its neighbours
+   released.
+#. The database is filled again with the released filler masters.
+
+Revision B must take the same route of touched nets. The released ECO stage
+routes B's whole die (``CHEST_ECO_ROUTE=die``), because in run r15 its route of changed nets left
+two nets open that the router had reported clean. If B cannot avoid a
+whole-die route, its ``nets_rerouted`` figure stands in ``signoff/pending``
+with its value and cause.
+
+.. list-table:: Edit of each ECO level
+   :header-rows: 1
+
+   * - Figure
+     - ``chest-eco1``
+     - ``chest-b-eco1``
+   * - cells added
+     - not yet run
+     - not yet run
+   * - cells removed, with the reason for each
+     - not yet run
+     - not yet run
+   * - cells resized
+     - not yet run
+     - not yet run
+   * - cells moved
+     - not yet run
+     - not yet run
+   * - nets rerouted
+     - not yet run
+     - not yet run
+   * - time of the ECO stage
+     - not yet run
+     - not yet run
+
+Tests
+-----
+
+The released bench runs, with every threshold multiplied by 4, are the
+regression. Their estimates must be bit-identical to those of release 1.3.
+Run ``settings`` is left out of that claim, because its frames are chosen to
+tell apart the half-written values of a threshold update, and the bytes of
+``4T`` are not four times the bytes of ``T``. It is generated again from ECO
+1's own byte split. For the released update multiplied by 4, from 0x0600 to
+0x0180, the half-written values are 0x0680 and 0x0100, not 0x0580 and
+0x0200.
+
+Thresholds that are multiples of 4 never test magnitude bits 7:6, and the
+only frame of the released runs whose selected magnitudes reach 2^22 (the
+fourth of run ``limits``) runs at threshold 0. The patched model therefore
+adds these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Must
+   * - threshold ``4T + 1`` or ``4T + 3``, selected magnitude ``64·threshold − 1``
+     - stop
+   * - threshold ``4T + 1`` or ``4T + 3``, selected magnitude ``64·threshold``
+     - go on
+   * - threshold 0xFFFF
+     - stop below 2^22 − 64, go on from there
+   * - nonzero threshold, selected magnitude of 2^22 or more with small bits
+       21:6
+     - go on
+
+The mutants of the patched RTL include the selection's new expression. A
+patch that drops the saturation or bits 7:6 is a bad input of
+``make eco1-checks-fail`` and must fail a bench run. The project's own checks
+(scan shift, reset state, placed design and clock arrival) run unchanged on
+both ECO databases.
+
+Sign-off
+--------
+
+Neither ECO level has been built or signed off yet.
+
+.. list-table:: Sign-off of the ECO levels
+   :header-rows: 1
+
+   * - Figure
+     - ``chest-eco1``
+     - ``chest-b-eco1``
+   * - verdict
+     - not yet run
+     - not yet run
+   * - setup WNS, ``func`` SS / TT / FF
+     - not yet run
+     - not yet run
+   * - setup WNS, ``shift`` SS / TT / FF
+     - not yet run
+     - not yet run
+   * - hold WNS, SS / TT / FF
+     - not yet run
+     - not yet run
+   * - slew
+     - not yet run
+     - not yet run
+   * - DRC
+     - not yet run
+     - not yet run
+   * - LVS
+     - not yet run
+     - not yet run
+   * - equivalence with the patched RTL's netlist
+     - not yet run
+     - not yet run
+   * - frozen against the release 1.3 database
+     - not yet run
+     - not yet run
+   * - static IR drop
+     - not yet run
+     - not yet run
+   * - utilization
+     - not yet run
+     - not yet run
+   * - own checks
+     - not yet run
+     - not yet run
+   * - hand-off views read back
+     - not yet run
+     - not yet run
+
+Hand-off
+--------
+
+Each ECO level's GDS, both netlists, SPEF and the Liberty models of SS, TT and
+FF are written again and read back as the released views are. The LEF, the
+pin order and the stand-alone SDC must equal those of release 1.3, and the
+read-back compares them.
