@@ -11,7 +11,10 @@ found, D3 to D6 faults that the first full pass of revision A (run r05)
 showed, and D7 the setup miss of run r06. Rows F1 to F4 and the minor points M1 to M3 come from a review of the
 requirements and the specification by reading, made after the changes to the
 architecture (the magnitude of D1, the pursuit priority of R2, the windows and
-lag range of S1 and R3, the derived outline and B's band). Every fix is in the
+lag range of S1 and R3, the derived outline and B's band). Rows E1 to E5 come
+from a review by reading of the plan of ECO 1, the finer stop threshold on the
+layouts of release 1.3 (Coltsfoot-CHEST change notice for ECO 1). None of the
+tests and runs named for E1 to E5 has run yet. Every fix is in the
 Coltsfoot-CHEST specification and interface. A bench run is selected with ``+test=`` and the
 run name. In the sign-off run of the lock, design, bench and mutant checks on
 commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
@@ -357,3 +360,83 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
        every register, and a refusal is reported in ``ERROR``.
      - bench run ``settings``: two back-to-back commits, the second accepted
        or refused with ``ERROR`` bit 1
+   * - E1
+     - The regression of ECO 1 is the released bench runs with every threshold
+       multiplied by 4. A level compared with a multiple of 4 decides the same
+       whatever its two low bits, so magnitude bits 7:6 never matter. A patch
+       that takes bits 21:8 followed by two zeros as the level passes every
+       run, yet at threshold 65 it stops on a selected magnitude of 4,160
+       (level 65), which must go on. The only frame whose selected magnitudes
+       reach 2^22, the fourth of run ``limits``, runs at threshold 0, where
+       nothing stops. A patch without the saturation passes too, yet at
+       threshold 64 it stops on a magnitude of 2^22 + 320 (level 5), where
+       release 1.3 (level 16,385 against 16) goes on.
+     - serious
+     - The runs times 4 stay as the regression. New runs from the patched
+       model add thresholds ``4T + 1`` and ``4T + 3`` with selected magnitudes
+       of ``64·threshold − 1`` and ``64·threshold``, threshold 0xFFFF, and a
+       saturating frame at a nonzero threshold, in which a magnitude of 2^22
+       or more with small bits 21:6 must not stop. The mutants include the
+       selection's new expression, and a patch that drops the saturation or
+       bits 7:6 is a bad input.
+     - bench runs of the patched copy with these cases, mutants of the patched
+       RTL, and ``make eco1-checks-fail``, where the patch without the
+       saturation or bits 7:6 must fail a bench run
+   * - E2
+     - The plan routes only the touched nets on both revisions. In run r15
+       B's route of changed nets left two nets open
+       (``u_correlator.g_group[0].u_group/_00685_`` and
+       ``u_correlator.bank_lanes_in_phase[31]``, each with one M1 pin not
+       reached) that its router had reported clean, and LVS and parasitics
+       failed on them. Since then B's released ECO routes the whole die, 81,273
+       nets in r15, about 200 times the goal of 400 rerouted nets.
+     - serious
+     - After the route of touched nets every signal net is checked for opens,
+       and an open net is routed again with its neighbours released. The cause
+       of r15's open nets is found before B's ECO level is built. If B cannot
+       avoid a whole-die route, its ``nets_rerouted`` figure stands in
+       ``signoff/pending`` with its value and cause.
+     - the open-net check after the ECO route of ``chest-b-eco1`` (and of
+       ``chest-eco1``), sign-off ``routing`` and ``lvs``, and
+       ``nets_rerouted`` against its goal
+   * - E3
+     - The plan places the new cells on free sites beside their fan-in, but the
+       released ``final.odb`` of either revision is filled to every site. No
+       new cell finds a site, so the placement either stops or moves released
+       cells, and ``cells_moved`` leaves its goal of 0.
+     - serious
+     - The edit removes the fillers first, locks every released instance,
+       places the new cells on the freed sites, and fills again at the end
+       with the released filler masters. Fill is outside the counts of added
+       and moved cells.
+     - the ECO's fill step, and sign-off ``frozen`` (placement,
+       ``cells_moved``) of both ECO levels
+   * - E4
+     - Run ``settings`` stages a threshold update a byte at a time, and its
+       frames are picked so that old, new and both half-written values give
+       four different estimates (0x0180, 0x0060, 0x0160, 0x0080). Multiplied
+       by 4 the update goes from 0x0600 to 0x0180, whose half-written values
+       are 0x0680 and 0x0100, not 0x0580 and 0x0200. On the run's six frames
+       the reference model gives the same estimates at 0x0680 as at 0x0600
+       and at 0x0100 as at 0x0180, so the run times 4 would pass a block that
+       made a half-written threshold active.
+     - minor
+     - Run ``settings`` is generated again from ECO 1's byte split, with
+       frames that tell apart 0x0600, 0x0180, 0x0680 and 0x0100, and is left
+       out of the bit-identical claim. The commit path itself is not edited.
+     - run ``settings`` regenerated for the patched copy
+   * - E5
+     - Many cells in the ``selected_level`` cones, about a third in the
+       plan's estimate, also drive the selection's compares (a buffer or
+       inverter on a magnitude bit). If such a buffer on
+       ``a_magnitude[8]`` is rewired to bit 6 for the new level, the compare
+       of the touched blocks sees bit 6 in place of bit 8 as well. A block
+       maximum of 256 then loses to one of 255, and the channel selects the
+       wrong lag.
+     - serious
+     - Only pins of cells whose whole fanout lies in the cone of one bit are
+       rewired. Bits 7:6 and the saturation are taken from the magnitude
+       registers through new cells.
+     - the edit's query, which gives the fanout of every cell in the cones,
+       and sign-off ``equiv`` of both ECO levels against the patched RTL's
+       netlist
