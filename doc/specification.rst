@@ -355,7 +355,7 @@ this stops exactly where ``T`` did, as shown above. From 2^14 on, the released
 rule stops every channel at its first selection (unless a cap of 0 stops it
 before, under both rules alike), because the magnitude of that selection is
 below 2^22 ≤ ``256T``. Threshold 0xFFFF does the same under ECO 1, because that
-magnitude is below 65,535 x 64 = 2^22 − 64, where the level is at most 0xFFFE.
+magnitude is below 65,535·64 = 2^22 − 64, where the level is at most 0xFFFE.
 The converted threshold therefore stops where the released one did at every
 value. Without the limit, ``4T`` taken to 16 bits would wrap (``T = 0x4000``
 would give 0, which never stops). The Coltsfoot-CHEST integration manual gives
