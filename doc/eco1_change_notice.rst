@@ -3,7 +3,9 @@ Coltsfoot-CHEST change notice for ECO 1
 
 ECO 1 changes the stop rule of the pursuit on the signed-off layouts of
 release 1.3, revisions A and B, and is released as 1.4. The threshold is
-compared with the selected magnitude in steps of 64 instead of 256. The frozen
+compared with the selected magnitude in steps of 64 instead of 256. The rule
+belongs to the layout. Release 1.4 delivers ``chest`` and ``chest-b`` with the
+released rule beside ``chest-eco1`` and ``chest-b-eco1`` with ECO 1. The frozen
 design's RTL and flow scripts stay as they are, so make still builds release
 1.3. The change is a patch of the sources, which make applies to a copy, and a
 script that edits each revision's routed database.
@@ -15,8 +17,8 @@ Function
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - Release 1.4 (ECO 1)
+     - ``chest``, ``chest-b`` (every release)
+     - ``chest-eco1``, ``chest-b-eco1`` (ECO 1, from release 1.4)
    * - level of the selected magnitude ``m(i)`` that the threshold is
        compared with
      - bits 23:8
@@ -33,7 +35,7 @@ Function
    * - threshold 0xFFFF
      - stops at every selection
      - stops where ``m(i)`` is below 2^22 − 64
-   * - threshold that stops where release 1.3's ``T`` stops
+   * - threshold that stops where the released rule's ``T`` stops
      - ``T``
      - ``min(4T, 0xFFFF)``
 
@@ -159,8 +161,13 @@ with its value and cause.
 Tests
 -----
 
-The released bench runs, with every threshold multiplied by 4, are the
-regression. Their estimates must be bit-identical to those of release 1.3.
+The released bench runs, with every threshold ``T`` converted to
+``min(4T, 0xFFFF)``, are the regression. Their estimates must be bit-identical
+to those of release 1.3. The thresholds that they make active are 0 to 0x0200
+(run ``limits``), all below 2^14, so every converted threshold is ``4T``. Run
+``ring`` writes 0x5AA5 to the threshold registers only to read it back, and
+never commits it. ``make eco1-copy`` compares the patched copy's vectors with
+the released ones and takes each released threshold to ``min(4T, 0xFFFF)``.
 Run ``settings`` is left out of that claim, because its frames are chosen to
 tell apart the half-written values of a threshold update, and the bytes of
 ``4T`` are not four times the bytes of ``T``. It is generated again from ECO
@@ -171,7 +178,7 @@ tell apart the half-written values of a threshold update, and the bytes of
 Thresholds that are multiples of 4 never test magnitude bits 7:6, and the
 only frame of the released runs whose selected magnitudes reach 2^22 (the
 fourth of run ``limits``) runs at threshold 0. The patched model therefore
-adds these cases:
+adds run ``threshold`` with these cases:
 
 .. list-table::
    :header-rows: 1

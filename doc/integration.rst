@@ -208,31 +208,33 @@ with the outcomes given in the Coltsfoot-CHEST interface, section Resets.
 Stop threshold
 --------------
 
-The layouts of release 1.4, ``chest-eco1`` and ``chest-b-eco1``, are release
-1.3's layouts of revisions A and B with ECO 1, which compares the stop
-threshold with the selected magnitude in steps of 64 instead of 256. The same
-value in ``THRESHOLD_LO`` and ``THRESHOLD_HI`` therefore sets a different stop
-on them. Ports, pins, registers, reset values and scan chains are those of
-release 1.3, and no register tells the two rules apart (``ID`` reads 0xC5 on
+The layouts ``chest-eco1`` and ``chest-b-eco1``, delivered from release 1.4
+on, are the layouts of ``chest`` and ``chest-b`` (revisions A and B) with
+ECO 1, which compares the stop threshold with the selected magnitude in steps
+of 64 instead of 256. ``chest`` and ``chest-b`` keep the released rule in
+every release, 1.4 included. The same value in ``THRESHOLD_LO`` and
+``THRESHOLD_HI`` therefore sets a different stop on an ECO 1 layout. Ports,
+pins, registers, reset values and scan chains are the same on all four
+layouts, and no register tells the two rules apart (``ID`` reads 0xC5 on
 every layout), so the controller takes the rule from the layout that is
 integrated.
 
-.. list-table:: Threshold for a threshold ``T`` of release 1.3
+.. list-table:: Threshold to write for a released threshold ``T``
    :header-rows: 1
 
    * - Layouts
      - Level compared with the threshold
      - Threshold to write
-   * - ``chest``, ``chest-b``, releases up to 1.3
+   * - ``chest``, ``chest-b``, every release
      - ``m(i) >> 8``
      - ``T``
-   * - ``chest-eco1``, ``chest-b-eco1``, release 1.4
+   * - ``chest-eco1``, ``chest-b-eco1``, from release 1.4
      - ``m(i) >> 6``, and 0xFFFF from ``m(i) = 2^22`` on
      - ``min(4T, 0xFFFF)``
 
-The converted threshold stops every channel exactly where ``T`` stopped on
-release 1.3, at every value of ``T``, as the Coltsfoot-CHEST specification
-shows in section Stop level. The limit is needed because ``4T`` kept to 16
+The converted threshold stops every channel exactly where ``T`` stops on
+``chest`` and ``chest-b``, at every value of ``T``, as the Coltsfoot-CHEST
+specification shows in section Stop level. The limit is needed because ``4T`` kept to 16
 bits wraps from ``T = 0x4000`` on, and 0x4000 would become 0, which never
 stops. The values between the multiples of 4 are what ECO 1 adds, each step
 moving the stop by 64 units of the selected magnitude. The reset value 0 stops
@@ -241,10 +243,10 @@ no channel on the threshold under either rule.
 The controller writes bits 7:0 of the converted value to ``THRESHOLD_LO`` and
 bits 15:8 to ``THRESHOLD_HI``, and commits after both (step 5 of the start-up
 above). These bytes are not the released bytes multiplied by 4. The sustained
-workload's threshold 64 is written as 0x40 and 0x00 on release 1.3, and its
-converted value 256 as 0x00 and 0x01. Each released byte multiplied by 4
-within its byte would give 0x00 and 0x00, threshold 0, and no channel would
-stop on the threshold. A commit between the two writes would make a
+workload's threshold 64 is written as 0x40 and 0x00 on ``chest`` and
+``chest-b``, and its converted value 256 as 0x00 and 0x01. Each released
+byte multiplied by 4 within its byte would give 0x00 and 0x00, threshold 0,
+and no channel would stop on the threshold. A commit between the two writes would make a
 half-written value active, as the Coltsfoot-CHEST interface states in section
 Settings.
 

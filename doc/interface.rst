@@ -202,19 +202,28 @@ The level of step 3 is 16 bits wide, and its rule depends on the layout:
    * - Layouts
      - Level of ``m(i)``
      - Step of ``threshold``
-   * - releases up to 1.3 (``chest``, ``chest-b``)
+   * - ``chest``, ``chest-b``, every release (released rule)
      - ``m(i) >> 8``
      - 256
-   * - release 1.4, ECO 1 (``chest-eco1``, ``chest-b-eco1``)
+   * - ``chest-eco1``, ``chest-b-eco1``, from release 1.4 (ECO 1)
      - 0xFFFF when ``m(i) ≥ 2^22`` (bit 23 or 22 set), ``m(i) >> 6``
        otherwise
      - 64
 
-Under both rules ``threshold`` 0 never stops a channel, and under ECO 1 a level
-of 0xFFFF stops it at no threshold. For every ``T`` below 2^14, ``threshold``
-``4T`` under ECO 1 stops at exactly the selections at which ``T`` stops under
-the rule of releases up to 1.3, so the estimates are the same. The
-Coltsfoot-CHEST specification derives this in section Stop level.
+The ports, registers, reset values and ``ID`` (0xC5) are the same on all four
+layouts, so no register tells the rules apart. A controller must know the rule
+from the layout that is integrated. Under both rules ``threshold`` 0 never
+stops a channel, and under ECO 1 a level of 0xFFFF stops it at no threshold.
+
+A released threshold ``T`` becomes ``min(4T, 0xFFFF)`` on an ECO 1 layout,
+which stops at exactly the selections at which ``T`` stops under the released
+rule, at every value of ``T``, so the estimates are the same. The limit is
+needed because ``4T`` taken to 16 bits wraps to 0 at ``T = 0x4000``, and 0
+never stops, while ``T`` stops every channel at its first selection. Bits 7:0
+of the converted value go to ``THRESHOLD_LO`` and bits 15:8 to
+``THRESHOLD_HI``, and the commit follows both writes (see `Settings`_). For
+``T = 64`` the bytes are 0x00 and 0x01. The Coltsfoot-CHEST specification
+derives the conversion in section Stop level.
 
 The row table holds ``R(δ)`` for ``δ = −16`` to 15 at address ``δ + 16``. I
 is in bits 22:0 and Q in bits 45:23, both 23-bit two's complement, with
@@ -402,7 +411,7 @@ ignore writes.
      - ``ID``
      - RO
      - 0xC5
-     - block identity
+     - block identity, the same on every layout
    * - 0x01
      - ``CONTROL``
      - RW
@@ -412,14 +421,13 @@ ignore writes.
      - ``THRESHOLD_LO``
      - RW
      - 0x00
-     - threshold bits 7:0 (staged); the threshold counts in steps of 256 of
-       the selected magnitude up to release 1.3 and of 64 in release 1.4,
-       with the level saturated at 2^22 (see `Matching pursuit`_)
+     - threshold bits 7:0 (staged), compared with a level of the selected
+       magnitude whose rule depends on the layout (see `Matching pursuit`_)
    * - 0x03
      - ``THRESHOLD_HI``
      - RW
      - 0x00
-     - threshold bits 15:8 (staged), steps as for ``THRESHOLD_LO``
+     - threshold bits 15:8 (staged), compared as for ``THRESHOLD_LO``
    * - 0x04
      - ``ITERATION_CAP``
      - RW

@@ -288,8 +288,10 @@ Stop level
 The selected magnitude ``m(i)`` has 24 bits and is at most 3·2^22, a larger
 part of 2^23 and half of a smaller one. The stop test compares a 16-bit level
 of it with the 16-bit threshold, and a channel stops on the threshold when the
-level is less than the threshold. The level is formed by one of two rules,
-depending on the layout.
+level is less than the threshold. The level is formed by one of two rules. The
+rule belongs to the layout, not to the release. From release 1.4 on, a release
+delivers all four layouts, and ``chest`` and ``chest-b`` keep the released rule
+in it.
 
 .. list-table::
    :header-rows: 1
@@ -301,21 +303,23 @@ depending on the layout.
    * - released
      - bits 23:8 (``m(i) >> 8``)
      - 256
-     - ``chest`` (A) and ``chest-b`` (B) of releases up to 1.3, which make
-       still builds from the frozen RTL
+     - ``chest`` (A) and ``chest-b`` (B) in every release, which make builds
+       from the frozen RTL
    * - ECO 1
      - 0xFFFF when bit 23 or 22 is set (``m(i) ≥ 2^22``), bits 21:6
        (``m(i) >> 6``) otherwise
      - 64
-     - ``chest-eco1`` (A) and ``chest-b-eco1`` (B) of release 1.4, made from
-       release 1.3's routed databases by the ECO
+     - ``chest-eco1`` (A) and ``chest-b-eco1`` (B) from release 1.4 on, made
+       from the routed databases of ``chest`` and ``chest-b`` by the ECO
 
 Under both rules threshold 0 never stops a channel, because no level is less
 than 0. Under ECO 1 a saturated level never stops one, because no 16-bit
 threshold is above 0xFFFF. The level is formed where the selection registers
 the winner (``selected_level``), from the same magnitude registers under both
 rules. The stop test in the pursuit, the selection's compares on all 24 bits
-and the schedule of an iteration are the same, and ECO 1 adds no register.
+and the schedule of an iteration are the same. ECO 1 adds no register and
+changes no reset value or constant, so ``ID`` reads 0xC5 on all four layouts
+and no register tells the rules apart.
 
 ECO 1 makes the step finer. Most runs of the testbench use thresholds of 8 to
 64 (the sustained workload 64), where one step of 256 is 12.5% to 1.6% of the
@@ -324,7 +328,8 @@ weak channel. ECO 1's step is a quarter of that.
 
 For every threshold ``T`` below 2^14, threshold ``4T`` under ECO 1 stops
 exactly where ``T`` stops under the released rule. ``4T`` is at most 65,532,
-so it fits the register. At a selected magnitude ``m``:
+so it fits the register and equals ``min(4T, 0xFFFF)``. At a selected
+magnitude ``m``:
 
 * If ``m`` is below 2^22, the ECO 1 level is ``⌊m/64⌋``. Because ``4T`` is a
   whole number, ``⌊m/64⌋ < 4T`` holds exactly when ``m < 256T``, which is
@@ -358,8 +363,8 @@ below 2^22 ≤ ``256T``. Threshold 0xFFFF does the same under ECO 1, because tha
 magnitude is below 65,535·64 = 2^22 − 64, where the level is at most 0xFFFE.
 The converted threshold therefore stops where the released one did at every
 value. Without the limit, ``4T`` taken to 16 bits would wrap (``T = 0x4000``
-would give 0, which never stops). The Coltsfoot-CHEST integration manual gives
-the bytes that a controller writes.
+would give 0, which never stops). The Coltsfoot-CHEST interface gives the
+conversion and its bytes in section Matching pursuit.
 
 Under ECO 1 the bounds of `Magnitude error`_ apply with 64 in place of 256. A
 residual that passes threshold 1 has ``m`` of at least 64 and ``|g|`` above
@@ -367,10 +372,12 @@ residual that passes threshold 1 has ``m`` of at least 64 and ``|g|`` above
 the threshold acts as a value from about ``57·threshold`` to
 ``64·threshold``.
 
-The released bench runs, with every threshold multiplied by 4, must give
-bit-identical estimates on ECO 1, except run ``settings``, which ECO 1
-generates again. Because each such threshold is a multiple of 4, these runs
-never test magnitude bits 7:6. They do not test the saturation either, since
+The released bench runs, with every threshold ``T`` converted to
+``min(4T, 0xFFFF)``, must give bit-identical estimates on ECO 1, except run
+``settings``, which ECO 1 generates again. The thresholds that these runs make
+active are 0 to 0x0200 (run ``limits``), all below 2^14, so every converted
+threshold is ``4T``. Because each is a multiple of 4, these runs never test
+magnitude bits 7:6. They do not test the saturation either, since
 the only frame whose selected magnitudes reach 2^22, the fourth frame of run
 ``limits``, runs at threshold 0. The bench runs that cover both are given in
 the Coltsfoot-CHEST change notice for ECO 1, section Tests.
