@@ -13,8 +13,12 @@ requirements and the specification by reading, made after the changes to the
 architecture (the magnitude of D1, the pursuit priority of R2, the windows and
 lag range of S1 and R3, the derived outline and B's band). Rows E1 to E5 come
 from a review by reading of the plan of ECO 1, the finer stop threshold on the
-layouts of release 1.3 (Coltsfoot-CHEST change notice for ECO 1). None of the
-tests and runs named for E1 to E5 has run yet. Every fix is in the
+layouts of release 1.3 (Coltsfoot-CHEST change notice for ECO 1), and rows E6
+to E9 from a second review by reading, of the changed specification and
+interface, by a reviewer who had no part in the change and was given only the
+requirements and those sections. It worked every threshold through the
+derivation of section Stop level and found no wrong stop. No result of the
+tests and runs named for E1 to E9 is recorded yet. Every fix is in the
 Coltsfoot-CHEST specification and interface. A bench run is selected with ``+test=`` and the
 run name. In the sign-off run of the lock, design, bench and mutant checks on
 commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
@@ -440,3 +444,69 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
      - the edit's query, which gives the fanout of every cell in the cones,
        and sign-off ``equiv`` of both ECO levels against the patched RTL's
        netlist
+   * - E6
+     - The interface tied the stop rule to the release (row 0x02: steps of 256
+       up to release 1.3 and of 64 in release 1.4), the specification to the
+       layout, and neither said which rule ``chest`` and ``chest-b`` of
+       release 1.4 carry. Release 1.4 still delivers them with ``m(i) >> 8``.
+       A controller of ``chest`` in release 1.4 that follows row 0x02 takes a
+       step of 64 and, to stop below a magnitude of 4,096, writes threshold
+       64 (0x40, 0x00). The die stops on every magnitude below 16,384, four
+       times that level, and the estimate loses taps. No register shows the
+       rule, so the documents gave the controller no way to choose.
+     - serious
+     - Every statement of the rule is keyed by layout. ``chest`` and
+       ``chest-b`` carry the released rule in every release, ``chest-eco1``
+       and ``chest-b-eco1`` carry ECO 1 from release 1.4 on. The interface
+       states that ``ID`` (0xC5), the registers and their reset values are
+       the same on all four layouts, so the controller must know the rule from
+       the layout that is integrated. ``ID`` stays 0xC5, because ECO 1
+       changes no register, reset value or constant of the frozen RTL.
+     - sign-off ``bench`` of all four levels in one ``make signoff``,
+       ``chest`` and ``chest-b`` on the released vectors (``m(i) >> 8``),
+       ``chest-eco1`` and ``chest-b-eco1`` on the patched copy's, and run
+       ``ring``'s read of ``ID`` (0xC5) on every level
+   * - E7
+     - The specification gave the regression as the released bench runs with
+       every threshold multiplied by 4, while its own conversion is
+       ``min(4T, 0xFFFF)``. At ``T = 0x4000`` the product taken to 16 bits
+       is 0, which never stops, where the released rule stops every channel
+       at its first selection. No released run is affected, because the
+       thresholds that they make active are 0 to 0x0200 (run ``limits``), and
+       run ``ring`` writes 0x5AA5 to the threshold registers without
+       committing it.
+     - minor
+     - The specification, section Stop level, and the change notice, section
+       Tests, give the regression as the released runs with every threshold
+       converted to ``min(4T, 0xFFFF)``, and state that every active threshold
+       of those runs is below 2^14, so the converted value is ``4T``.
+     - ``make eco1-copy``, which compares the patched copy's vectors with the
+       released ones and takes each released threshold to
+       ``min(4T, 0xFFFF)``, and the bench runs of the patched copy
+   * - E8
+     - The interface stated the equivalence only for ``T`` below 2^14 and left
+       the conversion to the other documents. A controller working from the
+       interface alone extends ``4T`` to ``T = 0x4000``, writes 0x00 and 0x00,
+       commits, and no channel stops where the released rule stopped it at
+       its first selection.
+     - minor
+     - The interface, section Matching pursuit, gives the conversion
+       ``min(4T, 0xFFFF)`` at every ``T``, the reason for the limit (``4T``
+       wraps to 0 at ``T = 0x4000``) and the bytes (bits 7:0 to
+       ``THRESHOLD_LO``, bits 15:8 to ``THRESHOLD_HI``, committed after both).
+     - the frame of run ``threshold`` of the patched copy at threshold
+       0xFFFF, in which every channel stops at its first selection, as at a
+       released threshold of 2^14 or more
+   * - E9
+     - Row 0x02 of the interface said "with the level saturated at 2^22". A
+       16-bit level cannot hold 2^22. Read as a magnitude clamped to 2^22 and
+       then shifted by 6, ``m = 2^22 + 320`` gives 2^16, which is 0 in 16
+       bits and below threshold 64, so a testbench following that reading
+       stops the channel. The rule gives 0xFFFF, and the channel goes on.
+     - minor
+     - Rows 0x02 and 0x03 refer to the level table of section Matching
+       pursuit, which gives the level as 0xFFFF for a selected magnitude of
+       2^22 or more and ``m(i) >> 6`` below it.
+     - the saturating frame of run ``threshold`` of the patched copy, in
+       which magnitudes of 2^22 or more with bits 21:6 below the threshold
+       must not stop
