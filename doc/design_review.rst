@@ -11,7 +11,14 @@ found, D3 to D6 faults that the first full pass of revision A (run r05)
 showed, and D7 the setup miss of run r06. Rows F1 to F4 and the minor points M1 to M3 come from a review of the
 requirements and the specification by reading, made after the changes to the
 architecture (the magnitude of D1, the pursuit priority of R2, the windows and
-lag range of S1 and R3, the derived outline and B's band). Every fix is in the
+lag range of S1 and R3, the derived outline and B's band). Rows E1 to E5 come
+from a review by reading of the plan of ECO 1, the finer stop threshold on the
+layouts of release 1.3 (Coltsfoot-CHEST change notice for ECO 1), and rows E6
+to E9 from a second review by reading, of the changed specification and
+interface, by a reviewer who had no part in the change and was given only the
+requirements and those sections. It worked every threshold through the
+derivation of section Stop level and found no wrong stop. No result of the
+tests and runs named for E1 to E9 is recorded yet. Every fix is in the
 Coltsfoot-CHEST specification and interface. A bench run is selected with ``+test=`` and the
 run name. In the sign-off run of the lock, design, bench and mutant checks on
 commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
@@ -357,3 +364,149 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
        every register, and a refusal is reported in ``ERROR``.
      - bench run ``settings``: two back-to-back commits, the second accepted
        or refused with ``ERROR`` bit 1
+   * - E1
+     - The regression of ECO 1 is the released bench runs with every threshold
+       multiplied by 4. A level compared with a multiple of 4 decides the same
+       whatever its two low bits, so magnitude bits 7:6 never matter. A patch
+       that takes bits 21:8 followed by two zeros as the level passes every
+       run, yet at threshold 65 it stops on a selected magnitude of 4,160
+       (level 65), which must go on. The only frame whose selected magnitudes
+       reach 2^22, the fourth of run ``limits``, runs at threshold 0, where
+       nothing stops. A patch without the saturation passes too, yet at
+       threshold 64 it stops on a magnitude of 2^22 + 320 (level 5), where
+       release 1.3 (level 16,385 against 16) goes on.
+     - serious
+     - The runs times 4 stay as the regression. New runs from the patched
+       model add thresholds ``4T + 1`` and ``4T + 3`` with selected magnitudes
+       of ``64·threshold − 1`` and ``64·threshold``, threshold 0xFFFF, and a
+       saturating frame at a nonzero threshold, in which a magnitude of 2^22
+       or more with small bits 21:6 must not stop. The mutants include the
+       selection's new expression, and a patch that drops the saturation or
+       bits 7:6 is a bad input.
+     - bench runs of the patched copy with these cases, mutants of the patched
+       RTL, and ``make eco1-checks-fail``, where the patch without the
+       saturation or bits 7:6 must fail a bench run
+   * - E2
+     - The plan routes only the touched nets on both revisions. In run r15
+       B's route of changed nets left two nets open
+       (``u_correlator.g_group[0].u_group/_00685_`` and
+       ``u_correlator.bank_lanes_in_phase[31]``, each with one M1 pin not
+       reached) that its router had reported clean, and LVS and parasitics
+       failed on them. Since then B's released ECO routes the whole die, 81,273
+       nets in r15, about 200 times the goal of 400 rerouted nets.
+     - serious
+     - After the route of touched nets every signal net is checked for opens,
+       and an open net is routed again with its neighbours released. The cause
+       of r15's open nets is found before B's ECO level is built. If B cannot
+       avoid a whole-die route, its ``nets_rerouted`` figure stands in
+       ``signoff/pending`` with its value and cause.
+     - the open-net check after the ECO route of ``chest-b-eco1`` (and of
+       ``chest-eco1``), sign-off ``routing`` and ``lvs``, and
+       ``nets_rerouted`` against its goal
+   * - E3
+     - The plan places the new cells on free sites beside their fan-in, but the
+       released ``final.odb`` of either revision is filled to every site. No
+       new cell finds a site, so the placement either stops or moves released
+       cells, and ``cells_moved`` leaves its goal of 0.
+     - serious
+     - The edit removes the fillers first, locks every released instance,
+       places the new cells on the freed sites, and fills again at the end
+       with the released filler masters. Fill is outside the counts of added
+       and moved cells.
+     - the ECO's fill step, and sign-off ``frozen`` (placement,
+       ``cells_moved``) of both ECO levels
+   * - E4
+     - Run ``settings`` stages a threshold update a byte at a time, and its
+       frames are picked so that old, new and both half-written values give
+       four different estimates (0x0180, 0x0060, 0x0160, 0x0080). Multiplied
+       by 4 the update goes from 0x0600 to 0x0180, whose half-written values
+       are 0x0680 and 0x0100, not 0x0580 and 0x0200. On the run's six frames
+       the reference model gives the same estimates at 0x0680 as at 0x0600
+       and at 0x0100 as at 0x0180, so the run times 4 would pass a block that
+       made a half-written threshold active.
+     - minor
+     - Run ``settings`` is generated again from ECO 1's byte split, with
+       frames that tell apart 0x0600, 0x0180, 0x0680 and 0x0100, and is left
+       out of the bit-identical claim. The commit path itself is not edited.
+     - run ``settings`` regenerated for the patched copy
+   * - E5
+     - Many cells in the ``selected_level`` cones, about a third in the
+       plan's estimate, also drive the selection's compares (a buffer or
+       inverter on a magnitude bit). If such a buffer on
+       ``a_magnitude[8]`` is rewired to bit 6 for the new level, the compare
+       of the touched blocks sees bit 6 in place of bit 8 as well. A block
+       maximum of 256 then loses to one of 255, and the channel selects the
+       wrong lag.
+     - serious
+     - Only pins of cells whose whole fanout lies in the cone of one bit are
+       rewired. Bits 7:6 and the saturation are taken from the magnitude
+       registers through new cells.
+     - the edit's query, which gives the fanout of every cell in the cones,
+       and sign-off ``equiv`` of both ECO levels against the patched RTL's
+       netlist
+   * - E6
+     - The interface tied the stop rule to the release (row 0x02: steps of 256
+       up to release 1.3 and of 64 in release 1.4), the specification to the
+       layout, and neither said which rule ``chest`` and ``chest-b`` of
+       release 1.4 carry. Release 1.4 still delivers them with ``m(i) >> 8``.
+       A controller of ``chest`` in release 1.4 that follows row 0x02 takes a
+       step of 64 and, to stop below a magnitude of 4,096, writes threshold
+       64 (0x40, 0x00). The die stops on every magnitude below 16,384, four
+       times that level, and the estimate loses taps. No register shows the
+       rule, so the documents gave the controller no way to choose.
+     - serious
+     - Every statement of the rule is keyed by layout. ``chest`` and
+       ``chest-b`` carry the released rule in every release, ``chest-eco1``
+       and ``chest-b-eco1`` carry ECO 1 from release 1.4 on. The interface
+       states that ``ID`` (0xC5), the registers and their reset values are
+       the same on all four layouts, so the controller must know the rule from
+       the layout that is integrated. ``ID`` stays 0xC5, because ECO 1
+       changes no register, reset value or constant of the frozen RTL.
+     - sign-off ``bench`` of all four levels in one ``make signoff``,
+       ``chest`` and ``chest-b`` on the released vectors (``m(i) >> 8``),
+       ``chest-eco1`` and ``chest-b-eco1`` on the patched copy's, and run
+       ``ring``'s read of ``ID`` (0xC5) on every level
+   * - E7
+     - The specification gave the regression as the released bench runs with
+       every threshold multiplied by 4, while its own conversion is
+       ``min(4T, 0xFFFF)``. At ``T = 0x4000`` the product taken to 16 bits
+       is 0, which never stops, where the released rule stops every channel
+       at its first selection. No released run is affected, because the
+       thresholds that they make active are 0 to 0x0200 (run ``limits``), and
+       run ``ring`` writes 0x5AA5 to the threshold registers without
+       committing it.
+     - minor
+     - The specification, section Stop level, and the change notice, section
+       Tests, give the regression as the released runs with every threshold
+       converted to ``min(4T, 0xFFFF)``, and state that every active threshold
+       of those runs is below 2^14, so the converted value is ``4T``.
+     - ``make eco1-copy``, which compares the patched copy's vectors with the
+       released ones and takes each released threshold to
+       ``min(4T, 0xFFFF)``, and the bench runs of the patched copy
+   * - E8
+     - The interface stated the equivalence only for ``T`` below 2^14 and left
+       the conversion to the other documents. A controller working from the
+       interface alone extends ``4T`` to ``T = 0x4000``, writes 0x00 and 0x00,
+       commits, and no channel stops where the released rule stopped it at
+       its first selection.
+     - minor
+     - The interface, section Matching pursuit, gives the conversion
+       ``min(4T, 0xFFFF)`` at every ``T``, the reason for the limit (``4T``
+       wraps to 0 at ``T = 0x4000``) and the bytes (bits 7:0 to
+       ``THRESHOLD_LO``, bits 15:8 to ``THRESHOLD_HI``, committed after both).
+     - the frame of run ``threshold`` of the patched copy at threshold
+       0xFFFF, in which every channel stops at its first selection, as at a
+       released threshold of 2^14 or more
+   * - E9
+     - Row 0x02 of the interface said "with the level saturated at 2^22". A
+       16-bit level cannot hold 2^22. Read as a magnitude clamped to 2^22 and
+       then shifted by 6, ``m = 2^22 + 320`` gives 2^16, which is 0 in 16
+       bits and below threshold 64, so a testbench following that reading
+       stops the channel. The rule gives 0xFFFF, and the channel goes on.
+     - minor
+     - Rows 0x02 and 0x03 refer to the level table of section Matching
+       pursuit, which gives the level as 0xFFFF for a selected magnitude of
+       2^22 or more and ``m(i) >> 6`` below it.
+     - the saturating frame of run ``threshold`` of the patched copy, in
+       which magnitudes of 2^22 or more with bits 21:6 below the threshold
+       must not stop
