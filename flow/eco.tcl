@@ -547,12 +547,88 @@ set_global_routing_layer_adjustment M4-M7 0.20
 global_route -congestion_iterations 100
 global_route -start_incremental
 
+# pins over the slew limit on the extracted wires
+proc slow_inputs {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [string trim [utl::teeStringEnd]]
+  set pins {}
+  foreach line [split $report \n] {
+    set line [string trim $line]
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|)$} $line]} {
+      error "eco: unparsed line of the slew report: $line"
+    }
+  }
+  return $pins
+}
+
+proc larger_master {master} {
+  if {![regexp {^(.*)x([0-9]+)(_ASAP7_.*)$} [$master getName] -> cell drive flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.*)x([0-9]+)(_ASAP7_.*)$} [$candidate getName] -> other size tail]} continue
+      if {$other ne $cell || $tail ne $flavour || $size <= $drive} continue
+      if {$best eq "" || $size < $best_drive} {
+        set best $candidate
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
+# the driver of each such pin goes to the next larger drive of its own cell and flavour
+proc size_slow_drivers {} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins [slow_inputs]
+    if {![llength $pins]} break
+    set sized 0
+    foreach name $pins {
+      set iterm [$block findITerm [string map {\\ ""} $name]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "eco: slew report names $name, which the database does not hold"
+      }
+      set driver $iterm
+      if {![$iterm isOutputSignal]} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+      }
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      set master [larger_master [$inst getMaster]]
+      if {$master eq ""} continue
+      puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$master getName] for $name"
+      $inst swapMaster $master
+      incr sized
+    }
+    if {!$sized} break
+  }
+  set left [llength [slow_inputs]]
+  puts "eco: $left pins over the slew limit on the extracted wires after sizing"
+}
+
 # slew and capacitance, setup, then hold, on the extracted wires; setup by sizing and threshold
 # voltage only, since the resizer's buffer trees along global routes fail on nets that the router
 # has drawn (RSZ-0074, and a crash without global routes)
 if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
   puts "eco: electrical repair stopped: $message"
 }
+
+# repair_design judges slew on its own wire estimate, not on the extracted wires (EST-0027), and
+# left run r21's B with one input at 322.1 ps against the 320 ps limit, so the drivers that the
+# extracted wires still show over the limit are sized up
+size_slow_drivers
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
