@@ -1,6 +1,7 @@
 PYTHON ?= python3
 
 include flow/flow.mk
+include flow/eco1.mk
 
 SIGNOFF_NAME = $(notdir $(BUILD))
 SIGNOFF_CONFIG = signoff/$(if $(filter B,$(REVISION)),chest-b,chest).toml
