@@ -380,11 +380,12 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/eco1_untouched.spef
 }
 file delete $build/eco1_untouched.spef
+set level_pins [get_pins *u_select.selected_level*/D]
 report_to eco1_before_repair.rpt {
   report_worst_slack -max
   report_worst_slack -min
-  report_checks -path_delay max -through [get_nets eco1_saturate] -format full_clock_expanded
-  report_checks -path_delay min -to [get_pins -of_objects [get_nets eco1_saturate]] -format full_clock_expanded
+  report_checks -path_delay max -to $level_pins -format full_clock_expanded
+  report_checks -path_delay min -to $level_pins -format full_clock_expanded
 }
 
 set touched_nets [dict create]
@@ -397,16 +398,24 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend dont_touch_nets $net
 }
+# the level registers stay free, because the resizer puts no buffer before a pin of a dont_touch
+# cell (RSZ-3006), and hold buffers go before their D pins; setup is repaired by sizing the new cells
+set levels [dict values [dict filter $registers key selected_level*]]
 foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]]} {
+  if {[dict exists $released [$inst getName]] && $inst ni $levels} {
     $inst setDoNotTouch 1
   }
 }
 if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
   puts "eco1: electrical repair stopped: $message"
 }
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
-repair_timing -hold -hold_margin 8
+if {[catch {repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+              -skip_buffer_removal} message]} {
+  puts "eco1: setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -hold_margin 8} message]} {
+  puts "eco1: hold repair stopped: $message"
+}
 foreach net $dont_touch_nets {
   $net setDoNotTouch 0
 }
@@ -424,7 +433,8 @@ report_to eco1_after_repair.rpt {
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
-  report_checks -path_delay max -through [get_nets eco1_saturate] -format full_clock_expanded
+  report_checks -path_delay max -to $level_pins -format full_clock_expanded
+  report_checks -path_delay min -to $level_pins -format full_clock_expanded
 }
 
 # cells of the edit against the released ones
