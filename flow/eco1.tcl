@@ -353,7 +353,6 @@ foreach inst $added {
 }
 global_connect
 
-
 # Timing of the touched nets on placement's estimate, every other net on the released extraction: the
 # released SPEF is read again without the touched nets, whose pins it no longer matches. Only new
 # cells and touched nets may change in the repair
@@ -368,7 +367,7 @@ set stream [open $build/eco1_touched.nets w]
 puts $stream [join $touched \n]
 close $stream
 exec awk {
-  FNR == NR { touched[$0] = 1; next }
+  FNR == NR { plain = $0; gsub(/\\/, "", plain); touched[plain] = 1; next }
   /^\*NAME_MAP/ { in_map = 1 }
   /^\*D_NET/ { in_map = 0; name = $2; if (name in index_of) name = index_of[name]; gsub(/\\/, "", name); skip = (name in touched) }
   in_map && /^\*[0-9]+ / { plain = $2; gsub(/\\/, "", plain); index_of[$1] = plain }
