@@ -505,6 +505,7 @@ sta::clear_sta
 set ::route_nets 1
 set ::held [dict create]
 set ::routed {}
+set unguided {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL" && [over_footprint [$net getWire]]} {
@@ -518,9 +519,16 @@ foreach net [$block getNets] {
     dict set ::held [$net getName] [hold_net $net]
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend ::routed [$net getName]
+    if {![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
   }
 }
 puts "eco1: [llength $::routed] nets to route, [dict size $::held] held"
+# the router leaves a net without guides alone; the open-net check after the last route finds it
+if {[llength $unguided]} {
+  puts "eco1: [llength $unguided] nets to route have no guides: [join $unguided {, }]"
+}
 set route_start [clock seconds]
 route_changed eco1_route_drc.rpt
 set route_time [expr {[clock seconds] - $route_start}]
