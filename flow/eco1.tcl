@@ -201,8 +201,9 @@ proc add_cell {master name} {
   return $inst
 }
 
+# a net is named apart from the cell that drives it, since a Verilog module gives both one namespace
 proc add_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  return [odb::dbNet_create [ord::get_db_block] ${name}_net]
 }
 
 proc connect {inst pin net} {
