@@ -57,12 +57,14 @@ The released cells other than the level registers were dont_touch during the
 repair, and every untouched net too.
 
 The two open nets are the outputs of ``a_magnitude[8]`` and
-``a_magnitude[11]``, both touched by the edit. The router's report named
-neither, and neither had a wire after the route; the open-net check of
-``flow/eco.tcl`` found them and routed them again on their own, in 62 s. The
-stage now lists the nets to route that have no guides before it routes, which
-the released stage also does, to find out whether that is the cause. A trial
-on r20's ``route.odb`` (unfilled) left no open net.
+``a_magnitude[11]``, both touched by the edit. The stage lists the nets to
+route that have no guides, and these two were the only ones: the global
+router's incremental route had left them without guides, and the detailed
+router drops such a net without a message. The open-net check of
+``flow/eco.tcl`` found both and routed them again on global guides of their
+own, in 62 s. The second run of the stage on the same database gave the same
+two nets. Why the incremental route gives them no guides is not known. A
+trial on r20's ``route.odb`` (unfilled) left no open net.
 
 Proof of the edit
 -----------------
@@ -141,5 +143,5 @@ output folder::
 Open
 ----
 
-- Revision B was not run in this trial.
+- Revision B ran on r20's released final.odb from 15:43; its results were not in when this record was written.
 - The cause of A's two open nets is not known.
