@@ -24,3 +24,9 @@ r16b,3cd3c7d,24,revision B from run r16's detailed route with the ECO's dummy-lo
 r17,7df8e7c,24,both revisions in one make signoff from an empty build folder (stopped),,,,,,,,,B's global route stopped with RSZ-0074 in its second repair round (sizing fallback stopped on the same net); A routed with its ECO and its own clock arrival check passed (SRAMs -16.3 to +21.6 ps) before the run was stopped to free the machine for r18
 r18,286eb6c,24,revision A in one make signoff of both revisions from an empty build folder (record and release runs),0.0069,0,0.0079,0,0,79877,17011,50.0,SIGNOFF PASS in record (27 checks) and release (28) runs; every own check passes (clock arrival: port registers 12.1 ps and SRAMs -17.0 to +22.3 ps at SS); clock slew 36.2 ps; detailed route 41.2 min side by side; ECO 12 min
 r18,286eb6c,24,revision B in the same make signoff (record and release runs),0.0076,0,0.0052,0,0,80386,17054,53.3,SIGNOFF PASS in record (28 checks) and release (29) runs; every own check passes (clock arrival: port registers 15.2 ps and SRAMs -10.1 to +7.2 ps at SS; pursuit lane 0's SRAM +2.1 ps against +52.9 in r16b); whole make signoff 2 h 34 min; B's whole-die ECO 28 min
+1.2-check,91a4617,24,revision A in one make signoff of both revisions from a clean checkout with the default router lock (record run),0.0080,0,0.0082,,,,,,SIGNOFF FAIL (routing lvs parasitics): net8981 and clknet_leaf_150_clk_regs without wire after the ECO's second round; release run not started; global route and ECO repeated run r17
+1.2-check,91a4617,24,revision B in the same make signoff (record and release runs),0.0076,0,0.0052,0,0,80386,17054,53.3,SIGNOFF PASS in record (29 checks) and release (30) runs with every figure equal to run r18's; whole make signoff 3 h 33 min with the routes taking turns
+r19,1875c70,24,both revisions in one make signoff from an empty build folder (stopped at B),0.0069,0,0.0081,0,0,79944,17025,50.0,B's global route stopped with RSZ-0074 in the third round's electrical repair (a net left with 10 of 11 pins unreached by the incremental route); A: detailed route of the new notch blockage with 0 violations and SIGNOFF PASS in record (27 checks) and release (28) runs with run r21's figures
+r20,362d222,24,both revisions in one make signoff from an empty build folder (lost with its machine during B's ECO),0.0069,0,0.0081,0,0,79944,17025,50.0,A: SIGNOFF PASS in record (27 checks) and release (28) runs and every own check passing; every database of A from synthesis to final.odb equal by checksum to run r19's; B equal to the trial of 362d222 on r19's B through global route
+r21,362d222,24,revision A in one make signoff of both revisions in a clean checkout with the default router lock (record and release runs),0.0069,0,0.0081,0,0,79944,17025,50.0,SIGNOFF PASS in record (27 checks) and release (28) runs; every own check and views read-back passes (clock arrival: port registers 14.7 ps and SRAMs -13.9 to +25.0 ps at SS; no shape in the notch); clock slew 41.4 ps; detailed route 36.4 min; ECO 22 min with 0 of 80688 nets open
+r21,362d222,24,revision B in the same make signoff (record run),0.0058,0,0.0084,0,0,80161,17043,53.2,SIGNOFF FAIL on electrical alone: _35554_/A2 at 322.1 ps of slew against 320 ps at SS (the ECO's slew repair missed it in both rounds); release run not started; every own check and views read-back passes (clock arrival: port registers 13.7 ps and SRAMs -16.5 to +13.0 ps at SS); detailed route 53.0 min after A's on the lock; whole-die ECO 1 h 22 min in two rounds with one DRT-1231 restart; whole make signoff 4 h 11 min

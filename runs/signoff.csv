@@ -1,31 +1,31 @@
 name,figure,value
 chest,bench_frame_cycles,23413
 chest,bench_iteration_cycles,65
-chest,cell_area_um2,10176
+chest,cell_area_um2,10189.6
 chest,core_area_um2,39507.7
 chest,die_area_um2,41293.5
 chest,excepted_endpoints,532
 chest,exceptions,14
-chest,hold_slack_ns,0.007933
+chest,hold_slack_ns,0.008099
 chest,max_delays_ns,1
 chest,period_ns,1
-chest,power_mw,105.12
-chest,setup_slack_ns,0.006918
+chest,power_mw,105.174
+chest,setup_slack_ns,0.006928
 chest,synth_cells,76226
 chest,timed_endpoints,31152
-chest,wire_length_um,487638
+chest,wire_length_um,486513
 chest-b,bench_frame_cycles,23413
 chest-b,bench_iteration_cycles,65
-chest-b,cell_area_um2,10225.1
+chest-b,cell_area_um2,10214.2
 chest-b,core_area_um2,37460.7
 chest-b,die_area_um2,39211.5
 chest-b,excepted_endpoints,532
 chest-b,exceptions,14
-chest-b,hold_slack_ns,0.00518
+chest-b,hold_slack_ns,0.008355
 chest-b,max_delays_ns,1
 chest-b,period_ns,1
-chest-b,power_mw,105.395
-chest-b,setup_slack_ns,0.007563
+chest-b,power_mw,105.519
+chest-b,setup_slack_ns,0.005782
 chest-b,synth_cells,76226
 chest-b,timed_endpoints,31152
-chest-b,wire_length_um,515656
+chest-b,wire_length_um,514181
