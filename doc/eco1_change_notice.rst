@@ -103,8 +103,10 @@ it to a copy of ``rtl/``, ``model/``, ``tb/`` and ``tests/`` in the build
 folder. The database edit is ``flow/eco1.tcl``. ``make eco1-function`` runs
 the function checks of both ECO levels on the patched copy, and
 ``make eco1-checks-fail`` runs their bad inputs, each of which must fail.
-``make signoff`` builds and signs off ``chest`` and ``chest-b`` as released and
-then each ECO level from its revision's ``final.odb``.
+``make eco1`` (with ``REVISION=B`` for B) runs the edit on a revision's
+``final.odb`` and writes the ECO level's database, SPEF and GDS, and
+``make eco1-equiv`` proves the edited cone of the level registers against the
+patched RTL. ``make signoff`` does not yet build or sign off the ECO levels.
 
 Netlist edit
 ------------
@@ -133,30 +135,31 @@ two nets open that the router had reported clean. If B cannot avoid a
 whole-die route, its ``nets_rerouted`` figure stands in ``signoff/pending``
 with its value and cause.
 
-.. list-table:: Edit of each ECO level
+.. list-table:: Edit of each ECO level, trial on run r21's layouts (not yet on a released layout)
    :header-rows: 1
 
    * - Figure
      - ``chest-eco1``
      - ``chest-b-eco1``
    * - cells added
-     - not yet run
-     - not yet run
+     - 28 (16 OR2x2, 4 BUFx2, 2 INVx1, 3 AOI21x1, 1 AO21x1, 1 NAND2x1,
+       1 NOR2x2)
+     - 28, the same masters
    * - cells removed, with the reason for each
-     - not yet run
-     - not yet run
+     - none
+     - none
    * - cells resized
-     - not yet run
-     - not yet run
+     - none
+     - none
    * - cells moved
-     - not yet run
-     - not yet run
+     - none
+     - none
    * - nets rerouted
-     - not yet run
-     - not yet run
-   * - time of the ECO stage
-     - not yet run
-     - not yet run
+     - 151
+     - 180
+   * - time of the ECO stage at 4 threads
+     - 29.5 min, final database and GDS included
+     - 29.4 min for the edit and route
 
 Tests
 -----

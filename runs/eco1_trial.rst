@@ -143,5 +143,5 @@ output folder::
 Open
 ----
 
-- Revision B ran on r21's final.odb of B (which failed sign-off on one slew pin) from 15:43 and wrote its final database, GDS and SPEF at 16:15; its figures are not in this record, and only sign-off's placement and routing checks ran on it (below, if they ended).
+- Revision B ran on r21's final.odb of B (which failed sign-off on one slew pin) from 15:43 and wrote its final database, GDS and SPEF at 16:15 (28 cells added, 64 pins rewired, 180 nets rerouted, 0 open). Sign-off's placement check passed on it (4 of 4) and its routing check failed on two corner-spacing markers on M2 between ``u_correlator.g_group[1].u_group/_05897_`` and ``_06688_`` (108.869, 73.071 µm) and ``net9679`` (112.001, 73.305 µm); the router's third check had left 260 markers on B. Neither is analysed yet.
 - The cause of A's two open nets is not known.

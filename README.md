@@ -13,89 +13,102 @@ south edge.
 
 | Revision A (`chest`), final layout | Revision B (`chest-b`), final layout |
 |---|---|
-| ![routed design, revision A](runs/r18_final_a.png) | ![routed design, revision B](runs/r18_final_b.png) |
+| ![routed design, revision A](runs/r21_final_a.png) | ![routed design, revision B](runs/r21_final_b.png) |
 
-Both pictures are of run r18 (record `runs/r18_release.rst`): capture SRAMs at the west edge, correlation banks
+Both pictures are of run r21 (record `runs/r21_release.rst`): capture SRAMs at the west edge, correlation banks
 along the south edge, rebuild tables against the notch. B's die starts 8.10 µm
 higher, where A's south band lies. Fill, taps and layers M5 and above are
 hidden.
 
 ## Status
 
-Release 1.2 (commit 286eb6c) did not repeat its sign-off in a clean checkout.
-The release check of 1.2, one `make signoff` of commit 91a4617 (release 1.2's
-files and their records) in a clean checkout with an empty build folder and
-the default router lock, gave:
+Not signed off. Run r21, one `make signoff` of commit 362d222 in a clean
+checkout with an empty build folder and the default router lock, gave:
 
-- `chest` (A): **SIGNOFF FAIL** in the record run (25 checks passed; routing,
-  lvs and parasitics failed), so the release run was not started. Two of
-  80,643 signal nets had no wire after the ECO's second round of changed-net
-  routes (`net8981` and `clknet_leaf_150_clk_regs`). Every own check and every
-  read-back of the views passed; setup `func` at SS was +8.0 ps and hold at FF
-  +8.2 ps.
-- `chest-b` (B): **SIGNOFF PASS** in the record run (29 checks) and the
-  release run (30), with every own check and read-back passing and every
-  figure equal to run r18's.
+- `chest` (A): **SIGNOFF PASS** in the record run (27 checks) and the release
+  run (28), with every own check and every read-back of the views passing.
+- `chest-b` (B): **SIGNOFF FAIL** in the record run on one item, so the release
+  run was not started: 27 checks passed, and `electrical` found one input,
+  `_35554_/A2`, at 322.1 ps of slew against the limit of 320 ps at SS (in
+  both modes). Every own check and every read-back of B's views passed.
 
-The cause and its fix are described in section Open items until a new release
-repeats its sign-off. The figures below are those of run r18, which the release
-check repeated for B and did not repeat for A.
+The miss stands in `signoff/pending`. Its cause is the ECO's slew repair,
+which judges on the resizer's own wire estimate and not on the extracted
+wires; commit 7950fe7 sizes up the drivers that the extracted wires still
+show over the limit, and has not yet been through a full run
+(`runs/r21_release.rst`).
+
+Release 1.2 (commit 286eb6c) did not repeat its sign-off in a clean checkout:
+in the release check of 1.2, one `make signoff` of commit 91a4617, A's record
+run failed on two nets left without a wire by the ECO's route of changed nets,
+while B passed with run r18's figures. Since then the ECO finds and routes
+such nets, the layout repeats from the same files, and no shape of the block
+lies in the notch; run r21's A shows all three.
 
 ## Targets and results
 
-Every figure comes from run r18, one `make signoff` of commit 286eb6c, and for
-the sign-off rows from its record runs, unless the row says otherwise.
+Every figure comes from run r21, one `make signoff` of commit 362d222 in a
+clean checkout, and for the sign-off rows from its record runs. A's record
+run passed, B's failed on one item (slew, marked below).
 
-| Target | Limit | Revision A, run r18 | Revision B, run r18 | Source |
+| Target | Limit | Revision A, run r21 | Revision B, run r21 | Source |
 |---|---|---|---|---|
 | frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | sign-off `bench`, `goals` |
 | frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | sign-off `bench` |
 | pursuit iteration | 80 cycles | 65 | 65 | sign-off `bench`, `goals` |
-| setup, `func` at SS / TT / FF | ≥ 0 | +6.9 / +182.5 / +278.3 ps | +7.6 / +186.2 / +269.2 ps | sign-off `slack` |
-| hold, `func` at SS / TT / FF | ≥ 0 | +23.7 / +16.3 / +7.9 ps | +24.7 / +13.2 / +5.2 ps | sign-off `slack` |
-| setup, `shift` at SS / TT / FF | ≥ 0 | +760.3 / +835.2 / +879.9 ps | +731.6 / +822.4 / +871.8 ps | sign-off `slack` |
-| hold, `shift` at SS / TT / FF | ≥ 0 | +23.7 / +16.3 / +7.9 ps | +24.7 / +13.2 / +5.2 ps | sign-off `slack` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +6.9 / +205.0 / +274.9 ps | +5.8 / +191.8 / +274.9 ps | sign-off `slack` |
+| hold, `func` at SS / TT / FF | ≥ 0 | +17.3 / +14.6 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | sign-off `slack` |
+| setup, `shift` at SS / TT / FF | ≥ 0 | +761.6 / +834.3 / +877.2 ps | +768.1 / +840.3 / +883.0 ps | sign-off `slack` |
+| hold, `shift` at SS / TT / FF | ≥ 0 | +17.3 / +14.6 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | sign-off `slack` |
 | TNS, every mode and corner | 0 | 0 | 0 | sign-off `slack` |
-| clock slew at TT | 60 ps | 36.2 ps | 51.1 ps | sign-off `clocks` |
-| port registers off the mean arrival | 50 ps | 12.9 ps (`clk`, FF) | 15.2 ps (`clk`, SS) | sign-off `clocks` |
-| port registers off the mean, own check | 30 ps | 12.1 ps at SS (`u_rebuild.u_buffer.eq_data[68]`), 12.9 at FF | 15.2 ps at SS (`u_rebuild.u_buffer.eq_data[84]`) | `make clock-check` |
-| SRAM clock pins off the register mean | 50 ps | −17.0 to +22.3 ps at SS | −10.1 to +7.2 ps at SS | `make clock-check` |
-| slew, capacitance and fanout at every pin | sign-off `electrical` | met | met | sign-off `electrical` |
-| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.6%, east arm 44.8%) | 53.3% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
+| clock slew at TT | 60 ps | 41.4 ps | 47.7 ps | sign-off `clocks` |
+| port registers off the mean arrival | 50 ps | 14.7 ps (`clk`, SS) | 13.7 ps (`clk`, SS) | sign-off `clocks` |
+| port registers off the mean, own check | 30 ps | 14.7 ps at SS (`u_rebuild.u_buffer.eq_data[68]`), 10.7 at FF | 13.7 ps at SS (`u_rebuild.u_buffer.eq_data[74]`), 10.4 at FF | `make clock-check` |
+| SRAM clock pins off the register mean | 50 ps | −13.9 to +25.0 ps at SS | −16.5 to +13.0 ps at SS | `make clock-check` |
+| slew, capacitance and fanout at every pin | sign-off `electrical` | met | **missed**: one pin, `_35554_/A2`, at 322.1 ps against 320 ps at SS | sign-off `electrical` |
+| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.7%, east arm 44.8%) | 53.2% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
 | die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
-| SLVT share of cells | 25% | 2.7% (2,163 of 79,877) | 3.2% (2,601 of 80,386) | `make layout-check` |
-| placed cells | about 48,000 planned | 79,877 (76,226 synthesized) | 80,386 | sign-off `placement`, `size` |
+| SLVT share of cells | 25% | 2.7% (2,172 of 79,944) | 3.2% (2,533 of 80,161) | `make layout-check` |
+| placed cells | about 48,000 planned | 79,944 (76,226 synthesized) | 80,161 | sign-off `placement`, `size` |
 | static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
-| power, sustained workload at TT | none | 105.1 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.4 mW, leakage 1.78 mW, 83.4 mW of SRAM estimates | sign-off `power` |
-| routing | no opens, shorts or router violations | 0 of 80,626 open, 0 shorts, 0 violations; 487,638 µm, 818,820 vias | 0 of 81,113 open, 0 shorts, 0 violations; 515,656 µm, 837,660 vias | sign-off `routing` |
-| DRC | no marker beyond a stock block's | 0 judged (32,336 in the rules that stock blocks break) | 0 judged (30,419) | sign-off `drc` |
+| power, sustained workload at TT | none | 105.2 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.5 mW, leakage 1.78 mW, 83.4 mW of SRAM estimates | sign-off `power` |
+| routing | no opens, shorts or router violations | 0 of 80,688 open, 0 shorts, 0 violations; 486,513 µm, 823,097 vias | 0 of 80,883 open, 0 shorts, 0 violations; 514,181 µm, 834,628 vias | sign-off `routing` |
+| shapes in the notch | none, on any layer | none | none | `checks/notch_shapes.py` |
+| DRC | no marker beyond a stock block's | 0 judged (31,887 in the rules that stock blocks break) | 0 judged (30,321) | sign-off `drc` |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
 | equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | 7,322 registers and 141 outputs, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
 | lines and branches covered | 90% | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | 93% (28 of 30), 90% (18 of 20) | sign-off `mutants` |
 | own checks: scan shift, reset state, placed design | pass | pass | pass | `make checks` |
 
-In run r18 both detailed routes ran side by side without the router lock and
-took 41.2 (A) and 41.1 (B) minutes on 8 threads each, peaking at 25.5 and
-24.8 GB. The ECO stage of A routes only
-the nets that it changes and holds every other wire as special wiring, except
-wires on M1 and M2 over a new or resized cell (`runs/eco_nets.rst`); it then
-runs the router's checker around every net that it routed, in a session of its
-own, and routes the nets of each marker again, each round in a session of its
-own, for at most three rounds. In run r18 A's ECO moved one clock leaf, repaired
-setup (−5.7 ps on the extracted wires), slew and hold, and routed 113 nets
-again in 12 minutes with one repair round. Revision B's ECO routes the
-whole die again (`CHEST_ECO_ROUTE=die`, B's default): in run r15 the route of
-changed nets left two of B's nets open and router markers that its repair
-rounds then could not route in the ECO's own session. The ECO moves a leaf
-buffer of the clock, with the tree builder's dummy loads on its net, to the
-centre of its registers when one of them is over the clock slew limit; in run
-r18 that moved two leaves of B (pursuit lanes 0 and 1) by 19 and 24 µm, and
-B's ECO took 28 minutes. `CHEST_ECO_ROUTE=nets` or `die` chooses the route for either revision.
+In run r21 the detailed routes took turns on the router lock and took 36.4
+(A) and 53.0 (B) minutes on 8 threads, peaking at 27.3 and 26.8 GB. The ECO
+stage of A routes only the nets that it changes and holds every other wire as
+special wiring, except wires on M1 and M2 over a new or resized cell
+(`runs/eco_nets.rst`). A net that it held in an earlier round gets guides
+from its old wire before that wire goes. It then runs the router's checker
+around every net that it routed and routes the nets of each marker again, for
+at most three rounds, each in a session of its own. Last, every signal net of
+the result is checked for opens in a session of its own; an open net is
+routed again on global guides, then with the nets beside its open pins, and a
+net still open stops the stage. In run r21 A's ECO moved two clock leaves of
+pursuit lane 1, repaired setup, slew and hold, and routed 99 nets again with
+two repair rounds in 22 minutes, leaving no net open. Revision B's ECO routes
+the whole die again (`CHEST_ECO_ROUTE=die`, B's default): in run r15 the
+route of changed nets left two of B's nets open and router markers that its
+repair rounds then could not route in the ECO's own session. In run r21 B's
+ECO took 1 hour 22 minutes in two rounds, each a whole-die route, the first
+with one restart after DRT-1231. The ECO moves a leaf buffer of the clock,
+with the tree builder's dummy loads on its net, to the centre of its
+registers when one of them is over the clock slew limit. After the resizer's
+electrical repair, each pin still over the slew limit on the extracted wires
+gets its driver sized up (commit 7950fe7, not yet in a full run), since
+the resizer's repair missed B's failing pin in both ECO rounds of run r21.
+`CHEST_ECO_ROUTE=nets` or `die` chooses the route for either revision.
 
 ### Surviving mutants
 
-Four mutants survived the sign-offs of runs r11, r13, r14, r15, r16 and r18, and none of them changes a port
+Four mutants survived the sign-offs of runs r11, r13, r14, r15, r16, r18 and r21, and none of them changes a port
 under any input. In all eleven bench runs their ports match those of the
 unchanged RTL in every cycle.
 
@@ -178,9 +191,24 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make pins          # rewrite flow/pins.txt from revision A's placed database
     make stamps-check  # the stage stamps on a stand-in build, in under a minute
     make eco-repair-check # the ECO's repair routes on the flow's small example design (gcd),
-                       # routed by the stock flow in build/checks: each kind of guide routes,
-                       # and a route that the router stops gives every held wire back
+                       # routed by the stock flow in build/checks: each kind of guide routes
+                       # with no open net, a route that the router stops gives every held
+                       # wire back, and the open-net check finds a net whose wire is taken off
     make stamps-accept # take the results in build/chest as made from the present sources
+    make eco1-function # ECO 1: lock, design, bench, coverage and mutants of level chest-eco1
+                       # on the patched copy in build/eco1 (also in make test)
+    make eco1-checks-fail # ECO 1's bad inputs (patches without the saturation or bits 7:6, ...)
+    make eco1          # ECO 1's netlist edit of build/chest/final.odb (REVISION=B: of B's) into
+                       # build/chest-eco1 (build/chest-b-eco1), with its final database and GDS
+    make eco1-equiv    # SAT proof of the edited level registers' cone against the patched RTL
+
+The release run is `make signoff` in a clean checkout with an empty `build/`.
+A's and B's detailed routes then take turns on the router lock, because each
+takes about 27 GB and side-by-side routes peak at about 50 GB. On a 15-core,
+48 GB machine without swap this took 3 hours 33 minutes in the release check
+of 1.2, and 4 hours 11 minutes in run r21 (exit status 2, after B's failed record run), on the same kind of machine with a swap file
+of 32 GB. With such a swap file, `CHEST_ROUTE_LOCK=none make signoff` runs both
+routes side by side, which took 2 hours 34 minutes in run r18.
 
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
 revision B in `build/chest-b` from revision A's netlist, with the pins of
@@ -197,7 +225,14 @@ dont-use list), and is rewritten only when that list changes. A fresh checkout
 over a kept build folder therefore remakes nothing, while an edit remakes its
 stage and every stage after it, since the databases still pass from stage to
 stage by date. `NUM_CORES` is part of every stamp because the tools repeat a
-result exactly only at the same thread count. Revision B's netlist follows the
+result exactly only at the same thread count. The placer's own mirroring
+command did not repeat even then (27,299 and 27,298 cells of A mirrored from
+the same input in runs r17 and r18), so the flow mirrors cells with
+`flow/mirror.tcl`. Every stage of A then gave the same database in two builds
+on one machine (runs r19 and r20, whose commits differ only in a branch of
+the global route that A does not take), and a build on another machine (run
+r21) the same mirror counts and sign-off figures
+(`runs/r21_release.rst`). Revision B's netlist follows the
 content of revision A's. `make -n` writes the stamps too, so it shows what would
 run. A stamp that returns to the inputs of its stage's last run takes that
 run's date again, so an edit and its undo remake nothing. After an edit known to
@@ -210,9 +245,12 @@ CI (`.ci/run`) runs the parts of `make test` side by side with `make -j 4 -k
 together. The function checks and the early sign-off keep to four cores while
 the flow runs beside them (`SIGNOFF_CORES=4`), and take every core when a kept
 build is up to date. The flow runs with its usual settings.
-A cold run of `.ci/run` at commit 286eb6c, in a fresh clone with an empty
-HOME, took 868 s (14.5 minutes) and exited 0, while the own checks' bad inputs
-of run r18 ran beside it. CI's own run of commit 5d247ed took 1,072 s
+A cold run of `.ci/run` at commit 40d10d0, in a fresh clone with an empty
+HOME, took 1,111 s (18.5 minutes) and exited 0 while the bad inputs of run r21's own checks
+ran beside it; at commit 1b1d263, with B's sign-off of run r21 beside it,
+1,319 s. The ECO 1 function checks (`make eco1-function`) add about 7 minutes
+of the function part, which runs beside the flow. At commit 286eb6c a cold
+run took 868 s (14.5 minutes). CI's own run of commit 5d247ed took 1,072 s
 (17.9 minutes), inside the 20-minute aim, and a cold run at commit 86e41a3 on
 an otherwise idle machine 875 s (14.6 minutes). A cold run of `.ci/run` at commit 9355d0f, in a fresh clone with
 an empty HOME on the machine of run r15 while revision B's sign-off ran beside
@@ -231,10 +269,13 @@ The own checks cover what the sign-off command does not measure:
 | four-state reset state (Icarus), no unknown control output | all control outputs known | `checks/reset_state.sh` |
 | utilization of the L and of each arm, SLVT share, notch, macros, pin sides, pin positions against `flow/pins.txt`, chains against `flow/scan_chains.txt` | the floorplan and scan targets | `flow/check_placed.tcl` |
 | skew and insertion delay at the port registers and the SRAMs | 30 ps and 50 ps from the register mean | `checks/clock_arrival.tcl` |
+| open nets: every signal net's pins on one body of its wire and pin shapes, run by the ECO stage on its result | no open net | `flow/eco.tcl` (`CHEST_OPENS_DB`) |
+| no shape of the hand-off GDS in the notch, on any layer, run among the views' read-backs | none | `checks/notch_shapes.py` |
 
 Each was seen to fail on its bad input in `tests/cases/` (`make checks-fail`),
-last on run r18's builds of both revisions, where all 9 bad inputs of the own
-checks and all 7 of the views' read-backs failed as they must.
+last on run r21's builds of both revisions, where all 10 bad inputs of the own
+checks and all 8 of the views' read-backs failed as they must, each printing
+the failure that the target names.
 The same target runs the stamp test (`tests/make_stamps.sh`, stand-in tools in
 `tests/stamps/`) with the ECO stage made date-based again, where it must fail.
 Icarus cannot compile one port connection of `rtl/chest_pursuit.sv` (a slice of
@@ -250,9 +291,11 @@ TT and FF. `make views-check` reads each back with the tool that uses it, and
 `make views-check-fail` runs each read-back on a bad input. The platform's SRAM
 macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
 pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
-merged in at the top. The views, how the L is drawn in the LEF and what each
+merged in at the top. The GDS draws the die area as the L, and no shape of the
+block lies in the notch on any layer (`checks/notch_shapes.py`, among the
+read-backs). The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. The views of both revisions of run r18 were written,
+section Hand-off views. The views of both revisions of run r21 were written,
 with each SRAM as its abstract in the GDS, and every read-back passed on both:
 the LEF and the Liberty model of each corner in OpenROAD around the small top,
 both netlists against the layout, the GDS's pins and size against the LEF, and
@@ -260,12 +303,13 @@ the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below.
 
 | Mode, corner | A setup, views / sign-off | A hold, views / sign-off | B setup, views / sign-off | B hold, views / sign-off |
 |---|---|---|---|---|
-| `func`, SS | +7.5 / +6.9 | +23.7 / +23.7 | +7.6 / +7.6 | +24.7 / +24.7 |
-| `func`, FF | +278.2 / +278.3 | +7.9 / +7.9 | +269.2 / +269.2 | +5.7 / +5.2 |
-| `shift`, SS | +760.3 / +760.3 | +26.6 / +23.7 | +731.6 / +731.6 | +29.6 / +24.7 |
-| `shift`, FF | +879.9 / +879.9 | +8.3 / +7.9 | +871.8 / +871.8 | +6.9 / +5.2 |
+| `func`, SS | +6.9 / +6.9 | +17.3 / +17.3 | +5.8 / +5.8 | +18.2 / +18.2 |
+| `func`, FF | +275.0 / +274.9 | +8.1 / +8.1 | +274.4 / +274.9 | +8.4 / +8.4 |
+| `shift`, SS | +761.6 / +761.6 | +22.9 / +17.3 | +768.1 / +768.1 | +18.2 / +18.2 |
+| `shift`, FF | +877.2 / +877.2 | +8.3 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 |
 
-Times are in ps, from OpenSTA on the views of run r18 against its sign-off.
+Times are in ps, from OpenSTA on the views of run r21 against its sign-off
+record runs (B's failed on one slew pin, not on timing).
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
 
@@ -282,9 +326,13 @@ corner itself.
 | `checks/` | own checks of the routed design |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration manual with its pin tables, design review |
+| `eco/` | ECO 1: the patch of the selection, model, bench and case generator, its vectors and bad inputs, and its make rules |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Releases
+
+Release 1.3 is not cut: run r21 of commit 362d222 signed off revision A but
+not revision B (section Status).
 
 Release 1.2 is commit 286eb6c. Run r18 built both revisions from it in one
 `make signoff`, in a fresh clone with an empty build folder and without a
@@ -292,7 +340,8 @@ pause or a change (`runs/r18_release.rst`). `chest` and `chest-b` each gave
 **SIGNOFF PASS** in their record and release runs, with `signoff/pending`
 empty; every own check of both passed, and every view of both revisions was
 built and read back, every read-back passing. The commits after 286eb6c add
-only the run's records and the documents.
+only the run's records and the documents. The release check of 1.2 did not
+repeat its sign-off for A (section Status).
 
 Release 1.1 is commit 3cd3c7d. Revision A was built and signed off by run r16,
 one `make signoff` of commit 4d16fc1, and revision B by run r16 up to its
@@ -307,47 +356,40 @@ ps on B against the check's 30 ps).
 
 ## Open items
 
-- Release 1.2's ECO stage left two of A's nets without a wire in the release
-  check of 1.2. Both had lost their guides when they were
-  held as special wiring in the ECO's first round, the global router draws no
-  guides for a net that has a wire, and the second round then took their
-  wires off because they ran over a resized cell. The router leaves a net
-  without guides unrouted and reports nothing. The ECO now draws such a net's
-  guides from its old wire before the wire goes, checks every signal net of
-  its result for opens (`flow/eco.tcl`), and routes an open net again on the
-  global router's guides, then with the nets beside its open pins, and stops
-  if a net is still open. On a copy of run r17's databases, which the release
-  check repeated for A, the two nets routed and no net was open.
-- The placer's `optimize_mirroring` mirrored 27,299, 27,298 and 27,299 cells of
-  A from the same input in runs r17 and r18 and in the release check of 1.2,
-  and the layouts went different ways from there. `flow/mirror.tcl` replaces
-  it in placement and after the clock tree.
-- The routed layout of release 1.2 reached up to 59 nm into the notch (7,256
-  shapes on 17 layers of run r18's GDS). The routing blockage now covers the
-  notch to its edges, the row below the notch ends at its west edge, the
-  hand-off GDS draws the die area as the L, and `checks/notch_shapes.py`
-  fails on any shape in the notch.
-
-- The repair at global route goes on with placement's wire estimate when the
-  resizer cannot build a net's tree from the global routes (RSZ-0074), since
-  run r17's B stopped there. That fallback did not act in run r18; it was run
-  only on a copy of r17's B database (`runs/r18_release.rst`).
+- ECO 1 (finer stop threshold, release 1.4) is under way. Its patch, its own
+  bench run `threshold`, the released runs at four times their thresholds and
+  the levels `chest-eco1` and `chest-b-eco1` are in `eco/threshold/` and
+  `signoff/`, and `make eco1-function` runs in CI. The netlist edit
+  (`flow/eco1.tcl`, `make eco1`) ran on run r21's layouts of both revisions,
+  and its proof (`make eco1-equiv`) on A's (`runs/eco1_trial.rst`). On A sign-off's
+  placement and routing checks passed; on B its routing check failed on two
+  corner-spacing markers on M2. The ECO levels have not been signed
+  off, release 1.3 is not cut, and `make signoff` does not yet build the ECO
+  levels (Coltsfoot-CHEST change notice for ECO 1).
+- The new repair of open nets after the ECO's route (a second route on global
+  guides, then with the neighbours released) did not act in run r21: no net
+  was open after either revision's ECO. It was run on a copy of the
+  databases of run r17 and on the small example design only.
 - The ECO's route of changed nets (A's default) left two open nets on B in
-  run r15 that the router had reported clean; the cause is not known, and B
-  takes the whole-die route instead. On A in runs r16 and r18 the same route
-  passed sign-off, while the router's last check still found 55 (r16) and 193
-  (r18) markers, none on the nets of the last repair round. On B's routed
-  database of run r15 the repair rounds, each in a session of its own, routed
-  the nets of the router's markers in two rounds, and 7 markers remained after
-  the third check (`runs/eco_nets.rst`).
-- The whole-die ECO route of B stopped once on DRT-1231 (a pin without an
-  access point, on a net the ECO had not touched) in runs r16 and r16b, not in
+  run r15 that the router had reported clean, and B takes the whole-die route
+  instead. Whether their cause was the one found in the release check of 1.2
+  (a held net that loses its guides) was not tested on r15's databases. On A
+  the same route passed sign-off in runs r16, r18 and r21, while the router's
+  last check still found 55, 193 and 85 markers, none on the nets of the last
+  repair round (`runs/eco_nets.rst`).
+- The repair at global route falls back on placement's wire estimate when the
+  resizer cannot build a net's tree from the global routes (RSZ-0074). In run
+  r21 it acted in B's first round (setup repair) and third round (electrical
+  repair), and B's rounds ended at −92.4, −6.6 and +5.0 ps of setup; the cause
+  of the unreached pins in the incremental global route is not known.
+- The whole-die ECO route of B stopped on DRT-1231 (a pin without an access
+  point, on a net the ECO had not touched) in runs r16, r16b and r21, not in
   r18; the stage destroys that net's wires and routes again, which cost about
   20 minutes each time. The cause is not known.
 - Revision B's global route stopped with signal 11 in run r14 (not in r15, r16
   or r18); the flow then runs the stage again with later rounds by sizing
   alone. The cause inside the tool is not known.
-- Detailed route takes about 25 GB for each revision. Both routers run side by
+- Detailed route takes about 27 GB for each revision. Both routers run side by
   side only with `CHEST_ROUTE_LOCK=none` and a swap file; the committed default
   lets them take turns on a lock file.
 - The placed cell count is far above the planned 48,000 even at the smallest
