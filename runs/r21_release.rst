@@ -289,8 +289,14 @@ to the ECO, after the resizer's repair, a step that sizes up the driver of
 each pin that the report on the extracted wires still shows over the limit,
 to the next drive of the same cell and flavour, for at most three passes. On
 B's first-round database and its extraction it sized ``_35552_`` from AO21x1
-to AO21x2 and left no pin over the limit. It has not been through a route and
-sign-off; the miss stands in ``signoff/pending``.
+to AO21x2 and left no pin over the limit. The ECO's second round of commit
+7950fe7, run by hand on copies of B's first-round database and extraction (8
+threads, 25 min, the whole die routed again, 0 of 80,883 nets open), sized
+the same driver, and sign-off's electrical check on its routed database then
+passed every slew and capacitance item, the worst slew at SS 308.9 ps at
+``_35427_/A2``; it failed only on the pending row, which then covered
+nothing. The final stage, the rest of sign-off and a full run of the commit
+were not run, so the miss stays in ``signoff/pending``.
 
 Every other figure of B met its limit:
 

@@ -35,7 +35,9 @@ checkout with an empty build folder and the default router lock, gave:
 The miss stands in `signoff/pending`. Its cause is the ECO's slew repair,
 which judges on the resizer's own wire estimate and not on the extracted
 wires; commit 7950fe7 sizes up the drivers that the extracted wires still
-show over the limit, and has not yet been through a full run
+show over the limit. Its ECO round, run by hand on a copy of B's first-round
+database, left no pin over the limit in sign-off's electrical check (worst
+308.9 ps at SS); a full run of the commit has not been made
 (`runs/r21_release.rst`).
 
 Release 1.2 (commit 286eb6c) did not repeat its sign-off in a clean checkout:
