@@ -735,6 +735,71 @@ proc rule_margin {rule layer} {
   return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
 }
 
+# Patches of a wire (RECT in DEF), each {layer x1 y1 x2 y2}. A patch is stored as four offsets
+# from the last point before it, on that point's layer, and no Tcl command decodes it, so the
+# opcodes are read here as the database's own decoder reads them
+proc wire_point {wire index} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set x ""
+  set y ""
+  set layer ""
+  while {$x eq "" || $y eq "" || $layer eq ""} {
+    if {$index < 0} {
+      error "eco: no point before a patch of net [[$wire getNet] getName]"
+    }
+    set opcode [$wire getOpcode $index]
+    set data [$wire getData $index]
+    switch [expr {$opcode & 0x1f}] {
+      0 - 1 {
+        if {$layer eq ""} {
+          set layer [odb::dbTechLayer_getTechLayer $tech $data]
+        }
+      }
+      2 {
+        set index $data
+        continue
+      }
+      4 {
+        if {$x eq ""} {
+          set x $data
+        }
+      }
+      5 {
+        if {$y eq ""} {
+          set y $data
+        }
+      }
+      7 - 8 {
+        if {$layer eq ""} {
+          set via [expr {($opcode & 0x1f) == 7 ? [odb::dbVia_getVia $block $data] : [odb::dbTechVia_getTechVia $tech $data]}]
+          set layer [expr {$opcode & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+        }
+      }
+    }
+    incr index -1
+  }
+  return [list $x $y $layer]
+}
+
+proc wire_patches {wire} {
+  set patches {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) != 14} continue
+    for {set operand 1} {$operand <= 3} {incr operand} {
+      if {$index + $operand >= $length || ([$wire getOpcode [expr {$index + $operand}]] & 0x1f) != 11} {
+        error "eco: a patch of net [[$wire getNet] getName] lacks its offsets"
+      }
+    }
+    lassign [wire_point $wire [expr {$index - 1}]] x y layer
+    lassign [lmap operand {0 1 2 3} {$wire getData [expr {$index + $operand}]}] dx1 dy1 dx2 dy2
+    lappend patches [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    incr index 3
+  }
+  return $patches
+}
+
 proc hold_net {net} {
   set wire [$net getWire]
   set rule [$net getNonDefaultRule]
@@ -769,6 +834,17 @@ proc hold_net {net} {
         hold_box $swire $layer [expr {[$box xMin] + $x - $margin}] [expr {[$box yMin] + $y - $margin}] \
           [expr {[$box xMax] + $x + $margin}] [expr {[$box yMax] + $y + $margin}]
       }
+    }
+  }
+  # With CHEST_HOLD_PATCHES set, the wire's patches are held too. The path iterator above skips
+  # them, and run r21's B on ECO 1 left corner spacing markers against patches that the router
+  # could not see
+  if {[info exists ::env(CHEST_HOLD_PATCHES)] && $::env(CHEST_HOLD_PATCHES)} {
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer x1 y1 x2 y2
+      set margin [rule_margin $rule $layer]
+      hold_box $swire $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] \
+        [expr {$y2 + $margin}]
     }
   }
   # the router rewrites every wire that is attached, stops on the stored access points of pins that

@@ -18,6 +18,10 @@ foreach line [split $text \n] {
 set ::eco_target eco1
 set ::eco_source released
 
+# every route of the stage, here and in the sessions of its repair rounds and open nets, holds
+# the patches of the wires that it keeps
+set ::env(CHEST_HOLD_PATCHES) 1
+
 read_db $::env(CHEST_ECO1_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
