@@ -488,6 +488,63 @@ dict for {name terms} $after {
 puts "eco1: [llength $changed] nets to route"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco1.rpt
 
+# The incremental route routes a changed net again only when the gcells of its pins change, and
+# the global route before it gave no guides to nets with a wire. So a net whose new pin lies in
+# the gcell of the pin it lost keeps no guides (_02537_ and _02540_ of the trial on A), and the
+# router would drop it without a word. Such nets are routed again by the global router alone,
+# and the guides of every other net must stay as they were
+proc unguided_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} continue
+    lappend found $net
+  }
+  return $found
+}
+
+proc guide_boxes {} {
+  set boxes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $guides]} {
+      dict set boxes [$net getName] [lsort $guides]
+    }
+  }
+  return $boxes
+}
+
+set unguided [unguided_nets]
+set reguided [lmap net $unguided {$net getName}]
+if {[llength $unguided]} {
+  puts "eco1: [llength $unguided] nets to route have no guides after the incremental route: [join $reguided {, }]"
+  set kept [guide_boxes]
+  foreach net $unguided {
+    grt::add_net_to_route $net
+  }
+  global_route -allow_congestion -congestion_iterations 50
+  set now [guide_boxes]
+  set changed_guides {}
+  dict for {name boxes} $kept {
+    if {![dict exists $now $name] || [dict get $now $name] ne $boxes} {
+      lappend changed_guides $name
+    }
+  }
+  if {[llength $changed_guides]} {
+    error "eco1: the global route of the nets without guides changed the guides of [llength $changed_guides]\
+      other nets, first [lindex $changed_guides 0]"
+  }
+  set unguided [unguided_nets]
+  if {[llength $unguided]} {
+    error "eco1: [llength $unguided] nets still without guides: [join [lmap net $unguided {$net getName}] {, }]"
+  }
+  puts "eco1: [llength $reguided] nets given guides by the global router"
+}
+
 # Only the nets without a wire are routed, every other net is held as special wiring. A held wire
 # on M1 or M2 over a new cell would keep the router from its pins, so such a net is routed again
 # on guides along its old wire
@@ -530,9 +587,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco1: [llength $::routed] nets to route, [dict size $::held] held"
-# the router leaves a net without guides alone; the open-net check after the last route finds it
 if {[llength $unguided]} {
-  puts "eco1: [llength $unguided] nets to route have no guides: [join $unguided {, }]"
+  error "eco1: [llength $unguided] nets to route have no guides: [join $unguided {, }]"
 }
 set route_start [clock seconds]
 route_changed eco1_route_drc.rpt
@@ -645,6 +701,7 @@ report_to eco1_edit.rpt {
   puts "cells resized: [llength $resized] [join $resized]"
   puts "cells moved: [llength $moved] [join $moved]"
   puts "nets rerouted: [llength $rerouted]"
+  puts "nets given guides by the global router: [llength $reguided] [join $reguided]"
   puts "time: [expr {[clock seconds] - $start_time}] s, of it detailed route $route_time s"
 }
 set stream [open $build/eco1_cells.txt w]
