@@ -63,8 +63,7 @@ router's incremental route had left them without guides, and the detailed
 router drops such a net without a message. The open-net check of
 ``flow/eco.tcl`` found both and routed them again on global guides of their
 own, in 62 s. The second run of the stage on the same database gave the same
-two nets. Why the incremental route gives them no guides is not known. A
-trial on r21's ``route.odb`` (unfilled) left no open net.
+two nets. The cause is given under `Nets without guides on revision A`_.
 
 Proof of the edit
 -----------------
@@ -129,6 +128,161 @@ shapes of the GDS, so both are right to count none. The 193 markers in 6
 boxes of run r18 and the 210 in 7 boxes of the release check of 1.2 are the
 markers of the same checker after the last round, on the same kinds of rule
 and shape; they were not analysed here one by one.
+
+Route of the changed nets
+-------------------------
+
+Both faults below were found on the trial's databases and fixed in the stage
+(commits b8cc7f7 and be3337d). The stage then ran again on copies of the same
+r21 layouts at 4 threads, B in ``build/chest-b-eco1`` and A in
+``build/chest-eco1``, and is called the second trial here.
+
+Corner spacing on revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's routing check failed on the trial's B with these two items::
+
+    Corner Spacing/M2: u_correlator.g_group[1].u_group/_05897_ and u_correlator.g_group[1].u_group/_06688_ at 108.869 73.071 um
+    Corner Spacing/M2: u_correlator.g_group[1].u_group/_05897_ and u_correlator.g_group[1].u_group/net9679 at 112.001 73.305 um
+
+``_05897_`` is a released net that the edit does not touch. The first repair
+round routed ``net9687`` again for a marker against an edited net, which left
+a corner spacing marker against ``_05897_``, so the second round routed
+``_05897_`` again. It was given new pin-access vias at (108.891, 73.053) and
+(112.023, 73.287), and the third check found the two markers. ``_06688_`` and
+``net9679`` were held in that round. Each marker runs from a corner of the new
+via's M2 enclosure to a patch of the held net, the short rectangle that the
+router draws beside a via (``RECT ( 14 -9 25 9 )`` at (108.837, 73.089) and
+``RECT ( 0 -9 23 9 )`` at (111.969, 73.323) in the DEF). The marker boxes,
+(108.862, 73.062) to (108.877, 73.080) and (111.992, 73.296) to (112.009,
+73.314), end on the patches' edges and are 15 and 17 nm wide against the
+rule's 20 nm. Without the patches the gaps are 26 nm.
+
+A held net reaches the router as special wiring, which ``hold_net`` of
+``flow/eco.tcl`` draws from the wire's paths. The path iterator gives segments
+and vias only, so the patches (135,264 on B) were left out. The router of each
+round saw no metal there and reported 0 violations, while the checker, run
+with every wire back, found the patches. Every round could therefore leave new
+markers against held patches, and the third check has no round after it.
+
+The routes of the stage now hold the patches as well. ``wire_patches`` reads
+them from the wire's opcodes, since a patch is stored as four offsets from the
+last point before it on that point's layer and no Tcl command decodes it. On
+the trial's B database it finds the 135,264 patches of the DEF at their DEF
+coordinates. It is used only with ``CHEST_HOLD_PATCHES`` set, which
+``flow/eco1.tcl`` sets for its own session and therefore for the sessions of
+its repair rounds and open nets. The released stage does not set it, so
+``hold_net`` behaves as before there and make rebuilds release 1.3 unchanged.
+
+Nets without guides on revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route at the start of the stage gives no guides to a net that has a
+wire, and every signal net of a released database has one. The incremental
+route then routes a changed net again only when the gcells of its pins change.
+``_02537_`` and ``_02540_`` changed only in one load each (``_30918_/A2`` gave
+way to ``_30905_/A2``, and ``_30898_/A2`` to ``_30885_/A2``), and each new
+load lies in the gcell of the old one, (353, 124) and (350, 124) in 0.57 µm
+gcells. Of the 75 released nets whose pins changed on A, these two are the
+only ones whose gcells stayed the same, so they were left with neither wire
+nor guides. Their flags, wire type and access points were those of the other
+changed nets. On the flow's small example design (gcd), a session of the same
+commands gave the same result: two nets whose loads were swapped within one
+gcell had no guides after the incremental route, and two swapped across gcells
+had 10 each.
+
+The stage now lists the nets to route that have no guides after the
+incremental route and routes them with the global router alone
+(``grt::add_net_to_route``, then ``global_route``). It compares the guides of
+every other net before and after and stops if any changed, and it stops if a
+net to route still has none, so such a net no longer waits for the open-net
+check. On gcd the two nets got 8 and 5 guides and the other nets kept theirs.
+In the second trial on A the stage printed::
+
+    eco1: 2 nets to route have no guides after the incremental route: _02537_, _02540_
+    eco1: 2 nets given guides by the global router
+
+Results
+~~~~~~~
+
+A marker counts as off the tile edges when it lies more than 36 nm from every
+edge of the checker's 3.99 µm tiles (see `Markers of the router's check`_).
+
+.. list-table:: The route of the changed nets, trial and second trial
+   :header-rows: 1
+
+   * - Figure
+     - B, trial
+     - B, second trial
+     - A, trial
+     - A, second trial
+   * - nets to route, held
+     - 164, 80,619
+     - 164, 80,619
+     - 146, 80,442
+     - 146, 80,442
+   * - nets without guides before the route
+     - 0
+     - 0
+     - 2
+     - 0 (2 given guides)
+   * - first check: markers, off the tile edges
+     - 315, 31
+     - 277, 0
+     - 141, 15
+     - 122, 0
+   * - nets routed again in repair rounds 1 and 2
+     - 28, 9
+     - 2, 2
+     - 11, 1
+     - none needed
+   * - last check: markers, off the tile edges
+     - 260, 3
+     - 18, 0
+     - 3, 0
+     - 122, 0
+   * - open nets after the route
+     - 0
+     - 0
+     - 2
+     - 0
+   * - nets rerouted in all
+     - 180
+     - 165
+     - 151
+     - 146
+   * - stage time (detailed route)
+     - 1,765 s (629 s)
+     - 1,266 s (557 s)
+     - 1,485 s (478 s)
+     - 781 s (414 s)
+   * - sign-off routing check
+     - FAIL, 2 corner spacing items
+     - PASS, 5 of 5 items
+     - PASS, with the released configuration
+     - not yet run
+
+The markers that remain after the second trial are those of the checker at its
+tiles' edges. On B the rounds routed ``net706`` and
+``eco1_selected_level_12_net`` again twice for one of them (corner spacing on
+M3 at 79.803, 81.297 µm, 3 nm from a tile edge), and it came back at the same
+place each time.
+
+The sign-off checks of the second trial ran as follows, each in its own
+output folder::
+
+    signoff run signoff/chest-b-eco1.toml -D build=build/chest-b-eco1 --only routing -j 4 --out build/signoff/route-b-routing
+    signoff run signoff/chest-b-eco1.toml -D build=build/chest-b-eco1 --only parasitics -j 4 --out build/signoff/route-b-parasitics
+    signoff run signoff/chest-b-eco1.toml -D build=build/chest-b-eco1 --only timing -j 4 --out build/signoff/route-b-timing
+    signoff run signoff/chest-eco1.toml -D build=build/chest-eco1 --only routing -j 4 --out build/signoff/route-a-routing
+
+B's routing check gave ``PASS routing 5 of 5 items passed`` with 0 rule
+violations, 0 shorts and 0 of 80,911 signal nets open. Its parasitics check passed (3 of 3 items).
+
+On B's result ``make eco1-equiv REVISION=B`` passes (148 cells of 14 masters,
+73 register outputs), and ``make eco1-equiv-fail REVISION=B`` sees both bad
+inputs fail as they must, the released netlist and the edit with bit 5's
+saturation taken out.
 
 Sign-off guide
 --------------
