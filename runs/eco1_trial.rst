@@ -278,6 +278,14 @@ output folder::
 
 B's routing check gave ``PASS routing 5 of 5 items passed`` with 0 rule
 violations, 0 shorts and 0 of 80,911 signal nets open. Its parasitics check passed (3 of 3 items).
+Its timing group passed slack (setup +5.9 ps, hold +8.4 ps), corners, clocks,
+sdc, constrained and exceptions, and failed electrical on one pin::
+
+    fail slew/func/SS: 1 pins over; worst _35554_/A2 0.3209 ns (at most 0.32)
+
+That is the pin on which r21's B failed sign-off (322.1 ps there). The ECO
+does not touch it, and its start database is r21's B, which the slew sizing of
+commit 7950fe7 never reached.
 
 On B's result ``make eco1-equiv REVISION=B`` passes (148 cells of 14 masters,
 73 register outputs), and ``make eco1-equiv-fail REVISION=B`` sees both bad
@@ -297,5 +305,18 @@ output folder::
 Open
 ----
 
-- Revision B ran on r21's final.odb of B (which failed sign-off on one slew pin) from 15:43 and wrote its final database, GDS and SPEF at 16:15 (28 cells added, 64 pins rewired, 180 nets rerouted, 0 open). Sign-off's placement check passed on it (4 of 4) and its routing check failed on two corner-spacing markers on M2 between ``u_correlator.g_group[1].u_group/_05897_`` and ``_06688_`` (108.869, 73.071 µm) and ``net9679`` (112.001, 73.305 µm); the router's third check had left 260 markers on B. Neither is analysed yet.
-- The cause of A's two open nets is not known.
+- Revision B of the trial started from r21's ``final.odb`` of B, which failed
+  sign-off on one slew pin, and so did the second trial. Its electrical check
+  fails on that pin (``_35554_/A2``, 320.9 ps against 320 ps at SS) until the
+  ECO starts from a B database that passes it.
+- The guard on nets without guides has no bad input among the make targets
+  of bad inputs yet, so it has not been seen to fail.
+- The released stage (``flow/eco.tcl`` without ``CHEST_HOLD_PATCHES``) still
+  holds wires without their patches, and its incremental route can leave a
+  net without guides in the same way. Neither was changed, so that make
+  rebuilds release 1.3 as released.
+- The repair rounds also route the nets of markers at the checker's tile
+  edges again, which cost B's second trial two rounds (about 3 minutes) for a
+  marker that came back unchanged.
+- Placement, the frozen and goal checks, DRC, LVS and the rest of sign-off
+  were not run on the second trial's layouts.
