@@ -260,7 +260,7 @@ edge of the checker's 3.99 µm tiles (see `Markers of the router's check`_).
      - FAIL, 2 corner spacing items
      - PASS, 5 of 5 items
      - PASS, with the released configuration
-     - not yet run
+     - PASS, 5 of 5 items
 
 The markers that remain after the second trial are those of the checker at its
 tiles' edges. On B the rounds routed ``net706`` and
@@ -287,10 +287,14 @@ That is the pin on which r21's B failed sign-off (322.1 ps there). The ECO
 does not touch it, and its start database is r21's B, which the slew sizing of
 commit 7950fe7 never reached.
 
+A's routing check also gave 5 of 5 items, with 0 of 80,716 signal nets open.
+The parasitics and timing parts were not run on A's second trial.
+
 On B's result ``make eco1-equiv REVISION=B`` passes (148 cells of 14 masters,
 73 register outputs), and ``make eco1-equiv-fail REVISION=B`` sees both bad
 inputs fail as they must, the released netlist and the edit with bit 5's
-saturation taken out.
+saturation taken out. ``make eco1-equiv`` passes on A's result too.
+``make eco-repair-check`` passes with and without ``CHEST_HOLD_PATCHES``.
 
 Sign-off guide
 --------------
