@@ -7,7 +7,8 @@ SIGNOFF_NAME = $(notdir $(BUILD))
 SIGNOFF_CONFIG = signoff/$(if $(filter B,$(REVISION)),chest-b,chest).toml
 SIGNOFF_VARIANT = -D build=$(BUILD)
 
-# cores of the function checks and the early sign-off; the command takes every core when none is given
+# cores of the function checks, the early sign-off and the ECO levels' sign-off; the command takes
+# every core when none is given
 SIGNOFF_CORES ?=
 SIGNOFF_CI_RUN = signoff run$(if $(SIGNOFF_CORES), -j $(SIGNOFF_CORES))
 
@@ -40,15 +41,22 @@ placed-check: $(BUILD)/stitch.odb
 # hand-off views; a failing step does not keep the later ones from running. Without REVISION on the
 # command line both levels are built: A's netlist first, then both layouts side by side, each on its
 # own cores and taking turns in detailed routing; each level is signed off once its layout stands,
-# B's also after A's, with which it is compared
+# B's also after A's, with which it is compared. ECO 1 edits each revision's final layout as soon as
+# it stands, on that revision's cores, and its abstract is compared with the released one at the end.
+# Three jobs at a time leave the released levels' makes at most one job slot beyond their own, as two
+# jobs did before the ECO levels, so that they start no more sessions side by side than they did
 CORES_B ?= 8
 
 ifeq ($(origin REVISION),file)
-.PHONY: route-A route-B level-A level-B
+.PHONY: route-A route-B level-A level-B eco1-level-A eco1-level-B
 
 signoff:
 	$(MAKE) synth REVISION=A NUM_CORES=$(CORES_A)
-	$(MAKE) -j 2 -k level-A level-B
+	status=0; \
+	$(MAKE) -j 3 -k level-A level-B eco1-level-A eco1-level-B || status=1; \
+	$(MAKE) eco1-abstract REVISION=A || status=1; \
+	$(MAKE) eco1-abstract REVISION=B || status=1; \
+	exit $$status
 
 route-A:
 	$(MAKE) route REVISION=A NUM_CORES=$(CORES_A)
@@ -61,6 +69,12 @@ level-A: route-A
 
 level-B: route-A route-B
 	$(MAKE) level REVISION=B NUM_CORES=$(CORES_B)
+
+eco1-level-A: route-A eco1-synth
+	$(MAKE) eco1-level REVISION=A NUM_CORES=$(CORES_A)
+
+eco1-level-B: route-B eco1-synth
+	$(MAKE) eco1-level REVISION=B NUM_CORES=$(CORES_B)
 else
 signoff: level
 endif

@@ -9,7 +9,7 @@ ECO1_LAYOUT ?= build/chest-eco1
 endif
 ECO1_RTL ?= build/eco1/rtl/chest_select.sv
 
-.PHONY: eco1 eco1-equiv eco1-equiv-fail
+.PHONY: eco1 eco1-equiv eco1-equiv-fail eco1-level eco1-signoff-run eco1-checks eco1-reset-check eco1-views eco1-abstract eco1-abstract-fail
 
 # The final stage and the GDS of the ECO build are the released flow's own rules, called on the ECO
 # build with its routed database taken as made; the ECO's rules stand back there, since the
@@ -54,4 +54,70 @@ eco1-equiv-fail: $(ECO1_LAYOUT)/final.odb
 	$(call expect_failure,select_equiv_saturation_dropped,$(PYTHON) checks/select_equiv.py --database $(ECO1_LAYOUT)/final.odb \
 		--edit eco/threshold/cases/select_saturation_dropped.tcl --rtl $(ECO1_RTL) \
 		--build $(CHECKS_BUILD)/select_equiv_saturation_dropped,FAIL the netlist)
+
+# The ECO level on its edited layout: sign-off, own checks, proof, views and their read-back, each
+# run whatever the one before gave. It needs the reference netlist of make eco1-synth, which is made
+# once for both revisions. The makes on the ECO build take its layout as made, because the released
+# flow's rules would otherwise rebuild it from synthesis
+ECO1_NAME = $(notdir $(ECO1_LAYOUT))
+ECO1_LAYOUT_CHECKS = $(CHECKS_BUILD)/$(ECO1_NAME)
+ECO1_ON_LAYOUT = REVISION=$(REVISION) NUM_CORES=$(NUM_CORES) BUILD=$(ECO1_LAYOUT) CHECKS_BUILD=$(ECO1_LAYOUT_CHECKS) \
+	-o $(ECO1_LAYOUT)/final.odb -o $(ECO1_LAYOUT)/final.gds -o $(ECO1_LAYOUT)/klayout.lyt
+
+eco1-level: eco1
+	status=0; \
+	$(MAKE) eco1-signoff-run || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-equiv || status=1; \
+	$(MAKE) eco1-views || status=1; \
+	exit $$status
+
+# a record run and, after one that passed, the release bars, as for the released levels
+ECO1_SIGNOFF = $(SIGNOFF_CI_RUN) signoff/$(ECO1_NAME).toml -D build=$(ECO1_LAYOUT) -D copy=$(ECO1_COPY)
+
+eco1-signoff-run:
+	$(ECO1_SIGNOFF) --record --out build/signoff/$(ECO1_NAME) \
+		|| { echo "$(ECO1_NAME): record run failed, release run not started"; exit 1; }
+	$(ECO1_SIGNOFF) --release --out build/signoff/$(ECO1_NAME)-release
+
+# the released own checks on the edited layout; the reset state is simulated on the patched RTL
+eco1-checks:
+	status=0; \
+	$(MAKE) eco1-reset-check || status=1; \
+	$(MAKE) $(ECO1_ON_LAYOUT) scan-check SCAN_DATABASE=$(ECO1_LAYOUT)/final.odb || status=1; \
+	$(MAKE) $(ECO1_ON_LAYOUT) layout-check || status=1; \
+	$(MAKE) $(ECO1_ON_LAYOUT) clock-check || status=1; \
+	exit $$status
+
+eco1-reset-check:
+	checks/reset_state.sh --patch eco/threshold/rtl.patch --build $(ECO1_LAYOUT_CHECKS)/reset_state
+
+# hand-off views of the edited layout in ECO1_LAYOUT/views, read back against its own sign-off
+eco1-views:
+	$(MAKE) $(ECO1_ON_LAYOUT) views-check
+
+# ports and pins are frozen, so the abstract, the pin order and the constraints of both modes must be
+# those of the released level, byte for byte
+eco1-abstract:
+	checks/abstract_equal.sh --released $(ECO1_RELEASED)/views --views $(ECO1_LAYOUT)/views
+
+# the same on copies of the edited level's views with one pin moved in the LEF, one pin on another
+# layer in the pin order, and the core clock's period changed in the constraints
+ECO1_ABSTRACT_BAD = $(ECO1_LAYOUT_CHECKS)/abstract
+
+# $(1) the bad input's name, $(2) the view, $(3) the sed script that spoils it, $(4) what must be printed
+define eco1_abstract_fault
+	rm -rf $(ECO1_ABSTRACT_BAD)/$(1)
+	mkdir -p $(ECO1_ABSTRACT_BAD)/$(1)
+	cp $(addprefix $(ECO1_LAYOUT)/views/,chest.lef chest_pins.txt chest_func.sdc chest_shift.sdc) $(ECO1_ABSTRACT_BAD)/$(1)/
+	sed -f $(3) $(ECO1_LAYOUT)/views/$(2) > $(ECO1_ABSTRACT_BAD)/$(1)/$(2)
+	$(call expect_failure,$(ECO1_NAME)_$(1),checks/abstract_equal.sh --released $(ECO1_RELEASED)/views \
+		--views $(ECO1_ABSTRACT_BAD)/$(1),$(4))
+
+endef
+
+eco1-abstract-fail:
+	$(call eco1_abstract_fault,lef_pin_moved,chest.lef,tests/cases/views_pin_moved.sed,FAIL chest.lef differs from the released view from line)
+	$(call eco1_abstract_fault,pin_layer,chest_pins.txt,eco/threshold/cases/abstract_pin_layer.sed,FAIL chest_pins.txt differs from the released view from line 5:)
+	$(call eco1_abstract_fault,period,chest_func.sdc,tests/cases/views_period.sed,FAIL chest_func.sdc differs from the released view from line)
 endif

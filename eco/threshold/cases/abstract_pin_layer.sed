@@ -1,0 +1,1 @@
+s/^rx0_tdata\[3\] west M6 /rx0_tdata[3] west M4 /

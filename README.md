@@ -184,7 +184,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make place         # flow stages up to the legal placement, in build/chest
     make route         # clock tree, repair, routing, ECO, final database, GDS and picture
     make signoff       # both revisions to GDS, for each the sign-off command (a record run,
-                       # then the release bars), the own checks and the hand-off views
+                       # then the release bars), the own checks and the hand-off views, and
+                       # the same for both ECO 1 levels, each edited from its revision's layout
     make views         # hand-off views in build/chest/views: GDS, LEF, both netlists, SPEF,
                        # SDC, pin order and a Liberty model for each of SS, TT and FF
     make views-check   # each view read back by the tool that uses it
@@ -203,6 +204,14 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make eco1          # ECO 1's netlist edit of build/chest/final.odb (REVISION=B: of B's) into
                        # build/chest-eco1 (build/chest-b-eco1), with its final database and GDS
     make eco1-equiv    # SAT proof of the edited level registers' cone against the patched RTL
+    make eco1-synth    # the patched RTL's netlist in build/chest-eco1/synth.v, the equivalence
+                       # reference of both ECO levels
+    make eco1-level    # the edit, then the ECO level's sign-off (record run, then the release
+                       # bars), own checks, proof, views and their read-back; needs make eco1-synth
+    make eco1-abstract # the ECO level's LEF, pin order and SDC of both modes against the released
+                       # level's views, byte for byte
+    make eco1-abstract-fail # the same on a LEF with a pin moved, a pin on another layer and a
+                       # changed clock period, where it must fail
 
 The release run is `make signoff` in a clean checkout with an empty `build/`.
 A's and B's detailed routes then take turns on the router lock, because each
