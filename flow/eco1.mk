@@ -22,12 +22,14 @@ eco1: $(ECO1_LAYOUT)/final.gds $(ECO1_LAYOUT)/eco1.png
 
 $(ECO1_RELEASED)/final.spef: $(ECO1_RELEASED)/final.odb ;
 
+# The edit holds the routers' lock for its whole session: its route and the router's check, each in a
+# session beside the edit's own, reached 17.7 GB together, too much beside another revision's route
 $(ECO1_LAYOUT)/eco2.odb: $(ECO1_RELEASED)/final.odb $(ECO1_RELEASED)/final.spef $(CHEST_FLOW)/eco1.tcl $(CHEST_FLOW)/eco.tcl \
 		$(CHEST_TIMING)
 	mkdir -p $(ECO1_LAYOUT)/logs $(ECO1_LAYOUT)/reports
 	rm -f $(ECO1_LAYOUT)/final.*
-	$(ECO1_ENV) CHEST_STAGE=eco1 $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) $(CHEST_FLOW)/eco1.tcl \
-		> $(ECO1_LAYOUT)/logs/eco1.log 2>&1 || { tail -40 $(ECO1_LAYOUT)/logs/eco1.log; exit 1; }
+	$(ECO1_ENV) CHEST_STAGE=eco1 $(CHEST_FLOW)/route_lock.sh $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) \
+		$(CHEST_FLOW)/eco1.tcl > $(ECO1_LAYOUT)/logs/eco1.log 2>&1 || { tail -40 $(ECO1_LAYOUT)/logs/eco1.log; exit 1; }
 	cat $(ECO1_LAYOUT)/reports/eco1_edit.rpt
 
 $(ECO1_LAYOUT)/final.odb: $(ECO1_LAYOUT)/eco2.odb $(CHEST_FLOW)/final.tcl
