@@ -106,7 +106,10 @@ the function checks of both ECO levels on the patched copy, and
 ``make eco1`` (with ``REVISION=B`` for B) runs the edit on a revision's
 ``final.odb`` and writes the ECO level's database, SPEF and GDS, and
 ``make eco1-equiv`` proves the edited cone of the level registers against the
-patched RTL. ``make signoff`` does not yet build or sign off the ECO levels.
+patched RTL. ``make signoff`` builds and signs off both ECO levels beside the
+released ones. Each edit starts as soon as its revision's final layout stands,
+and each ECO level's LEF, pin order and SDC are compared with its released
+level's at the end (``make eco1-abstract``).
 
 Netlist edit
 ------------

@@ -221,6 +221,21 @@ of 1.2, and 4 hours 11 minutes in run r21 (exit status 2, after B's failed recor
 of 32 GB. With such a swap file, `CHEST_ROUTE_LOCK=none make signoff` runs both
 routes side by side, which took 2 hours 34 minutes in run r18.
 
+The same command builds the ECO 1 levels `chest-eco1` and `chest-b-eco1`. The
+patched RTL's netlist, their equivalence reference, is made once beside the
+routes. Each revision's edit starts as soon as that revision's final layout
+stands, on that revision's cores (`CORES_A`, `CORES_B`), and is followed by the
+ECO level's record and release runs, its own checks, the proof, and its views
+with their read-back (`make eco1-level`). The edit holds the router lock for its
+whole session, because its route and the router's check reached 17.7 GB on
+revision A. Once every level has finished, each ECO level's LEF, pin order and
+SDC are compared with its released level's. A failing step keeps the later ones
+running, and make's exit status is non-zero if any step failed. No four-level
+run has been made yet. From the times of run r21 and the test of the ECO levels
+on its layouts (`runs/eco1_levels.rst`) it should take about 5 hours 20
+minutes with the default lock, since B's ECO level can start only once B's
+layout stands, 3 hours 36 minutes into run r21.
+
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
 revision B in `build/chest-b` from revision A's netlist, with the pins of
 `flow/pins.txt` and the south band ceded, and signs it off as `chest-b`. With
