@@ -52,7 +52,7 @@ Results
      - **SIGNOFF PASS**, 28 passed, 50.3 min
      - not yet run
    * - sign-off release run
-     - running at the time of writing
+     - **SIGNOFF PASS**, 29 passed (``record`` 17 of 17 within 2%), 48.2 min
      - not yet run
    * - reset state on the patched RTL, scan shift, placed design, clock arrival
      - all four passed, 5.4 min

@@ -389,9 +389,14 @@ ps on B against the check's 30 ps).
   (`flow/eco1.tcl`, `make eco1`) ran on run r21's layouts of both revisions,
   and its proof (`make eco1-equiv`) on A's (`runs/eco1_trial.rst`). On A sign-off's
   placement and routing checks passed; on B its routing check failed on two
-  corner-spacing markers on M2. The ECO levels have not been signed
-  off, release 1.3 is not cut, and `make signoff` does not yet build the ECO
-  levels (Coltsfoot-CHEST change notice for ECO 1).
+  corner-spacing markers on M2. `make signoff` builds and signs off the ECO
+  levels beside the released ones. Its chain ran at 4 threads on copies of run
+  r21's layouts (`runs/eco1_levels.rst`): `chest-eco1` gave **SIGNOFF PASS**
+  in its record and release runs, with every own check, the proof and every
+  read-back of its views passing, but its SDC differs from the released one in
+  the reference register of `clk`, so `make eco1-abstract` fails on A. No
+  four-level run has been made, the ECO levels are not signed off, and release
+  1.3 is not cut.
 - The new repair of open nets after the ECO's route (a second route on global
   guides, then with the neighbours released) did not act in run r21: no net
   was open after either revision's ECO. It was run on a copy of the
