@@ -16,8 +16,8 @@ that a four-level run should take. No four-level ``make signoff`` was run.
 How the test ran
 ----------------
 
-The released builds of run r21 (commit 362d222) were copied into an empty
-build folder of commit 70c2dc3, and ``make stamps-accept NUM_CORES=4`` (and
+The released builds of run r21 (commit 362d222) were copied into the empty
+build folder of a clone on the branch of commits 1b6231e to 3dd1638, and ``make stamps-accept NUM_CORES=4`` (and
 ``REVISION=B``) took them as made, since ``flow/eco.tcl`` has changed since
 r21 and ``NUM_CORES`` is part of every stamp. For A, ``make eco1``,
 ``make eco1-synth``, ``make eco1-signoff-run``, ``make eco1-checks``,
@@ -50,10 +50,11 @@ Results
      -
    * - sign-off record run
      - **SIGNOFF PASS**, 28 passed, 50.3 min
-     - not yet run
+     - **SIGNOFF FAIL**, 26 passed, failed ``routing`` and ``electrical``
+       (below), 61.5 min
    * - sign-off release run
      - **SIGNOFF PASS**, 29 passed (``record`` 17 of 17 within 2%), 48.2 min
-     - not yet run
+     - not started, as the rule has it after a failed record run
    * - reset state on the patched RTL, scan shift, placed design, clock arrival
      - all four passed, 5.4 min
      - all four passed, 6 min
@@ -64,7 +65,8 @@ Results
    * - views, then their read-back
      - 8.6 min, then every read-back passed in 3.6 min, timing within 0.1 ps of
        sign-off
-     - 7.8 min; read-back not yet run
+     - 7.8 min, then every read-back passed in 4.5 min, timing within 0.5 ps of
+       sign-off
    * - LEF, pin order and SDC against the released level's views
      - **FAIL**: LEF and pin order equal, both SDC files differ (below)
      - PASS: all four files equal
@@ -105,6 +107,23 @@ Results
    * - clock slew at TT, port registers off the mean
      - 41.4 ps, 14.7 ps
      - 41.4 ps, 14.7 ps
+
+B's record run failed on two items, both known from the builds that it
+started from::
+
+    FAIL  electrical   11 of 13 items passed, 1074 s
+            fail slew/func/SS: 1 pins over; worst _35554_/A2 0.321 ns (at most 0.32)
+    FAIL  routing      4 of 5 items passed, 2113 s
+            fail rules/Corner_Spacing/M2: 2 in .../routing/violations.txt: u_correlator.g_group[1].u_group/_05897_ and u_correlator.g_group[1].u_group/_06688_ at 108.869 73.071 um, u_correlator.g_group[1].u_group/_05897_ and u_correlator.g_group[1].u_group/net9679 at 112.001 73.305 um
+
+The slew pin is the one that failed r21's B (322.1 ps there), which the edit
+does not touch and which commit 7950fe7 sizes up in B's released ECO stage.
+The two markers are those of the trial (``runs/eco1_trial.rst``). Every other
+figure of ``chest-b-eco1`` met its bar: setup ``func`` SS / TT / FF +5.8 /
++190.2 / +274.9 ps, ``shift`` +768.1 / +840.3 / +883.0 ps, hold SS / TT / FF
++18.2 / +12.5 / +8.4 ps, 28 cells added and 0 moved, removed or resized, 173
+nets rerouted, die area 39,211.5 µm², DRC 0 judged (30,438 stock-rule
+markers), IR drop 2.34%, 105.5 mW at TT, clock slew 47.7 ps.
 
 The own checks gave on A: utilization 50.0% (west arm 51.7%, east arm
 44.8%), SLVT 2.7% (2,172 of 79,972 cells), 370 of 370 pins, all nine chains
@@ -161,7 +180,8 @@ Memory and the router lock
 A's edit ran its route and the router's check each in a session beside its
 own, which holds the edited database: the edit's processes reached 17.7 GB
 together (sampled every 30 s), against 27 GB for a whole-die detailed route.
-Beside the other revision's route that is more than a 48 GB machine holds, so
+Beside the other revision's route and A's own sign-off that is more than a
+48 GB machine holds, so
 the edit's rule now takes the router lock for its whole session
 (``flow/route_lock.sh``, the lock file and stale-holder rule of
 ``flow/setup.tcl``; ``CHEST_ROUTE_LOCK=none`` runs it at once). A's sign-off
@@ -201,8 +221,8 @@ levels:
      - about 5 h 20 min
 
 The record and release runs take about 25 and 20 minutes with every core
-(r21's B record run, 25 minutes); this test's took 50 minutes each at
-``-j 4``. A four-level run should therefore take about 5 h 20 min. B's ECO
+(r21's B record run, 25 minutes). In this test at ``-j 4`` A's took 50 and 48
+minutes and B's record run 62. A four-level run should therefore take about 5 h 20 min. B's ECO
 level is the path that decides it: its edit needs B's final layout, and its
 own checks and views wait for its release run. Two changes would shorten it,
 neither of them made:
@@ -222,9 +242,10 @@ Open
 
 - A's ECO level fails the comparison of its SDC with the released one on the
   reference register of ``clk`` (section above).
-- B's routing check fails on the trial's ECO build (two corner-spacing
-  markers on M2, ``runs/eco1_trial.rst``); the edit is being fixed apart from
-  this test.
+- B's ECO level failed its record run on the trial's build: two
+  corner-spacing markers on M2 (``runs/eco1_trial.rst``) and the slew pin of
+  r21's B. Neither is a fault of the make chain, and both need a new edit on
+  a B layout of the present flow, which this test did not make.
 - The lock on the ECO edit was tested on a lock file of its own, not in a run
   beside a whole-die route.
 - No four-level ``make signoff`` was run, so the estimate above is not
