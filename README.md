@@ -184,7 +184,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make place         # flow stages up to the legal placement, in build/chest
     make route         # clock tree, repair, routing, ECO, final database, GDS and picture
     make signoff       # both revisions to GDS, for each the sign-off command (a record run,
-                       # then the release bars), the own checks and the hand-off views
+                       # then the release bars), the own checks and the hand-off views, and
+                       # the same for both ECO 1 levels, each edited from its revision's layout
     make views         # hand-off views in build/chest/views: GDS, LEF, both netlists, SPEF,
                        # SDC, pin order and a Liberty model for each of SS, TT and FF
     make views-check   # each view read back by the tool that uses it
@@ -203,6 +204,14 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make eco1          # ECO 1's netlist edit of build/chest/final.odb (REVISION=B: of B's) into
                        # build/chest-eco1 (build/chest-b-eco1), with its final database and GDS
     make eco1-equiv    # SAT proof of the edited level registers' cone against the patched RTL
+    make eco1-synth    # the patched RTL's netlist in build/chest-eco1/synth.v, the equivalence
+                       # reference of both ECO levels
+    make eco1-level    # the edit, then the ECO level's sign-off (record run, then the release
+                       # bars), own checks, proof, views and their read-back; needs make eco1-synth
+    make eco1-abstract # the ECO level's LEF, pin order and SDC of both modes against the released
+                       # level's views, byte for byte
+    make eco1-abstract-fail # the same on a LEF with a pin moved, a pin on another layer and a
+                       # changed clock period, where it must fail
 
 The release run is `make signoff` in a clean checkout with an empty `build/`.
 A's and B's detailed routes then take turns on the router lock, because each
@@ -211,6 +220,21 @@ takes about 27 GB and side-by-side routes peak at about 50 GB. On a 15-core,
 of 1.2, and 4 hours 11 minutes in run r21 (exit status 2, after B's failed record run), on the same kind of machine with a swap file
 of 32 GB. With such a swap file, `CHEST_ROUTE_LOCK=none make signoff` runs both
 routes side by side, which took 2 hours 34 minutes in run r18.
+
+The same command builds the ECO 1 levels `chest-eco1` and `chest-b-eco1`. The
+patched RTL's netlist, their equivalence reference, is made once beside the
+routes. Each revision's edit starts as soon as that revision's final layout
+stands, on that revision's cores (`CORES_A`, `CORES_B`), and is followed by the
+ECO level's record and release runs, its own checks, the proof, and its views
+with their read-back (`make eco1-level`). The edit holds the router lock for its
+whole session, because its route and the router's check reached 17.7 GB on
+revision A. Once every level has finished, each ECO level's LEF, pin order and
+SDC are compared with its released level's. A failing step keeps the later ones
+running, and make's exit status is non-zero if any step failed. No four-level
+run has been made yet. From the times of run r21 and the test of the ECO levels
+on its layouts (`runs/eco1_levels.rst`) it should take about 5 hours 20
+minutes with the default lock, since B's ECO level can start only once B's
+layout stands, 3 hours 36 minutes into run r21.
 
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
 revision B in `build/chest-b` from revision A's netlist, with the pins of
@@ -365,9 +389,14 @@ ps on B against the check's 30 ps).
   (`flow/eco1.tcl`, `make eco1`) ran on run r21's layouts of both revisions,
   and its proof (`make eco1-equiv`) on A's (`runs/eco1_trial.rst`). On A sign-off's
   placement and routing checks passed; on B its routing check failed on two
-  corner-spacing markers on M2. The ECO levels have not been signed
-  off, release 1.3 is not cut, and `make signoff` does not yet build the ECO
-  levels (Coltsfoot-CHEST change notice for ECO 1).
+  corner-spacing markers on M2. `make signoff` builds and signs off the ECO
+  levels beside the released ones. Its chain ran at 4 threads on copies of run
+  r21's layouts (`runs/eco1_levels.rst`): `chest-eco1` gave **SIGNOFF PASS**
+  in its record and release runs, with every own check, the proof and every
+  read-back of its views passing, but its SDC differs from the released one in
+  the reference register of `clk`, so `make eco1-abstract` fails on A. No
+  four-level run has been made, the ECO levels are not signed off, and release
+  1.3 is not cut.
 - The new repair of open nets after the ECO's route (a second route on global
   guides, then with the neighbours released) did not act in run r21: no net
   was open after either revision's ECO. It was run on a copy of the
