@@ -10,6 +10,7 @@ endif
 ECO1_RTL ?= build/eco1/rtl/chest_select.sv
 
 .PHONY: eco1 eco1-equiv eco1-equiv-fail eco1-level eco1-signoff-run eco1-checks eco1-reset-check eco1-views eco1-abstract eco1-abstract-fail
+.PHONY: eco1-constraints eco1-constraints-fail
 
 # The final stage and the GDS of the ECO build are the released flow's own rules, called on the ECO
 # build with its routed database taken as made; the ECO's rules stand back there, since the
@@ -74,16 +75,45 @@ eco1-level: eco1
 	$(MAKE) eco1-views || status=1; \
 	exit $$status
 
+# The edit's cells move the mean clock arrival by a fraction of a picosecond, enough for
+# at_mean_arrival to pick another reference register for the port budgets (on A in both modes). The
+# ports and their budgets are frozen, so the ECO level's constraints count from the registers of the
+# released level's stand-alone constraints, and both its sign-off and its views read them
+ECO1_CONSTRAINTS = $(ECO1_LAYOUT)/constraints
+ECO1_REFERENCES = tclsh eco/threshold/released_references.tcl
+
+$(ECO1_CONSTRAINTS)/chest_%.sdc: constraints/chest_%.sdc $(ECO1_RELEASED)/views/chest_%.sdc eco/threshold/released_references.tcl
+	$(ECO1_REFERENCES) --constraints $< --view $(word 2,$^) --output $@
+
+eco1-constraints: $(ECO1_CONSTRAINTS)/chest_func.sdc $(ECO1_CONSTRAINTS)/chest_shift.sdc
+
+# the same on released views with the reference pin taken off one delay of clk, and with every
+# delay of ring_clk removed
+ECO1_CONSTRAINTS_BAD = $(ECO1_LAYOUT_CHECKS)/constraints
+
+# $(1) the bad input's name, a sed script of eco/threshold/cases, $(2) what must be printed
+define eco1_constraints_fault
+	mkdir -p $(ECO1_CONSTRAINTS_BAD)
+	sed -f eco/threshold/cases/references_$(1).sed $(ECO1_RELEASED)/views/chest_func.sdc > $(ECO1_CONSTRAINTS_BAD)/view_$(1).sdc
+	$(call expect_failure,$(ECO1_NAME)_references_$(1),$(ECO1_REFERENCES) --constraints constraints/chest_func.sdc \
+		--view $(ECO1_CONSTRAINTS_BAD)/view_$(1).sdc --output $(ECO1_CONSTRAINTS_BAD)/chest_func_$(1).sdc,$(2))
+
+endef
+
+eco1-constraints-fail: $(ECO1_RELEASED)/views/chest_func.sdc
+	$(call eco1_constraints_fault,one_dropped,counts the delays of clk from 2 references)
+	$(call eco1_constraints_fault,ring_dropped,gives no reference register for ring_clk)
+
 # a record run and, after one that passed, the release bars, as for the released levels
 ECO1_SIGNOFF = $(SIGNOFF_CI_RUN) signoff/$(ECO1_NAME).toml -D build=$(ECO1_LAYOUT) -D copy=$(ECO1_COPY)
 
-eco1-signoff-run:
+eco1-signoff-run: eco1-constraints
 	$(ECO1_SIGNOFF) --record --out build/signoff/$(ECO1_NAME) \
 		|| { echo "$(ECO1_NAME): record run failed, release run not started"; exit 1; }
 	$(ECO1_SIGNOFF) --release --out build/signoff/$(ECO1_NAME)-release
 
 # the released own checks on the edited layout; the reset state is simulated on the patched RTL
-eco1-checks:
+eco1-checks: eco1-constraints
 	status=0; \
 	$(MAKE) eco1-reset-check || status=1; \
 	$(MAKE) $(ECO1_ON_LAYOUT) scan-check SCAN_DATABASE=$(ECO1_LAYOUT)/final.odb || status=1; \
@@ -95,7 +125,7 @@ eco1-reset-check:
 	checks/reset_state.sh --patch eco/threshold/rtl.patch --build $(ECO1_LAYOUT_CHECKS)/reset_state
 
 # hand-off views of the edited layout in ECO1_LAYOUT/views, read back against its own sign-off
-eco1-views:
+eco1-views: eco1-constraints
 	$(MAKE) $(ECO1_ON_LAYOUT) views-check
 
 # ports and pins are frozen, so the abstract, the pin order and the constraints of both modes must be
@@ -122,4 +152,10 @@ eco1-abstract-fail:
 	$(call eco1_abstract_fault,lef_pin_moved,chest.lef,tests/cases/views_pin_moved.sed,FAIL chest.lef differs from the released view from line)
 	$(call eco1_abstract_fault,pin_layer,chest_pins.txt,eco/threshold/cases/abstract_pin_layer.sed,FAIL chest_pins.txt differs from the released view from line 5:)
 	$(call eco1_abstract_fault,period,chest_func.sdc,tests/cases/views_period.sed,FAIL chest_func.sdc differs from the released view from line)
+else
+# on the ECO build every session reads the ECO level's own constraints (above), and its views are
+# written again when they change
+CHEST_ENV += CHEST_CONSTRAINTS=$(abspath $(BUILD))/constraints
+$(CHEST_VIEWS)/chest_func.sdc: $(BUILD)/constraints/chest_func.sdc
+$(CHEST_VIEWS)/chest_shift.sdc: $(BUILD)/constraints/chest_shift.sdc
 endif

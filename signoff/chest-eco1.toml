@@ -15,6 +15,17 @@ synth = "build/chest-eco1/synth.v"
 odb = "$build/$stage.odb"
 gds = "$build/final.gds"
 
+# The edit's cells move the mean clock arrival enough for at_mean_arrival to pick another register.
+# The ports and their budgets are frozen, so both modes count them from the released level's
+# reference registers (make eco1-constraints), the constraints that the ECO level's views hand off
+[[mode]]
+name = "func"
+sdc = ["$build/constraints/chest_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/constraints/chest_shift.sdc"]
+
 # the edit adds cells and rewires pins of released ones, and removes none, so nothing is excepted
 [frozen]
 start = "build/chest/final.odb"

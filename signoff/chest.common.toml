@@ -1,12 +1,4 @@
-# modes, ports, macros, scan and crossings of both revisions
-
-[[mode]]
-name = "func"
-sdc = ["constraints/chest_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/chest_shift.sdc"]
+# ports, macros, scan and crossings of every level
 
 # scan ports carry no data in functional mode, but stay timed there with the sample ports' budget
 [[timing.port]]

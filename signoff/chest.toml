@@ -1,4 +1,4 @@
-include = ["signoff/chest.limits.toml", "signoff/chest.common.toml"]
+include = ["signoff/chest.limits.toml", "signoff/chest.modes.toml", "signoff/chest.common.toml"]
 name = "chest"
 design = "design.json"
 patience = 4
