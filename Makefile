@@ -43,12 +43,14 @@ placed-check: $(BUILD)/stitch.odb
 # own cores and taking turns in detailed routing; each level is signed off once its layout stands,
 # B's also after A's, with which it is compared. ECO 1 edits each revision's final layout as soon as
 # it stands, on that revision's cores, and its abstract is compared with the released one at the end.
+# Each revision's views are written before its level and its ECO level go on, because the ECO level's
+# constraints take their reference registers from the released views.
 # Three jobs at a time leave the released levels' makes at most one job slot beyond their own, as two
 # jobs did before the ECO levels, so that they start no more sessions side by side than they did
 CORES_B ?= 8
 
 ifeq ($(origin REVISION),file)
-.PHONY: route-A route-B level-A level-B eco1-level-A eco1-level-B
+.PHONY: route-A route-B views-A views-B level-A level-B eco1-level-A eco1-level-B
 
 signoff:
 	$(MAKE) synth REVISION=A NUM_CORES=$(CORES_A)
@@ -64,16 +66,22 @@ route-A:
 route-B:
 	$(MAKE) route REVISION=B NUM_CORES=$(CORES_B)
 
-level-A: route-A
+views-A: route-A
+	$(MAKE) views REVISION=A NUM_CORES=$(CORES_A)
+
+views-B: route-B
+	$(MAKE) views REVISION=B NUM_CORES=$(CORES_B)
+
+level-A: views-A
 	$(MAKE) level REVISION=A NUM_CORES=$(CORES_A)
 
-level-B: route-A route-B
+level-B: route-A views-B
 	$(MAKE) level REVISION=B NUM_CORES=$(CORES_B)
 
-eco1-level-A: route-A eco1-synth
+eco1-level-A: views-A eco1-synth
 	$(MAKE) eco1-level REVISION=A NUM_CORES=$(CORES_A)
 
-eco1-level-B: route-B eco1-synth
+eco1-level-B: views-B eco1-synth
 	$(MAKE) eco1-level REVISION=B NUM_CORES=$(CORES_B)
 else
 signoff: level
