@@ -265,3 +265,53 @@ Each ECO level's GDS, both netlists, SPEF and the Liberty models of SS, TT and
 FF are written again and read back as the released views are. The LEF, the
 pin order and the stand-alone SDC must equal those of release 1.3, and the
 read-back compares them.
+
+Constraints of the ECO levels
+-----------------------------
+
+The released constraints count every port budget from the register whose
+clock arrival lies nearest the mean at every corner (``at_mean_arrival``).
+The edit's cells and wires move that mean by a fraction of a picosecond, which
+is enough to change the choice. On revision A's layout of run r21 it moved
+from ``u_pursuit.u_select.block_magnitude[5][2]`` to ``[4][2]`` in ``func``
+and from ``magnitude[20]`` to ``magnitude[18]`` of
+``u_pursuit.g_pair[0].u_magnitude`` in ``shift``, so the views' SDC named
+another reference pin on 692 of its 1,155 lines. The ports and their budgets
+are frozen, so each ECO level has constraints of its own that count from the
+released level's registers. These are released cells that the edit keeps in
+place.
+
+``make eco1-constraints`` writes them into the ECO build's ``constraints/``
+with ``eco/threshold/released_references.tcl``. Each is the released
+constraints file of its mode, in which every ``at_mean_arrival`` is replaced
+by the ``-reference_pin`` that the released level's stand-alone SDC gives for
+that clock, and which propagates every clock on the built tree, as
+``at_mean_arrival`` does. The script stops when a clock of the released view
+has more than one reference, or none, and when a clock that the constraints
+ask for has no reference in the view. ``make eco1-constraints-fail`` runs it on
+two spoiled copies of the released view, where it must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Printed
+   * - one delay of ``clk`` without its reference pin (``eco/threshold/cases/references_one_dropped.sed``)
+     - ``counts the delays of clk from 2 references``
+   * - every delay of ``ring_clk`` removed (``eco/threshold/cases/references_ring_dropped.sed``)
+     - ``gives no reference register for ring_clk``
+
+Both ECO sign-off configurations take their modes from these files, while the
+released configurations keep the committed constraints
+(``signoff/chest.modes.toml``). On the ECO build the views and the own checks
+read them too, so sign-off and the handed-off SDC count from the same
+registers. The released views must therefore stand before an ECO level is
+signed off, and ``make signoff`` writes each revision's views before its level
+and its ECO level go on.
+
+The view writer puts the SRAM derates in the order in which their libraries
+are read. ``write_sdc`` orders them by the address of each library cell, which
+differed between the released level's session and the ECO level's, and put
+``fakeram_256x128`` last in both views of A's ECO level. Every released view of
+runs r20 to r22 has the order in which the libraries are read, so this leaves
+their text as it was.

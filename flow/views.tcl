@@ -94,6 +94,8 @@ proc move_to_die_corner {lef} {
   write_text $lef "[join $lines \n]\n"
 }
 
+set srams {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_64x28 fakeram7_256x32}
+
 # cell views of one corner
 proc read_corner {corner} {
   set tag [string toupper $corner]
@@ -105,7 +107,7 @@ proc read_corner {corner} {
     read_liberty -corner $corner $cell_libraries/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $cell_libraries/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
   }
-  foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_64x28 fakeram7_256x32} {
+  foreach macro $::srams {
     read_liberty -corner $corner $cell_libraries/$macro.lib
   }
 }
@@ -182,6 +184,29 @@ if {$view in {func shift}} {
     if {$line eq "current_design chest"} {
       lappend lines "set_units -time ps -capacitance fF"
     }
+  }
+
+  # The srams' derates are put in the order in which their libraries are read. write_sdc orders them
+  # by the address of each library cell, which moves from one session to the next.
+  set first [lsearch -glob $lines {set_timing_derate *\[get_lib_cells *}]
+  if {$first >= 0} {
+    set last $first
+    while {[string match {set_timing_derate *\[get_lib_cells *} [lindex $lines [expr {$last + 1}]]]} {
+      incr last
+    }
+    set derates [lrange $lines $first $last]
+    set ordered {}
+    foreach sram $srams {
+      foreach line $derates {
+        if {[string first "\[get_lib_cells {$sram/$sram}\]" $line] >= 0} {
+          lappend ordered $line
+        }
+      }
+    }
+    if {[llength $ordered] != [llength $derates]} {
+      error "chest_$view.sdc: a derate on a library cell other than the srams', or apart from theirs"
+    }
+    set lines [lreplace $lines $first $last {*}$ordered]
   }
   write_text $views/chest_$view.sdc "[join $lines \n]\n"
   exit

@@ -75,6 +75,9 @@ while {[regexp -indices {\[at_mean_arrival\s+([^\s\]]+)\]} $rest call name]} {
   }
   set pin [lindex [dict get $references $clock] 0]
   append written [string range $rest 0 [expr {[lindex $call 0] - 1}]]
+  if {![dict size $used]} {
+    set first [string length $written]
+  }
   append written "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
   set rest [string range $rest [expr {[lindex $call 1] + 1}] end]
   dict set used $clock 1
@@ -83,6 +86,24 @@ append written $rest
 if {![dict size $used]} {
   fail "$constraints has no at_mean_arrival"
 }
+
+# at_mean_arrival also propagates every clock once the tree is built, so the ECO constraints do that
+# themselves, at the first reference
+set propagate [join {
+  "# every clock propagated on the built tree, as at_mean_arrival does in the released constraints"
+  "if {\[info exists ::clock_tree_built\] && \$::clock_tree_built} {"
+  "  set_propagated_clock \[all_clocks\]"
+  "}"
+  ""
+  ""
+} "\n"]
+set line [expr {[string last "\n" $written $first] + 1}]
+while {$line > 0} {
+  set above [expr {[string last "\n" $written [expr {$line - 2}]] + 1}]
+  if {[string index $written $above] ne "#"} break
+  set line $above
+}
+set written "[string range $written 0 [expr {$line - 1}]]$propagate[string range $written $line end]"
 dict for {clock pins} $references {
   if {![dict exists $used $clock]} {
     fail "$view counts delays from $clock, for which $constraints has no at_mean_arrival"
