@@ -538,7 +538,9 @@ The SDC files are written by OpenSTA (``write_sdc``) after the constraints of
 each mode have been read on the routed database with SS, TT and FF loaded. Port
 delays keep ``-reference_pin`` on the one register nearest the mean clock
 arrival at all three corners, whereas sign-off picks that register at each
-corner.
+corner. The ECO levels count from the released level's registers instead, in
+sign-off and in their views, so that their SDC equals the released one. The
+SRAM derates stand in the order in which the libraries are read.
 
 Each Liberty model is written in a session of its own, without
 ``set_driving_cell`` and with a 20 ps edge at every input, because

@@ -241,7 +241,8 @@ Open
 ----
 
 - A's ECO level fails the comparison of its SDC with the released one on the
-  reference register of ``clk`` (section above).
+  reference register of ``clk`` (section above). The ECO levels' own
+  constraints fix this (``runs/eco1_constraints.rst``).
 - B's ECO level failed its record run on the trial's build: two
   corner-spacing markers on M2 (``runs/eco1_trial.rst``) and the slew pin of
   r21's B. Neither is a fault of the make chain, and both need a new edit on

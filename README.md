@@ -212,6 +212,10 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
                        # level's views, byte for byte
     make eco1-abstract-fail # the same on a LEF with a pin moved, a pin on another layer and a
                        # changed clock period, where it must fail
+    make eco1-constraints # the ECO level's constraints of both modes in build/chest-eco1/constraints,
+                       # counting every port from the released views' reference registers
+    make eco1-constraints-fail # the same on released views with one reference pin dropped and
+                       # with the delays of ring_clk removed, where it must fail
 
 The release run is `make signoff` in a clean checkout with an empty `build/`.
 A's and B's detailed routes then take turns on the router lock, because each
@@ -393,10 +397,14 @@ ps on B against the check's 30 ps).
   levels beside the released ones. Its chain ran at 4 threads on copies of run
   r21's layouts (`runs/eco1_levels.rst`): `chest-eco1` gave **SIGNOFF PASS**
   in its record and release runs, with every own check, the proof and every
-  read-back of its views passing, but its SDC differs from the released one in
-  the reference register of `clk`, so `make eco1-abstract` fails on A. No
-  four-level run has been made, the ECO levels are not signed off, and release
-  1.3 is not cut.
+  read-back of its views passing, but its SDC differed from the released one in
+  the reference register of `clk`, so `make eco1-abstract` failed on A. The ECO
+  levels now time and hand off their ports from the released views' reference
+  registers (`make eco1-constraints`). On copies of the same A builds
+  `make eco1-abstract` then passed and so did sign-off's timing group
+  (`runs/eco1_constraints.rst`), while the ECO level's other checks were not
+  run again. No four-level run has been made, the ECO levels are not signed
+  off, and release 1.3 is not cut.
 - The new repair of open nets after the ECO's route (a second route on global
   guides, then with the neighbours released) did not act in run r21: no net
   was open after either revision's ECO. It was run on a copy of the
