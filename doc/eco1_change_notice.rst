@@ -303,9 +303,10 @@ two spoiled copies of the released view, where it must fail:
 
 Both ECO sign-off configurations take their modes from these files, while the
 released configurations keep the committed constraints
-(``signoff/chest.modes.toml``). On the ECO build the views and the own checks
-read them too, so sign-off and the handed-off SDC count from the same
-registers. The released views must therefore stand before an ECO level is
+(``signoff/chest.modes.toml``). The ECO level's views read them too, so
+sign-off and the handed-off SDC count from the same registers. The own checks
+keep the committed constraints, because the clock arrival check measures
+against the mean and no reference register enters it. The released views must therefore stand before an ECO level is
 signed off, and ``make signoff`` writes each revision's views before its level
 and its ECO level go on.
 

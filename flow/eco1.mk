@@ -113,7 +113,7 @@ eco1-signoff-run: eco1-constraints
 	$(ECO1_SIGNOFF) --release --out build/signoff/$(ECO1_NAME)-release
 
 # the released own checks on the edited layout; the reset state is simulated on the patched RTL
-eco1-checks: eco1-constraints
+eco1-checks:
 	status=0; \
 	$(MAKE) eco1-reset-check || status=1; \
 	$(MAKE) $(ECO1_ON_LAYOUT) scan-check SCAN_DATABASE=$(ECO1_LAYOUT)/final.odb || status=1; \
@@ -153,9 +153,9 @@ eco1-abstract-fail:
 	$(call eco1_abstract_fault,pin_layer,chest_pins.txt,eco/threshold/cases/abstract_pin_layer.sed,FAIL chest_pins.txt differs from the released view from line 5:)
 	$(call eco1_abstract_fault,period,chest_func.sdc,tests/cases/views_period.sed,FAIL chest_func.sdc differs from the released view from line)
 else
-# on the ECO build every session reads the ECO level's own constraints (above), and its views are
-# written again when they change
-CHEST_ENV += CHEST_CONSTRAINTS=$(abspath $(BUILD))/constraints
+# The ECO build's views read the ECO level's own constraints (above) and are written again when
+# they change. Only the views: that folder holds no flow constraints, which the stages read.
+$(CHEST_VIEW_FILES): CHEST_ENV += CHEST_CONSTRAINTS=$(abspath $(BUILD))/constraints
 $(CHEST_VIEWS)/chest_func.sdc: $(BUILD)/constraints/chest_func.sdc
 $(CHEST_VIEWS)/chest_shift.sdc: $(BUILD)/constraints/chest_shift.sdc
 endif

@@ -44,9 +44,8 @@ Fix
   released modes moved unchanged from ``signoff/chest.common.toml`` to
   ``signoff/chest.modes.toml``, which only the released configurations
   include. Merged, the released configurations are key for key what they were.
-- On the ECO build the views and the own checks read the ECO constraints, and
-  ``make signoff`` writes each revision's views before its level and its ECO
-  level go on.
+- The ECO level's views read the ECO constraints, and ``make signoff`` writes
+  each revision's views before its level and its ECO level go on.
 - ``flow/views.tcl`` puts the SRAM derates in library read order.
 
 How the test ran
@@ -91,7 +90,13 @@ Results
      - +6.83 ps, +8.09 ps
    * - views read-back (``make views-check`` on the ECO build)
      - passed
-     - see below
+     - passed: abstract at SS, TT and FF, netlist, layout, notch, and timing
+       within 0.1 ps of sign-off's setup (``func`` +6.8 / +275.1 ps, ``shift``
+       +761.6 / +877.2 ps at SS / FF), hold as before (``shift`` at SS 22.9 ps
+       against sign-off's 17.2 ps)
+   * - released A views written again with the derate order
+     -
+     - ``func`` and ``shift`` SDC equal to r21's byte for byte
 
 The released sign-off of r21 counts each corner's ports from the register
 nearest the mean at that corner, so its budgets are the stated ones exactly.
@@ -129,12 +134,18 @@ on both levels, 0.01 to 0.06 ps before its mean. Sign-off's tolerance for a
 budget against the mean is 1% of the mean arrival (about 2 ps at FF), and the
 ``sdc`` check passed on every port.
 
+After this test the ECO build's override was narrowed from every session to
+the views alone (``flow/eco1.mk``), because that folder holds no flow
+constraints. Its effect was seen only in ``make -n``: the views' sessions get
+the ECO constraints and the clock arrival check the committed ones.
+
 Not run
 -------
 
 - Revision B: its ECO views already equalled the released ones, and its ECO
   constraints were not written or timed.
-- Sign-off's other checks on A's ECO level. The constraints that they read
-  changed only in the reference registers and the propagation.
+- Sign-off's other checks on A's ECO level, its own checks and the proof.
+  The constraints that sign-off reads changed only in the reference registers
+  and the propagation.
 - ``make signoff`` with the four levels, and the ECO edit itself, which reads
   the flow's own constraints and was not run again.
