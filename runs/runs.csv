@@ -30,3 +30,5 @@ r19,1875c70,24,both revisions in one make signoff from an empty build folder (st
 r20,362d222,24,both revisions in one make signoff from an empty build folder (lost with its machine during B's ECO),0.0069,0,0.0081,0,0,79944,17025,50.0,A: SIGNOFF PASS in record (27 checks) and release (28) runs and every own check passing; every database of A from synthesis to final.odb equal by checksum to run r19's; B equal to the trial of 362d222 on r19's B through global route
 r21,362d222,24,revision A in one make signoff of both revisions in a clean checkout with the default router lock (record and release runs),0.0069,0,0.0081,0,0,79944,17025,50.0,SIGNOFF PASS in record (27 checks) and release (28) runs; every own check and views read-back passes (clock arrival: port registers 14.7 ps and SRAMs -13.9 to +25.0 ps at SS; no shape in the notch); clock slew 41.4 ps; detailed route 36.4 min; ECO 22 min with 0 of 80688 nets open
 r21,362d222,24,revision B in the same make signoff (record run),0.0058,0,0.0084,0,0,80161,17043,53.2,SIGNOFF FAIL on electrical alone: _35554_/A2 at 322.1 ps of slew against 320 ps at SS (the ECO's slew repair missed it in both rounds); release run not started; every own check and views read-back passes (clock arrival: port registers 13.7 ps and SRAMs -16.5 to +13.0 ps at SS); detailed route 53.0 min after A's on the lock; whole-die ECO 1 h 22 min in two rounds with one DRT-1231 restart; whole make signoff 4 h 11 min
+r22,9cf20bc,24,revision A in one make signoff of both revisions in a clean checkout with the default router lock (release 1.3),0.0069,0,0.0081,0,0,79944,17025,50.0,SIGNOFF PASS in record (28 checks) and release (29) runs; every database equal by checksum to run r21's through final.odb; every own check and views read-back passes; detailed route 51.5 min and ECO 33 min with the ECO 1 trials beside it
+r22,9cf20bc,24,revision B in the same make signoff (release 1.3),0.0058,0,0.0084,0,0,80161,17043,53.2,SIGNOFF PASS in record (29 checks) and release (30) runs; the ECO's slew sizing took _35552_ and _37429_ from AO21x1 to AO21x2 (worst slew 308.9 ps at SS against 320); every own check and views read-back passes; detailed route 87.5 min; whole-die ECO 1 h 32 min with one DRT-1231 restart; whole make signoff 5 h 23 min exit 0

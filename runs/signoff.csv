@@ -21,11 +21,11 @@ chest-b,core_area_um2,37460.7
 chest-b,die_area_um2,39211.5
 chest-b,excepted_endpoints,532
 chest-b,exceptions,14
-chest-b,hold_slack_ns,0.008355
+chest-b,hold_slack_ns,0.008363
 chest-b,max_delays_ns,1
 chest-b,period_ns,1
 chest-b,power_mw,105.519
-chest-b,setup_slack_ns,0.005782
+chest-b,setup_slack_ns,0.005781
 chest-b,synth_cells,76226
 chest-b,timed_endpoints,31152
 chest-b,wire_length_um,514181

@@ -13,47 +13,40 @@ south edge.
 
 | Revision A (`chest`), final layout | Revision B (`chest-b`), final layout |
 |---|---|
-| ![routed design, revision A](runs/r21_final_a.png) | ![routed design, revision B](runs/r21_final_b.png) |
+| ![routed design, revision A](runs/r22_final_a.png) | ![routed design, revision B](runs/r22_final_b.png) |
 
-Both pictures are of run r21 (record `runs/r21_release.rst`): capture SRAMs at the west edge, correlation banks
+Both pictures are of run r22 (record `runs/r22_release.rst`): capture SRAMs at the west edge, correlation banks
 along the south edge, rebuild tables against the notch. B's die starts 8.10 µm
 higher, where A's south band lies. Fill, taps and layers M5 and above are
 hidden.
 
 ## Status
 
-Not signed off. Run r21, one `make signoff` of commit 362d222 in a clean
-checkout with an empty build folder and the default router lock, gave:
-
-- `chest` (A): **SIGNOFF PASS** in the record run (27 checks) and the release
-  run (28), with every own check and every read-back of the views passing.
-- `chest-b` (B): **SIGNOFF FAIL** in the record run on one item, so the release
-  run was not started: 27 checks passed, and `electrical` found one input,
-  `_35554_/A2`, at 322.1 ps of slew against the limit of 320 ps at SS (in
-  both modes). Every own check and every read-back of B's views passed.
-
-The miss stands in `signoff/pending`. Its cause is the ECO's slew repair,
-which judges on the resizer's own wire estimate and not on the extracted
-wires; commit 7950fe7 sizes up the drivers that the extracted wires still
-show over the limit. Its ECO round, run by hand on a copy of B's first-round
-database, left no pin over the limit in sign-off's electrical check (worst
-308.9 ps at SS); a full run of the commit has not been made
-(`runs/r21_release.rst`).
+Release 1.3 is signed off. Run r22, one `make signoff` of commit 9cf20bc in a
+clean checkout with an empty build folder and the default router lock, gave
+**SIGNOFF PASS** for `chest` (A) in its record run (28 checks) and release run
+(29), and for `chest-b` (B) in its record run (29 checks, the comparison with A
+and the lock check among them) and release run (30), with `signoff/pending` empty and every own check and every
+read-back of the views of both revisions passing (`runs/r22_release.rst`).
 
 Release 1.2 (commit 286eb6c) did not repeat its sign-off in a clean checkout:
 in the release check of 1.2, one `make signoff` of commit 91a4617, A's record
 run failed on two nets left without a wire by the ECO's route of changed nets,
 while B passed with run r18's figures. Since then the ECO finds and routes
-such nets, the layout repeats from the same files, and no shape of the block
-lies in the notch; run r21's A shows all three.
+such nets, the layout repeats from the same files (A's databases of r22 equal
+r21's by checksum through the final database), no shape of the block lies in
+the notch, and the ECO sizes the drivers of pins over the slew limit on the
+extracted wires, on which r21's B had failed (`runs/r21_release.rst`).
+
+ECO 1, the finer stop threshold, is not signed off (section Open items).
 
 ## Targets and results
 
-Every figure comes from run r21, one `make signoff` of commit 362d222 in a
-clean checkout, and for the sign-off rows from its record runs. A's record
-run passed, B's failed on one item (slew, marked below).
+Every figure comes from run r22, one `make signoff` of commit 9cf20bc in a
+clean checkout, and for the sign-off rows from its record runs. Revision A's
+figures equal run r21's, whose databases A's equal by checksum.
 
-| Target | Limit | Revision A, run r21 | Revision B, run r21 | Source |
+| Target | Limit | Revision A, run r22 | Revision B, run r22 | Source |
 |---|---|---|---|---|
 | frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | sign-off `bench`, `goals` |
 | frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | sign-off `bench` |
@@ -67,24 +60,26 @@ run passed, B's failed on one item (slew, marked below).
 | port registers off the mean arrival | 50 ps | 14.7 ps (`clk`, SS) | 13.7 ps (`clk`, SS) | sign-off `clocks` |
 | port registers off the mean, own check | 30 ps | 14.7 ps at SS (`u_rebuild.u_buffer.eq_data[68]`), 10.7 at FF | 13.7 ps at SS (`u_rebuild.u_buffer.eq_data[74]`), 10.4 at FF | `make clock-check` |
 | SRAM clock pins off the register mean | 50 ps | −13.9 to +25.0 ps at SS | −16.5 to +13.0 ps at SS | `make clock-check` |
-| slew, capacitance and fanout at every pin | sign-off `electrical` | met | **missed**: one pin, `_35554_/A2`, at 322.1 ps against 320 ps at SS | sign-off `electrical` |
+| slew, capacitance and fanout at every pin | sign-off `electrical` | met (worst 298.0 ps at SS) | met (worst 308.9 ps at SS) | sign-off `electrical` |
 | utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.7%, east arm 44.8%) | 53.2% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
 | die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
-| SLVT share of cells | 25% | 2.7% (2,172 of 79,944) | 3.2% (2,533 of 80,161) | `make layout-check` |
+| SLVT share of cells | 25% | 2.7% (2,172 of 79,944) | 3.2% (2,532 of 80,161) | `make layout-check` |
 | placed cells | about 48,000 planned | 79,944 (76,226 synthesized) | 80,161 | sign-off `placement`, `size` |
 | static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
 | power, sustained workload at TT | none | 105.2 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.5 mW, leakage 1.78 mW, 83.4 mW of SRAM estimates | sign-off `power` |
-| routing | no opens, shorts or router violations | 0 of 80,688 open, 0 shorts, 0 violations; 486,513 µm, 823,097 vias | 0 of 80,883 open, 0 shorts, 0 violations; 514,181 µm, 834,628 vias | sign-off `routing` |
+| routing | no opens, shorts or router violations | 0 of 80,688 open, 0 shorts, 0 violations; 486,513 µm, 823,097 vias | 0 of 80,883 open, 0 shorts, 0 violations; 514,181 µm, 834,633 vias | sign-off `routing` |
 | shapes in the notch | none, on any layer | none | none | `checks/notch_shapes.py` |
-| DRC | no marker beyond a stock block's | 0 judged (31,887 in the rules that stock blocks break) | 0 judged (30,321) | sign-off `drc` |
+| DRC | no marker beyond a stock block's | 0 judged (31,887 in the rules that stock blocks break) | 0 judged (30,325) | sign-off `drc` |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
 | equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | 7,322 registers and 141 outputs, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
 | lines and branches covered | 90% | 100% and 100% | 100% and 100% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | 93% (28 of 30), 90% (18 of 20) | sign-off `mutants` |
 | own checks: scan shift, reset state, placed design | pass | pass | pass | `make checks` |
 
-In run r21 the detailed routes took turns on the router lock and took 36.4
-(A) and 53.0 (B) minutes on 8 threads, peaking at 27.3 and 26.8 GB. The ECO
+In run r22 the detailed routes took turns on the router lock and took 51.5
+(A) and 87.5 (B) minutes on 8 threads, peaking at 26.0 and 25.7 GB, with the
+ECO 1 trials running beside them at 4 threads (run r21, alone: 36.4 and 53.0
+minutes). The ECO
 stage of A routes only the nets that it changes and holds every other wire as
 special wiring, except wires on M1 and M2 over a new or resized cell
 (`runs/eco_nets.rst`). A net that it held in an earlier round gets guides
@@ -93,19 +88,21 @@ around every net that it routed and routes the nets of each marker again, for
 at most three rounds, each in a session of its own. Last, every signal net of
 the result is checked for opens in a session of its own; an open net is
 routed again on global guides, then with the nets beside its open pins, and a
-net still open stops the stage. In run r21 A's ECO moved two clock leaves of
+net still open stops the stage. In runs r21 and r22 A's ECO moved two clock leaves of
 pursuit lane 1, repaired setup, slew and hold, and routed 99 nets again with
-two repair rounds in 22 minutes, leaving no net open. Revision B's ECO routes
+two repair rounds, leaving no net open (22 minutes in r21, 33 in r22). Revision B's ECO routes
 the whole die again (`CHEST_ECO_ROUTE=die`, B's default): in run r15 the
 route of changed nets left two of B's nets open and router markers that its
-repair rounds then could not route in the ECO's own session. In run r21 B's
-ECO took 1 hour 22 minutes in two rounds, each a whole-die route, the first
-with one restart after DRT-1231. The ECO moves a leaf buffer of the clock,
+repair rounds then could not route in the ECO's own session. In run r22 B's
+ECO took 1 hour 32 minutes in two rounds, each a whole-die route, the first
+with one restart after DRT-1231 (r21: 1 hour 22 minutes). The ECO moves a leaf buffer of the clock,
 with the tree builder's dummy loads on its net, to the centre of its
 registers when one of them is over the clock slew limit. After the resizer's
 electrical repair, each pin still over the slew limit on the extracted wires
-gets its driver sized up (commit 7950fe7, not yet in a full run), since
-the resizer's repair missed B's failing pin in both ECO rounds of run r21.
+gets its driver sized up to the next drive of its own cell and flavour,
+since the resizer's repair missed B's failing pin in both ECO rounds of run
+r21. In run r22 this sized two drivers of B in the first round
+(`_35552_` and `_37429_`, AO21x1 to AO21x2) and left no pin over the limit.
 `CHEST_ECO_ROUTE=nets` or `die` chooses the route for either revision.
 
 ### Surviving mutants
@@ -221,8 +218,10 @@ The release run is `make signoff` in a clean checkout with an empty `build/`.
 A's and B's detailed routes then take turns on the router lock, because each
 takes about 27 GB and side-by-side routes peak at about 50 GB. On a 15-core,
 48 GB machine without swap this took 3 hours 33 minutes in the release check
-of 1.2, and 4 hours 11 minutes in run r21 (exit status 2, after B's failed record run), on the same kind of machine with a swap file
-of 32 GB. With such a swap file, `CHEST_ROUTE_LOCK=none make signoff` runs both
+of 1.2. On the same kind of machine with a swap file of 32 GB it took 4 hours
+11 minutes in run r21 (exit status 2, after B's failed record run), and
+5 hours 23 minutes in run r22 (release 1.3, two levels, with the ECO 1 trials
+running beside it at 4 threads). With such a swap file, `CHEST_ROUTE_LOCK=none make signoff` runs both
 routes side by side, which took 2 hours 34 minutes in run r18.
 
 The same command builds the ECO 1 levels `chest-eco1` and `chest-b-eco1`. The
@@ -325,7 +324,7 @@ merged in at the top. The GDS draws the die area as the L, and no shape of the
 block lies in the notch on any layer (`checks/notch_shapes.py`, among the
 read-backs). The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. The views of both revisions of run r21 were written,
+section Hand-off views. The views of both revisions of run r22 were written,
 with each SRAM as its abstract in the GDS, and every read-back passed on both:
 the LEF and the Liberty model of each corner in OpenROAD around the small top,
 both netlists against the layout, the GDS's pins and size against the LEF, and
@@ -334,12 +333,12 @@ the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below.
 | Mode, corner | A setup, views / sign-off | A hold, views / sign-off | B setup, views / sign-off | B hold, views / sign-off |
 |---|---|---|---|---|
 | `func`, SS | +6.9 / +6.9 | +17.3 / +17.3 | +5.8 / +5.8 | +18.2 / +18.2 |
-| `func`, FF | +275.0 / +274.9 | +8.1 / +8.1 | +274.4 / +274.9 | +8.4 / +8.4 |
+| `func`, FF | +275.0 / +274.9 | +8.1 / +8.1 | +274.4 / +274.8 | +8.4 / +8.4 |
 | `shift`, SS | +761.6 / +761.6 | +22.9 / +17.3 | +768.1 / +768.1 | +18.2 / +18.2 |
 | `shift`, FF | +877.2 / +877.2 | +8.3 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 |
 
-Times are in ps, from OpenSTA on the views of run r21 against its sign-off
-record runs (B's failed on one slew pin, not on timing).
+Times are in ps, from OpenSTA on the views of run r22 against its sign-off
+record runs.
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
 
@@ -361,8 +360,16 @@ corner itself.
 
 ## Releases
 
-Release 1.3 is not cut: run r21 of commit 362d222 signed off revision A but
-not revision B (section Status).
+Release 1.3 is commit 9cf20bc. Run r22 built both revisions from it in one
+`make signoff`, in a fresh clone with an empty build folder and the default
+router lock, without a pause or a change (`runs/r22_release.rst`). `chest`
+gave **SIGNOFF PASS** in its record run (28 checks) and release run (29),
+`chest-b` in its record run (29) and release run (30), with
+`signoff/pending` empty; every own check of both passed, and every view of
+both revisions was built and read back, every read-back passing. At that
+commit `make signoff` builds the two released levels; later commits add the
+ECO 1 levels to it, and a build of release 1.3 alone uses a checkout of
+9cf20bc.
 
 Release 1.2 is commit 286eb6c. Run r18 built both revisions from it in one
 `make signoff`, in a fresh clone with an empty build folder and without a
@@ -393,7 +400,11 @@ ps on B against the check's 30 ps).
   (`flow/eco1.tcl`, `make eco1`) ran on run r21's layouts of both revisions,
   and its proof (`make eco1-equiv`) on A's (`runs/eco1_trial.rst`). On A sign-off's
   placement and routing checks passed; on B its routing check failed on two
-  corner-spacing markers on M2. `make signoff` builds and signs off the ECO
+  corner-spacing markers on M2, against patches of held wires that the router
+  had not been given. The edit now holds those patches and gives guides to
+  changed nets that the incremental global route left without them; a second
+  trial passed sign-off's routing check on both revisions and the proof on B
+  (`runs/eco1_trial.rst`). `make signoff` builds and signs off the ECO
   levels beside the released ones. Its chain ran at 4 threads on copies of run
   r21's layouts (`runs/eco1_levels.rst`): `chest-eco1` gave **SIGNOFF PASS**
   in its record and release runs, with every own check, the proof and every
@@ -404,9 +415,9 @@ ps on B against the check's 30 ps).
   `make eco1-abstract` then passed and so did sign-off's timing group
   (`runs/eco1_constraints.rst`), while the ECO level's other checks were not
   run again. No four-level run has been made, the ECO levels are not signed
-  off, and release 1.3 is not cut.
+  off, and the edit has not run on release 1.3's layouts.
 - The new repair of open nets after the ECO's route (a second route on global
-  guides, then with the neighbours released) did not act in run r21: no net
+  guides, then with the neighbours released) did not act in runs r21 and r22: no net
   was open after either revision's ECO. It was run on a copy of the
   databases of run r17 and on the small example design only.
 - The ECO's route of changed nets (A's default) left two open nets on B in
