@@ -121,8 +121,13 @@ B's views passed; OpenSTA against sign-off ``func`` SS +5.8 / +5.8 ps setup,
 Not run
 -------
 
-``make checks-fail`` on r22's builds and a cold CI of the release commit
-itself are given below where they were run. The router markers that A's
+``make checks-fail NUM_CORES=4`` on r22's build of A failed each of the 10
+bad inputs of the own checks for its named reason. It then began to remake
+A's ECO stage, whose stamp holds the thread count (r22 built at 8), and was
+stopped, so A's view bad inputs and B's bad inputs were not run on r22's
+builds (run r21's builds passed all of them). A cold CI ran at commit b9fe35c,
+whose flow files are those of the release commit but for the ECO 1 parts,
+and exited 0 in 1,049 s. The router markers that A's
 changed-nets route leaves (85 in 5 boxes, as in r21) are not counted by
 sign-off; ``runs/eco1_trial.rst`` explains markers of this kind. The causes
 of B's RSZ-0074 fallback in global route and of its DRT-1231 restart in the
