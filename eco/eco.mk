@@ -7,7 +7,7 @@ ECO1_PATCHES = eco/threshold/rtl.patch eco/threshold/model.patch eco/threshold/t
 ECO1_CASES = eco/threshold/cases
 ECO1_CONFIG = signoff/chest-eco1.toml
 
-.PHONY: eco1-copy eco1-cases eco1-cases-check eco1-synth eco1-function eco1-checks-fail
+.PHONY: eco1-copy eco1-cases eco1-cases-check eco1-synth eco1-function eco1-mutants-select eco1-checks-fail
 
 # copy $(1): the released rtl, model, tb and tests with the ECO's patches and any patches $(2), the
 # ECO's committed vectors, and a design.json that names them. The copy is made aside and replaces $(1) only when its content
@@ -51,14 +51,20 @@ eco1-function: eco1-copy
 
 test: eco1-function
 
+# the default draw puts no mutant in the saturated stop level of chest_select.sv, and seed 133 draws a
+# bit of its saturation condition (a_magnitude[22] stuck at 0) among the 30 over all modules
+eco1-mutants-select: eco1-copy
+	$(SIGNOFF_CI_RUN) $(ECO1_CONFIG) -D copy=$(ECO1_COPY) --only mutants --seed 133 --out build/signoff/eco1_mutants_select
+
 # each check of the ECO's function on its bad input: stop levels without the saturation (on every load,
-# or on that from the untouched blocks), without bits 7:6, saturated on one bit alone or with one bit
-# held on the selections from one source must fail
+# or on that from the untouched blocks), without bits 7:6, saturated on one bit alone (on every load, or
+# on that from the lower touched block) or with one bit held on the selections from one source must fail
 # the bench run threshold, and vectors that disagree with the generator or with the released estimates
 # must fail their checks
 ECO1_CHECKS = $(CHECKS_BUILD)/eco1
 ECO1_BENCH_FAULTS = level_unsaturated level_bits_dropped level_bit23_alone level_bit22_alone \
-	lower_block_bit6_high upper_block_bit7_low untouched_bit7_high untouched_unsaturated
+	lower_block_bit23_alone lower_block_bit22_alone lower_block_bit6_high upper_block_bit7_low \
+	untouched_bit7_high untouched_unsaturated
 
 # $(1) the bad input's name, a patch of the copy's RTL in $(ECO1_CASES)
 define eco1_bench_fault

@@ -76,7 +76,15 @@ diff -ruN a/model/chest_model.py b/model/chest_model.py
 diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -157,7 +157,7 @@
+@@ -1,6 +1,7 @@
+ """Writes the testbench vectors into tests/cases/ from the reference model."""
+ 
+ import argparse
++import itertools
+ import os
+ import random
+ import sys
+@@ -157,7 +158,7 @@
  def case_workload():
      rng = random.Random(101)
      case = Case("workload")
@@ -85,7 +93,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      row = model.row_from_pulse(WORKLOAD_PULSE)
      case.settings = [settings]
      case.rows = [row]
-@@ -202,7 +202,7 @@
+@@ -202,7 +203,7 @@
  def case_lags():
      rng = random.Random(103)
      case = Case("lags")
@@ -94,7 +102,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      case.settings = [settings]
      transmitter = Transmitter(rng)
      delays = [0, 31, 32, 33, -1]
-@@ -220,7 +220,7 @@
+@@ -220,7 +221,7 @@
  def case_range():
      rng = random.Random(104)
      case = Case("range")
@@ -103,7 +111,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      case.settings = [settings]
      transmitter = Transmitter(rng)
      layouts = [
-@@ -266,9 +266,9 @@
+@@ -266,9 +267,9 @@
      case.settings = [
          model.Settings(threshold=0, cap=24, shift=11),
          model.Settings(threshold=0, cap=31, shift=6),
@@ -115,7 +123,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      ]
  
      # ties (three-way with the lowest lag in lane 2, and across lag 0), sixteen taps, zero residual
-@@ -309,7 +309,7 @@
+@@ -309,7 +310,7 @@
      corr_i, corr_q = result.correlations[0]
      threshold = case.settings[2].threshold
      below = model.magnitude(corr_i[150], corr_q[150])
@@ -124,7 +132,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
            "limits: boundary magnitudes")
      check(result.results[0].selected == [60], "limits: threshold boundary")
      check(result.results[1].selected == [0, 1, 255], "limits: centred tie")
-@@ -348,17 +348,22 @@
+@@ -348,17 +349,22 @@
  def case_settings():
      rng = random.Random(106)
      case = Case("settings")
@@ -151,7 +159,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
                           for _ in range(4)]
          payload = transmitter.previous
          frame = transmitter.frame(channel_paths, noise=1.0)
-@@ -375,8 +380,8 @@
+@@ -375,8 +381,8 @@
  def case_commit():
      rng = random.Random(111)
      case = Case("commit")
@@ -162,7 +170,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      case.settings = [old, new]
      transmitter = Transmitter(rng)
      for f in range(2):
-@@ -392,7 +397,7 @@
+@@ -392,7 +398,7 @@
  def case_capture():
      rng = random.Random(107)
      case = Case("capture")
@@ -171,7 +179,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      case.settings = [settings]
      transmitter = Transmitter(rng)
      frames = [transmitter.frame(sparse_channel(rng, [2, 3, 2, 3], 80, 400), noise=2.0) for _ in range(9)]
-@@ -442,7 +447,7 @@
+@@ -442,7 +448,7 @@
  def case_backpressure():
      rng = random.Random(108)
      case = Case("backpressure")
@@ -180,7 +188,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      case.settings = [settings]
      transmitter = Transmitter(rng)
      channel_paths = sparse_channel(rng, [3, 3, 3, 3], 150, 400, spacing=3)
-@@ -458,7 +463,7 @@
+@@ -458,7 +464,7 @@
  def case_ring():
      rng = random.Random(109)
      case = Case("ring")
@@ -189,7 +197,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      case.settings = [settings]
      transmitter = Transmitter(rng)
      for f in range(3):
-@@ -472,8 +477,8 @@
+@@ -472,8 +478,8 @@
  def case_reset():
      rng = random.Random(110)
      case = Case("reset")
@@ -200,7 +208,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      case.settings = [first, second]
      transmitter = Transmitter(rng)
      frames = []
-@@ -483,7 +488,7 @@
+@@ -483,7 +489,7 @@
          frames.append(transmitter.frame(channel_paths, noise=2.0))
      for frame in frames:
          case.both(frame)
@@ -209,7 +217,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
            "reset: thresholds give the same estimate")
      case.expect_frame(frames[0], NOMINAL_ROW, first, "f0 cut by core reset")
      case.expect_frame(frames[3], NOMINAL_ROW, second, "f3 after commit")
-@@ -491,12 +496,181 @@
+@@ -491,12 +497,220 @@
      return case
  
  
@@ -225,24 +233,52 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +]
 +
 +
-+def rule_words(frame, row, settings, stop_rule):
++def rule_words(frame, row, settings, stop_rule, channels=range(model.CHANNELS)):
 +    channel_bins = []
 +    for p in range(model.CHANNELS):
 +        rx, t = p >> 1, p & 1
 +        corr_i, corr_q = model.correlate(frame.fields[rx][0], frame.fields[rx][1], t)
-+        result = model.pursue(corr_i, corr_q, row, settings, stop_rule=stop_rule)
++        result = model.pursue(corr_i, corr_q, row, settings, stop_rule=stop_rule if p in channels else model.stop_level)
 +        channel_bins.append(model.rebuild(model.tap_slots(result), QUARTER))
 +    return model.eq_words(channel_bins)
 +
 +
-+def untouched_saturated(result, threshold):
-+    """Whether a later iteration selects a magnitude of 2^22 or more with bits 21:6 below the threshold
-+    from a block that the window before it left untouched."""
-+    for previous, lag, value in zip(result.selected, result.selected[1:], result.magnitudes[1:result.iterations]):
-+        window = ((previous - 16) % model.LAGS) >> 5
-+        if lag >> 5 not in (window, (window + 1) % 8) and value >> 22 and (value >> 6) & 0xFFFF < threshold:
-+            return True
-+    return False
++def unsaturated_at(iteration):
++    """A stop rule that reads bits 21:6 alone at one iteration, as a fault on one source of the level does
++    where it first meets a magnitude below the threshold."""
++    calls = itertools.count()
++    return lambda value: (value >> 6) & 0xFFFF if next(calls) == iteration else model.stop_level(value)
++
++
++def saturated_selections(result, threshold):
++    """The later iterations that select a magnitude of 2^22 or more with bits 21:6 below the threshold, as
++    (iteration, block against the window before it, bits 23:22)."""
++    found = []
++    for iteration in range(1, result.iterations):
++        value = result.magnitudes[iteration]
++        if value >> 22 and (value >> 6) & 0xFFFF < threshold:
++            window = ((result.selected[iteration - 1] - 16) % model.LAGS) >> 5
++            block = {window: "lower", (window + 1) % 8: "upper"}.get(result.selected[iteration] >> 5, "untouched")
++            found.append((iteration, block, value >> 22))
++    return found
++
++
++def saturating_frame(rng, transmitter, settings, wanted, message):
++    """A row of random large words and a frame of four random paths whose estimate satisfies wanted."""
++    attempts = 0
++    while True:
++        attempts += 1
++        check(attempts <= 10 * RETRIES, message)
++        row = [0] * model.ROW_SPAN
++        row[16] = model.pack_row_word(model.ROW_ONE, 0)
++        for address in rng.sample([a for a in range(model.ROW_SPAN) if a != 16], rng.randint(2, 6)):
++            row[address] = model.pack_row_word(rng.randint(-(1 << 22), (1 << 22) - 1), rng.randint(-(1 << 22), (1 << 22) - 1))
++        payload = transmitter.previous
++        frame = transmitter.frame([[(d, random_gain(rng, 300, 900))] for d in random_delays(rng, 4, 40)])
++        result = model.estimate(frame.fields[0], frame.fields[1], row, QUARTER, settings)
++        if wanted(result):
++            return row, frame
++        transmitter.previous = payload
 +
 +
 +def tuned(frame, rx, t, lag, target):
@@ -356,20 +392,10 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    # a saturated magnitude left by an earlier window and selected from an untouched block, from rows of
 +    # random large words, of which only about one in two hundred gives one
 +    settings = model.Settings(threshold=0x0101, cap=24, shift=11)
-+    attempts = 0
-+    while True:
-+        attempts += 1
-+        check(attempts <= 10 * RETRIES, "threshold: no saturated selection from an untouched block")
-+        row = [0] * model.ROW_SPAN
-+        row[16] = model.pack_row_word(model.ROW_ONE, 0)
-+        for address in rng.sample([a for a in range(model.ROW_SPAN) if a != 16], rng.randint(2, 6)):
-+            row[address] = model.pack_row_word(rng.randint(-(1 << 22), (1 << 22) - 1), rng.randint(-(1 << 22), (1 << 22) - 1))
-+        payload = transmitter.previous
-+        frame = transmitter.frame([[(d, random_gain(rng, 300, 900))] for d in random_delays(rng, 4, 40)])
-+        result = model.estimate(frame.fields[0], frame.fields[1], row, QUARTER, settings)
-+        if any(untouched_saturated(r, settings.threshold) for r in result.results):
-+            break
-+        transmitter.previous = payload
++    row, frame = saturating_frame(rng, transmitter, settings,
++                                  lambda result: any(block == "untouched" for r in result.results
++                                                     for _, block, _ in saturated_selections(r, settings.threshold)),
++                                  "threshold: no saturated selection from an untouched block")
 +    case.rows.append(row)
 +    case.settings.append(settings)
 +    case.both(frame)
@@ -377,6 +403,27 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    for name, rule in STOP_RULES:
 +        if rule_words(frame, row, settings, rule) != case.blocks[-1]:
 +            told_apart.add(name)
++
++    # saturated magnitudes with bit 22 alone and with bit 23 alone from the lower touched block, which the
++    # frames above give below the threshold only with both bits set. A threshold of 0x1001 keeps bits 21:6
++    # below it in one of sixteen, and about one frame in sixty gives both
++    settings = model.Settings(threshold=0x1001, cap=24, shift=11)
++    lower = {("lower", 1), ("lower", 2)}
++    row, frame = saturating_frame(rng, transmitter, settings,
++                                  lambda result: lower <= {(block, bits) for r in result.results
++                                                           for _, block, bits in saturated_selections(r, settings.threshold)},
++                                  "threshold: no selection from the lower block saturated on one bit")
++    case.rows.append(row)
++    case.settings.append(settings)
++    case.both(frame)
++    result = case.expect_frame(frame, row, settings, "saturation lower")
++    for bits in (1, 2):
++        changed = False
++        for p, r in enumerate(result.results):
++            iterations = [iteration for iteration, block, value in saturated_selections(r, settings.threshold) if (block, value) == ("lower", bits)]
++            if iterations and rule_words(frame, row, settings, unsaturated_at(iterations[0]), [p]) != case.blocks[-1]:
++                changed = True
++        check(changed, "threshold: no selection from the lower block tells saturation on bit %d alone" % (21 + bits))
 +    missed = [name for name, _ in STOP_RULES if name not in told_apart]
 +    check(not missed, "threshold: no frame tells the stop level from " + ", ".join(missed))
 +    return case

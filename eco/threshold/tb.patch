@@ -52,7 +52,7 @@ diff -ruN a/tb/chest_tb.sv b/tb/chest_tb.sv
        "range": run_frames(4, 1'b0);
 -      "limits": run_limits();
 +      "limits": run_limits(5);
-+      "threshold": run_limits(7);
++      "threshold": run_limits(8);
        "settings": run_settings();
        "capture": run_capture();
        "backpressure": run_backpressure();

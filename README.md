@@ -197,6 +197,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
     make stamps-accept # take the results in build/chest as made from the present sources
     make eco1-function # ECO 1: lock, design, bench, coverage and mutants of level chest-eco1
                        # on the patched copy in build/eco1 (also in make test)
+    make eco1-mutants-select # ECO 1's mutants with seed 133, whose draw holds a mutant of the
+                       # selection's saturated stop level (about 7 minutes, not in make test)
     make eco1-checks-fail # ECO 1's bad inputs (patches without the saturation or bits 7:6, ...)
     make eco1          # ECO 1's netlist edit of build/chest/final.odb (REVISION=B: of B's) into
                        # build/chest-eco1 (build/chest-b-eco1), with its final database and GDS
