@@ -203,13 +203,17 @@ adds run ``threshold`` with these cases:
    * - threshold 0x1001, magnitudes with bit 22 alone or bit 23 alone of bits
        23:22 set and small bits 21:6, selected from the lower touched block
      - go on
+   * - threshold 0x1001, row words of −0.8 ten lags either side of a single
+       path, magnitudes with bit 22 alone or bit 23 alone and small bits 21:6,
+       selected from an untouched block
+     - go on
 
 The mutants of the patched RTL include the selection's new expression. The
 default draw places none there, so ``make eco1-mutants-select`` runs the
 mutants check with seed 133, whose draw over all modules holds
 ``a_magnitude[22]`` stuck at 0 in the saturation condition. That mutant is
-caught only by the last case of the table. A patch that drops the saturation
-or bits 7:6, or saturates on one bit alone, is a bad input of
+caught only by the case from the lower touched block. A patch that drops the
+saturation or bits 7:6, or saturates on one bit alone, is a bad input of
 ``make eco1-checks-fail`` and must fail a bench run. The project's own checks
 (scan shift, reset state, placed design and clock arrival) run unchanged on
 both ECO databases.

@@ -58,13 +58,13 @@ eco1-mutants-select: eco1-copy
 
 # each check of the ECO's function on its bad input: stop levels without the saturation (on every load,
 # or on that from the untouched blocks), without bits 7:6, saturated on one bit alone (on every load, or
-# on that from the lower touched block) or with one bit held on the selections from one source must fail
-# the bench run threshold, and vectors that disagree with the generator or with the released estimates
-# must fail their checks
+# on that from the lower touched block or the untouched blocks) or with one bit held on the selections
+# from one source must fail the bench run threshold, and vectors that disagree with the generator or with
+# the released estimates must fail their checks
 ECO1_CHECKS = $(CHECKS_BUILD)/eco1
 ECO1_BENCH_FAULTS = level_unsaturated level_bits_dropped level_bit23_alone level_bit22_alone \
 	lower_block_bit23_alone lower_block_bit22_alone lower_block_bit6_high upper_block_bit7_low \
-	untouched_bit7_high untouched_unsaturated
+	untouched_bit23_alone untouched_bit22_alone untouched_bit7_high untouched_unsaturated
 
 # $(1) the bad input's name, a patch of the copy's RTL in $(ECO1_CASES)
 define eco1_bench_fault

@@ -217,7 +217,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
            "reset: thresholds give the same estimate")
      case.expect_frame(frames[0], NOMINAL_ROW, first, "f0 cut by core reset")
      case.expect_frame(frames[3], NOMINAL_ROW, second, "f3 after commit")
-@@ -491,12 +497,220 @@
+@@ -491,12 +497,240 @@
      return case
  
  
@@ -424,6 +424,26 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +            if iterations and rule_words(frame, row, settings, unsaturated_at(iterations[0]), [p]) != case.blocks[-1]:
 +                changed = True
 +        check(changed, "threshold: no selection from the lower block tells saturation on bit %d alone" % (21 + bits))
++
++    # bit 22 alone and bit 23 alone from an untouched block. Row words of -0.8 ten lags either side feed each
++    # selection back to its neighbours, so the residuals of a single path grow slowly as real multiples of
++    # its gain, and the order of selection does not depend on the gain until a residual saturates. At
++    # iteration 19 lag 96 (block 3) follows lag 76, whose window holds blocks 1 and 2, and the gains put that
++    # magnitude just above 2^22 on channel 0 and just above 2^23 on channel 2
++    settings = model.Settings(threshold=0x1001, cap=24, shift=11)
++    feedback_row = [0] * model.ROW_SPAN
++    feedback_row[16] = model.pack_row_word(model.ROW_ONE, 0)
++    feedback_row[6] = feedback_row[26] = model.pack_row_word(-model.ROW_ONE * 4 // 5, 0)
++    frame = transmitter.frame([[(106, complex(1100, 0))], [], [(106, complex(1900, 560))], []])
++    case.rows.append(feedback_row)
++    case.settings.append(settings)
++    case.both(frame)
++    result = case.expect_frame(frame, feedback_row, settings, "saturation untouched one bit")
++    for p, bits in ((0, 1), (2, 2)):
++        iterations = [iteration for iteration, block, value in saturated_selections(result.results[p], settings.threshold)
++                      if (block, value) == ("untouched", bits)]
++        check(iterations[:1] == [19] and rule_words(frame, feedback_row, settings, unsaturated_at(19), [p]) != case.blocks[-1],
++              "threshold: no selection from an untouched block tells saturation on bit %d alone" % (21 + bits))
 +    missed = [name for name, _ in STOP_RULES if name not in told_apart]
 +    check(not missed, "threshold: no frame tells the stop level from " + ", ".join(missed))
 +    return case

@@ -14,6 +14,17 @@ diff -ruN a/tb/chest_tb.sv b/tb/chest_tb.sv
    localparam int BINS = 512;
    localparam int HISTORY = 65536;
  
+@@ -103,8 +107,8 @@
+   int packet_start [2][$];
+   int packet_length [2][$];
+   logic [127:0] expected_words [0:8191];
+-  logic [31:0] settings_words [0:7];
+-  logic [45:0] row_words [0:255];
++  logic [31:0] settings_words [0:15];
++  logic [45:0] row_words [0:511];
+   logic [45:0] nominal_row [0:31];
+   logic [31:0] quarter_words [0:255];
+ 
 @@ -119,7 +123,7 @@
      $readmemh({base, "_settings.hex"}, settings_words);
      $readmemh({CASES, "quarter_nominal.hex"}, quarter_words);
@@ -52,7 +63,7 @@ diff -ruN a/tb/chest_tb.sv b/tb/chest_tb.sv
        "range": run_frames(4, 1'b0);
 -      "limits": run_limits();
 +      "limits": run_limits(5);
-+      "threshold": run_limits(8);
++      "threshold": run_limits(9);
        "settings": run_settings();
        "capture": run_capture();
        "backpressure": run_backpressure();
