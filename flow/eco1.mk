@@ -10,7 +10,7 @@ endif
 ECO1_RTL ?= build/eco1/rtl/chest_select.sv
 
 .PHONY: eco1 eco1-equiv eco1-equiv-fail eco1-level eco1-signoff-run eco1-checks eco1-reset-check eco1-views eco1-abstract eco1-abstract-fail
-.PHONY: eco1-constraints eco1-constraints-fail
+.PHONY: eco1-constraints eco1-constraints-fail eco1-guides eco1-guides-fail
 
 # The final stage and the GDS of the ECO build are the released flow's own rules, called on the ECO
 # build with its routed database taken as made; the ECO's rules stand back there, since the
@@ -57,6 +57,32 @@ eco1-equiv-fail: $(ECO1_LAYOUT)/final.odb
 	$(call expect_failure,select_equiv_saturation_dropped,$(PYTHON) checks/select_equiv.py --database $(ECO1_LAYOUT)/final.odb \
 		--edit eco/threshold/cases/select_saturation_dropped.tcl --rtl $(ECO1_RTL) \
 		--build $(CHECKS_BUILD)/select_equiv_saturation_dropped,FAIL the netlist)
+
+# The stage's stops on nets to route without guides, on the released layout: tests/eco1_guides.tcl
+# runs flow/eco1.tcl as it stands, takes the guides of one changed net after the incremental route
+# and ends the session where the detailed route would start, so it takes no router lock. The global
+# router must give the net its guides again; the stage must stop when that route routes nothing,
+# when it changes another net's guides, and when the net loses its guides as the wires are held
+ECO1_GUIDES = $(CHECKS_BUILD)/$(ECO1_NAME)_guides
+ECO1_GUIDES_START = test -f $(ECO1_RELEASED)/final.odb -a -f $(ECO1_RELEASED)/final.spef \
+	|| { echo "eco1 guides: no final.odb and final.spef in $(ECO1_RELEASED)"; exit 1; }
+
+# $(1) the case of tests/eco1_guides.tcl
+eco1_guides = $(ECO1_ENV) CHEST_BUILD=$(abspath $(ECO1_GUIDES))/$(1) CHEST_STAGE=eco1 CHEST_GUIDES_CASE=$(1) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) tests/eco1_guides.tcl
+
+eco1-guides:
+	$(ECO1_GUIDES_START)
+	mkdir -p $(ECO1_GUIDES)/reguided
+	$(call eco1_guides,reguided) > $(ECO1_GUIDES)/reguided.log 2>&1 || { tail -20 $(ECO1_GUIDES)/reguided.log; exit 1; }
+	grep -E '^eco1( guides)?: .*(after the incremental route|the global router)' $(ECO1_GUIDES)/reguided.log
+
+eco1-guides-fail:
+	$(ECO1_GUIDES_START)
+	mkdir -p $(addprefix $(ECO1_GUIDES)/,unguided disturbed dropped)
+	$(call expect_failure,$(ECO1_NAME)_guides_unguided,$(call eco1_guides,unguided),nets still without guides:)
+	$(call expect_failure,$(ECO1_NAME)_guides_disturbed,$(call eco1_guides,disturbed),changed the guides of 1 other nets)
+	$(call expect_failure,$(ECO1_NAME)_guides_dropped,$(call eco1_guides,dropped),nets to route have no guides:)
 
 # The ECO level on its edited layout: sign-off, own checks, proof, views and their read-back, each
 # run whatever the one before gave. It needs the reference netlist of make eco1-synth, which is made

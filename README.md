@@ -211,6 +211,12 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
                        # level's views, byte for byte
     make eco1-abstract-fail # the same on a LEF with a pin moved, a pin on another layer and a
                        # changed clock period, where it must fail
+    make eco1-guides   # ECO 1's edit on the released layout with one changed net's guides taken
+                       # after the incremental route, where the global router must give it
+                       # guides again; the session ends before the detailed route
+    make eco1-guides-fail # the same where that global route routes nothing or changes another
+                       # net's guides, or where the net loses its guides before the detailed
+                       # route, where the edit must stop
     make eco1-constraints # the ECO level's constraints of both modes in build/chest-eco1/constraints,
                        # counting every port from the released views' reference registers
     make eco1-constraints-fail # the same on released views with one reference pin dropped and
