@@ -138,7 +138,7 @@ two nets open that the router had reported clean. If B cannot avoid a
 whole-die route, its ``nets_rerouted`` figure stands in ``signoff/pending``
 with its value and cause.
 
-.. list-table:: Edit of each ECO level, trial on run r21's layouts (not yet on a released layout)
+.. list-table:: Edit of each ECO level, run r23 on the final databases of the same run
    :header-rows: 1
 
    * - Figure
@@ -148,6 +148,9 @@ with its value and cause.
      - 28 (16 OR2x2, 4 BUFx2, 2 INVx1, 3 AOI21x1, 1 AO21x1, 1 NAND2x1,
        1 NOR2x2)
      - 28, the same masters
+   * - pins rewired
+     - 64
+     - 64
    * - cells removed, with the reason for each
      - none
      - none
@@ -157,12 +160,18 @@ with its value and cause.
    * - cells moved
      - none
      - none
-   * - nets rerouted
-     - 151
-     - 180
-   * - time of the ECO stage at 4 threads
-     - 29.5 min, final database and GDS included
-     - 29.4 min for the edit and route
+   * - nets routed by the edit; rerouted, as sign-off counts them
+     - 146; 144
+     - 165; 161
+   * - open nets after the route
+     - 0 of 80,716
+     - 0 of 80,911
+   * - time of the ECO stage at 8 threads, final database, GDS and picture included
+     - 23 min (edit 17.8 min, of it detailed route 8.1 min)
+     - 25 min (edit 20.5 min, of it detailed route 10.1 min)
+
+Both edits route only the nets that they touched, so ``nets_rerouted`` needs
+no entry in ``signoff/pending``.
 
 Tests
 -----
@@ -221,53 +230,61 @@ both ECO databases.
 Sign-off
 --------
 
-Neither ECO level has been built or signed off yet.
+Both ECO levels were built and judged in run r23, one ``make signoff`` of all
+four levels from a clean checkout. ``chest-eco1`` is signed off.
+``chest-b-eco1`` failed its record run on the port budgets of ``shift``: it
+counts them from the reference register of revision B's released stand-alone
+SDC, whose clock arrives 3.9 ps after the register nearest the mean at SS,
+in the released level's own sign-off as well.
 
-.. list-table:: Sign-off of the ECO levels
+.. list-table:: Sign-off of the ECO levels, run r23 (record runs)
    :header-rows: 1
 
    * - Figure
      - ``chest-eco1``
      - ``chest-b-eco1``
    * - verdict
-     - not yet run
-     - not yet run
+     - **SIGNOFF PASS**, record (29 checks) and release (30)
+     - **SIGNOFF FAIL** on ``sdc``, 28 checks passed; release run not started
    * - setup WNS, ``func`` SS / TT / FF
-     - not yet run
-     - not yet run
+     - +6.8 / +204.9 / +275.0 ps
+     - +5.9 / +191.6 / +274.4 ps
    * - setup WNS, ``shift`` SS / TT / FF
-     - not yet run
-     - not yet run
-   * - hold WNS, SS / TT / FF
-     - not yet run
-     - not yet run
-   * - slew
-     - not yet run
-     - not yet run
+     - +761.6 / +834.3 / +877.2 ps
+     - +768.1 / +840.3 / +883.0 ps
+   * - hold WNS, both modes, SS / TT / FF
+     - +17.2 / +14.5 / +8.1 ps
+     - +18.2 / +12.5 / +8.4 ps
+   * - port budgets against the mean clock arrival
+     - met
+     - ``shift`` at SS: input minimum +3.8 ps, output maximum 4,496 ps
+   * - slew, worst at SS (limit 320 ps)
+     - 298.0 ps
+     - 308.9 ps
    * - DRC
-     - not yet run
-     - not yet run
+     - 0 judged (31,955 in the rules that stock blocks break)
+     - 0 judged (30,414)
    * - LVS
-     - not yet run
-     - not yet run
+     - clean, SRAMs as black boxes
+     - clean, SRAMs as black boxes
    * - equivalence with the patched RTL's netlist
-     - not yet run
-     - not yet run
+     - proved (``equiv``), and the SAT proof of the edited cone
+     - proved (``equiv``), and the SAT proof of the edited cone
    * - frozen against the release 1.3 database
-     - not yet run
-     - not yet run
+     - ports, pins, pin order, outline, clock tree and placement unchanged
+     - the same
    * - static IR drop
-     - not yet run
-     - not yet run
+     - 2.34% on VDD
+     - 2.34% on VDD
    * - utilization
-     - not yet run
-     - not yet run
+     - 50.0% (west arm 51.7%, east arm 44.8%)
+     - 53.3% (west arm 54.2%, east arm 50.2%)
    * - own checks
-     - not yet run
-     - not yet run
-   * - hand-off views read back
-     - not yet run
-     - not yet run
+     - all pass
+     - all pass
+   * - hand-off views read back; LEF, pin order and SDC equal to the released
+     - pass; equal
+     - pass; equal
 
 Hand-off
 --------

@@ -32,3 +32,7 @@ r21,362d222,24,revision A in one make signoff of both revisions in a clean check
 r21,362d222,24,revision B in the same make signoff (record run),0.0058,0,0.0084,0,0,80161,17043,53.2,SIGNOFF FAIL on electrical alone: _35554_/A2 at 322.1 ps of slew against 320 ps at SS (the ECO's slew repair missed it in both rounds); release run not started; every own check and views read-back passes (clock arrival: port registers 13.7 ps and SRAMs -16.5 to +13.0 ps at SS); detailed route 53.0 min after A's on the lock; whole-die ECO 1 h 22 min in two rounds with one DRT-1231 restart; whole make signoff 4 h 11 min
 r22,9cf20bc,24,revision A in one make signoff of both revisions in a clean checkout with the default router lock (release 1.3),0.0069,0,0.0081,0,0,79944,17025,50.0,SIGNOFF PASS in record (28 checks) and release (29) runs; every database equal by checksum to run r21's through final.odb; every own check and views read-back passes; detailed route 51.5 min and ECO 33 min with the ECO 1 trials beside it
 r22,9cf20bc,24,revision B in the same make signoff (release 1.3),0.0058,0,0.0084,0,0,80161,17043,53.2,SIGNOFF PASS in record (29 checks) and release (30) runs; the ECO's slew sizing took _35552_ and _37429_ from AO21x1 to AO21x2 (worst slew 308.9 ps at SS against 320); every own check and views read-back passes; detailed route 87.5 min; whole-die ECO 1 h 32 min with one DRT-1231 restart; whole make signoff 5 h 23 min exit 0
+r23,bd41147,24,revision A in one make signoff of all four levels in a clean checkout without the router lock,0.0069,0,0.0081,0,0,79944,17025,50.0,SIGNOFF PASS in record (28 checks) and release (29) runs with r22's figures to the last digit; every own check and views read-back passes; detailed route 52 min beside B's; ECO 25 min
+r23,bd41147,24,revision B in the same make signoff,0.0058,0,0.0084,0,0,80161,17043,53.2,SIGNOFF PASS in record (29 checks) and release (30) runs with r22's figures; every own check and views read-back passes; detailed route 55 min beside A's; whole-die ECO 2 h 9 min with one DRT-1231 restart
+r23,bd41147,24,ECO 1 on revision A (chest-eco1) in the same make signoff,0.0068,0,0.0081,0,0,79972,,50.0,SIGNOFF PASS in record (29 checks) and release (30) runs; 28 cells added and 0 moved/removed/resized; 144 nets rerouted (sign-off); edit 23 min; own checks; SAT proof; views read back; LEF/pins/SDC equal to chest's
+r23,bd41147,24,ECO 1 on revision B (chest-b-eco1) in the same make signoff,0.0059,0,0.0084,0,0,80189,,53.3,SIGNOFF FAIL in record run on sdc alone (28 passed): shift port budgets count from released B's view register 3.9 ps after the mean at SS; release run not started; 28 cells added and 0 moved; 161 nets rerouted; edit 25 min; own checks; SAT proof; views read back; LEF/pins/SDC equal to chest-b's; whole make signoff 4 h 48 min exit 2

@@ -22,12 +22,27 @@ hidden.
 
 ## Status
 
+Release 1.4 adds ECO 1, the finer stop threshold, to both revisions.
+Run r23, one `make signoff` of commit bd41147 in a clean checkout, built all
+four levels (`runs/r23_four_levels.rst`). `chest-eco1` (ECO 1 on A) gave
+**SIGNOFF PASS** in its record run (29 checks) and release run (30), with
+28 cells added, none moved and 144 nets rerouted, and every own check, the
+proof of the edited cone and every read-back of its views passing.
+`chest-b-eco1` (ECO 1 on B) gave **SIGNOFF FAIL** in its record run on one
+check, `sdc`: its port budgets in `shift` count from the reference register
+of released B's stand-alone SDC, which arrives 3.9 ps after the mean clock
+arrival at SS, and its release run did not start. Every other check of it,
+its own checks, its proof and its views passed. The miss stands in
+`signoff/pending`, so release 1.4 is not cut and ECO 1 is signed off on
+revision A only.
+
 Release 1.3 is signed off. Run r22, one `make signoff` of commit 9cf20bc in a
 clean checkout with an empty build folder and the default router lock, gave
 **SIGNOFF PASS** for `chest` (A) in its record run (28 checks) and release run
 (29), and for `chest-b` (B) in its record run (29 checks, the comparison with A
 and the lock check among them) and release run (30), with `signoff/pending` empty and every own check and every
 read-back of the views of both revisions passing (`runs/r22_release.rst`).
+Run r23 repeated both with the same figures.
 
 Release 1.2 (commit 286eb6c) did not repeat its sign-off in a clean checkout:
 in the release check of 1.2, one `make signoff` of commit 91a4617, A's record
@@ -38,48 +53,48 @@ r21's by checksum through the final database), no shape of the block lies in
 the notch, and the ECO sizes the drivers of pins over the slew limit on the
 extracted wires, on which r21's B had failed (`runs/r21_release.rst`).
 
-ECO 1, the finer stop threshold, is not signed off (section Open items).
-
 ## Targets and results
 
-Every figure comes from run r22, one `make signoff` of commit 9cf20bc in a
-clean checkout, and for the sign-off rows from its record runs. Revision A's
-figures equal run r21's, whose databases A's equal by checksum.
+Every figure comes from run r23, one `make signoff` of commit bd41147 in a
+clean checkout that built all four levels (`runs/r23_four_levels.rst`), and
+for the sign-off rows from its record runs. The released levels' figures
+equal those of run r22 (release 1.3).
 
-| Target | Limit | Revision A, run r22 | Revision B, run r22 | Source |
-|---|---|---|---|---|
-| frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | sign-off `bench`, `goals` |
-| frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | sign-off `bench` |
-| pursuit iteration | 80 cycles | 65 | 65 | sign-off `bench`, `goals` |
-| setup, `func` at SS / TT / FF | ≥ 0 | +6.9 / +205.0 / +274.9 ps | +5.8 / +191.8 / +274.9 ps | sign-off `slack` |
-| hold, `func` at SS / TT / FF | ≥ 0 | +17.3 / +14.6 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | sign-off `slack` |
-| setup, `shift` at SS / TT / FF | ≥ 0 | +761.6 / +834.3 / +877.2 ps | +768.1 / +840.3 / +883.0 ps | sign-off `slack` |
-| hold, `shift` at SS / TT / FF | ≥ 0 | +17.3 / +14.6 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | sign-off `slack` |
-| TNS, every mode and corner | 0 | 0 | 0 | sign-off `slack` |
-| clock slew at TT | 60 ps | 41.4 ps | 47.7 ps | sign-off `clocks` |
-| port registers off the mean arrival | 50 ps | 14.7 ps (`clk`, SS) | 13.7 ps (`clk`, SS) | sign-off `clocks` |
-| port registers off the mean, own check | 30 ps | 14.7 ps at SS (`u_rebuild.u_buffer.eq_data[68]`), 10.7 at FF | 13.7 ps at SS (`u_rebuild.u_buffer.eq_data[74]`), 10.4 at FF | `make clock-check` |
-| SRAM clock pins off the register mean | 50 ps | −13.9 to +25.0 ps at SS | −16.5 to +13.0 ps at SS | `make clock-check` |
-| slew, capacitance and fanout at every pin | sign-off `electrical` | met (worst 298.0 ps at SS) | met (worst 308.9 ps at SS) | sign-off `electrical` |
-| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.7%, east arm 44.8%) | 53.2% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
-| die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
-| SLVT share of cells | 25% | 2.7% (2,172 of 79,944) | 3.2% (2,532 of 80,161) | `make layout-check` |
-| placed cells | about 48,000 planned | 79,944 (76,226 synthesized) | 80,161 | sign-off `placement`, `size` |
-| static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV), SRAM currents estimated | 2.34% on VDD (16.4 mV) | sign-off `ir` |
-| power, sustained workload at TT | none | 105.2 mW, leakage 1.77 mW, 83.4 mW of SRAM estimates | 105.5 mW, leakage 1.78 mW, 83.4 mW of SRAM estimates | sign-off `power` |
-| routing | no opens, shorts or router violations | 0 of 80,688 open, 0 shorts, 0 violations; 486,513 µm, 823,097 vias | 0 of 80,883 open, 0 shorts, 0 violations; 514,181 µm, 834,633 vias | sign-off `routing` |
-| shapes in the notch | none, on any layer | none | none | `checks/notch_shapes.py` |
-| DRC | no marker beyond a stock block's | 0 judged (31,887 in the rules that stock blocks break) | 0 judged (30,325) | sign-off `drc` |
-| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
-| equivalence with the synthesized netlist | proved | 7,322 registers and 141 outputs | 7,322 registers and 141 outputs, and logic, ports and pin order as in A (`frozen`) | sign-off `equiv`, `frozen` |
-| lines and branches covered | 90% | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | 93% (28 of 30), 90% (18 of 20) | sign-off `mutants` |
-| own checks: scan shift, reset state, placed design | pass | pass | pass | `make checks` |
+| Target | Limit | A (`chest`) | B (`chest-b`) | A, ECO 1 (`chest-eco1`) | B, ECO 1 (`chest-b-eco1`) | Source |
+|---|---|---|---|---|---|---|
+| sign-off verdict, record and release runs | SIGNOFF PASS | **SIGNOFF PASS** (28, 29 checks) | **SIGNOFF PASS** (29, 30) | **SIGNOFF PASS** (29, 30) | **SIGNOFF FAIL** on `sdc` (28 passed), release run not started | sign-off |
+| frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | 23,413 | 23,413 | sign-off `bench`, `goals` |
+| frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | 23,328 | 23,328 | sign-off `bench` |
+| pursuit iteration | 80 cycles | 65 | 65 | 65 | 65 | sign-off `bench`, `goals` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +6.9 / +205.0 / +274.9 ps | +5.8 / +191.8 / +274.8 ps | +6.8 / +204.9 / +275.0 ps | +5.9 / +191.6 / +274.4 ps | sign-off `slack` |
+| hold, `func` at SS / TT / FF | ≥ 0 | +17.3 / +14.6 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | +17.2 / +14.5 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | sign-off `slack` |
+| setup, `shift` at SS / TT / FF | ≥ 0 | +761.6 / +834.3 / +877.2 ps | +768.1 / +840.3 / +883.0 ps | +761.6 / +834.3 / +877.2 ps | +768.1 / +840.3 / +883.0 ps | sign-off `slack` |
+| hold, `shift` at SS / TT / FF | ≥ 0 | +17.3 / +14.6 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | +17.2 / +14.5 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | sign-off `slack` |
+| TNS, every mode and corner | 0 | 0 | 0 | 0 | 0 | sign-off `slack` |
+| clock slew at TT | 60 ps | 41.4 ps | 47.7 ps | 41.4 ps | 47.7 ps | sign-off `clocks` |
+| port registers off the mean arrival | 50 ps | 14.7 ps (`clk`, SS) | 13.7 ps (`clk`, SS) | 14.7 ps (`clk`, SS) | 13.6 ps (`clk`, SS) | sign-off `clocks` |
+| port budgets against the mean clock arrival, every mode | `shift`: min at most 0, max at least 4,500 ps | met | met | met | **missed** in `shift` at SS: input minimum +3.8 ps (205 inputs), output maximum 4,496 ps (140 outputs) | sign-off `sdc` |
+| port registers off the mean, own check | 30 ps | 14.7 ps at SS, 10.7 at FF | 13.7 ps at SS, 10.4 at FF | 14.7 ps at SS, 10.7 at FF | 13.6 ps at SS, 10.3 at FF | `make clock-check` |
+| SRAM clock pins off the register mean | 50 ps | −13.9 to +25.0 ps at SS | −16.5 to +13.0 ps at SS | −14.0 to +25.0 ps at SS | −16.5 to +13.0 ps at SS | `make clock-check` |
+| slew, capacitance and fanout at every pin | sign-off `electrical` | met (worst 298.0 ps at SS) | met (worst 308.9 ps at SS) | met (worst 298.0 ps at SS) | met (worst 308.9 ps at SS) | sign-off `electrical` |
+| utilization of the L, overall and per arm | A 50% within one point; B at most 56% | 50.0% (west arm 51.7%, east arm 44.8%) | 53.2% (west arm 54.2%, east arm 50.2%) | 50.0% (west arm 51.7%, east arm 44.8%) | 53.3% (west arm 54.2%, east arm 50.2%) | `make layout-check` |
+| die area | A ≤ 41,294 µm², B ≤ 39,212 µm² | 41,293.5 µm² | 39,211.5 µm² | 41,293.5 µm² | 39,211.5 µm² | sign-off `goals`, `placement` |
+| SLVT share of cells | 25% | 2.7% (2,172 of 79,944) | 3.2% (2,532 of 80,161) | 2.7% (2,172 of 79,972) | 3.2% (2,532 of 80,189) | `make layout-check` |
+| placed cells | about 48,000 planned | 79,944 | 80,161 | 79,972 | 80,189 | sign-off `placement`, `size` |
+| static IR drop per rail | 3% (2.5% for the block) | 2.34% on VDD (16.4 mV) | 2.34% on VDD (16.4 mV) | 2.34% on VDD (16.4 mV) | 2.34% on VDD (16.4 mV) | sign-off `ir` |
+| power, sustained workload at TT | none | 105.2 mW, leakage 1.77 mW | 105.5 mW, leakage 1.78 mW | 105.2 mW, leakage 1.77 mW | 105.5 mW, leakage 1.78 mW | sign-off `power` |
+| routing | no opens, shorts or router violations | 0 of 80,688 open, 0 shorts, 0 violations; 486,513 µm, 823,097 vias | 0 of 80,883 open, 0 shorts, 0 violations; 514,181 µm, 834,633 vias | 0 of 80,716 open, 0 shorts, 0 violations; 486,960 µm, 824,080 vias | 0 of 80,911 open, 0 shorts, 0 violations; 515,342 µm, 836,217 vias | sign-off `routing` |
+| shapes in the notch | none, on any layer | none | none | none | none | `checks/notch_shapes.py` |
+| DRC | no marker beyond a stock block's | 0 judged (31,887 in the rules that stock blocks break) | 0 judged (30,325 in the rules that stock blocks break) | 0 judged (31,955 in the rules that stock blocks break) | 0 judged (30,414 in the rules that stock blocks break) | sign-off `drc` |
+| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
+| lines and branches covered | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 control | 93%, 90% | 93%, 90% | 93%, 90% | 93%, 90% | sign-off `mutants` |
+| ECO: cells moved, added; nets rerouted | 0, at most 100; at most 400 | released level | released level | 0, 28; 144 | 0, 28; 161 | sign-off `goals` |
+| own checks: scan shift, reset state, placed design | pass | pass | pass | pass, and the SAT proof of the edited cone (`make eco1-equiv`) | pass, and the SAT proof of the edited cone (`make eco1-equiv`) | `make checks` |
 
-In run r22 the detailed routes took turns on the router lock and took 51.5
-(A) and 87.5 (B) minutes on 8 threads, peaking at 26.0 and 25.7 GB, with the
-ECO 1 trials running beside them at 4 threads (run r21, alone: 36.4 and 53.0
-minutes). The ECO
+In run r23 the detailed routes ran side by side without the router lock and
+took 52 (A) and 55 (B) minutes on 8 threads, while the machine paged to a
+swap file (run r22, on the lock: 51.5 and 87.5 minutes). The ECO
 stage of A routes only the nets that it changes and holds every other wire as
 special wiring, except wires on M1 and M2 over a new or resized cell
 (`runs/eco_nets.rst`). A net that it held in an earlier round gets guides
@@ -88,22 +103,42 @@ around every net that it routed and routes the nets of each marker again, for
 at most three rounds, each in a session of its own. Last, every signal net of
 the result is checked for opens in a session of its own; an open net is
 routed again on global guides, then with the nets beside its open pins, and a
-net still open stops the stage. In runs r21 and r22 A's ECO moved two clock leaves of
+net still open stops the stage. In runs r21, r22 and r23 A's ECO moved two clock leaves of
 pursuit lane 1, repaired setup, slew and hold, and routed 99 nets again with
-two repair rounds, leaving no net open (22 minutes in r21, 33 in r22). Revision B's ECO routes
+two repair rounds, leaving no net open (22 minutes in r21, 33 in r22, 25 in r23). Revision B's ECO routes
 the whole die again (`CHEST_ECO_ROUTE=die`, B's default): in run r15 the
 route of changed nets left two of B's nets open and router markers that its
-repair rounds then could not route in the ECO's own session. In run r22 B's
-ECO took 1 hour 32 minutes in two rounds, each a whole-die route, the first
-with one restart after DRT-1231 (r21: 1 hour 22 minutes). The ECO moves a leaf buffer of the clock,
+repair rounds then could not route in the ECO's own session. In run r23 B's
+ECO took 2 hours 9 minutes in two rounds, each a whole-die route, the first
+with one restart after DRT-1231 (r22: 1 hour 32 minutes, r21: 1 hour 22). The ECO moves a leaf buffer of the clock,
 with the tree builder's dummy loads on its net, to the centre of its
 registers when one of them is over the clock slew limit. After the resizer's
 electrical repair, each pin still over the slew limit on the extracted wires
 gets its driver sized up to the next drive of its own cell and flavour,
 since the resizer's repair missed B's failing pin in both ECO rounds of run
-r21. In run r22 this sized two drivers of B in the first round
+r21. In runs r22 and r23 this sized two drivers of B in the first round
 (`_35552_` and `_37429_`, AO21x1 to AO21x2) and left no pin over the limit.
 `CHEST_ECO_ROUTE=nets` or `die` chooses the route for either revision.
+
+### ECO 1
+
+ECO 1 compares the stop threshold with bits 21:6 of the selected magnitude,
+saturated, instead of bits 23:8 (Coltsfoot-CHEST specification, section Stop
+level). The released RTL and flow scripts are unchanged. The patch of the RTL,
+model, bench and case generator lies in `eco/threshold/` and is applied to a
+copy, and `flow/eco1.tcl` edits each revision's final database
+(Coltsfoot-CHEST change notice for ECO 1). In run r23 the edit of each
+revision added 28 cells beside the selection, rewired 64 pins and moved,
+removed or resized no released cell.
+
+| Revision A, ECO 1 (`chest-eco1`) | Revision B, ECO 1 (`chest-b-eco1`) |
+|---|---|
+| ![ECO 1 on revision A](runs/r23_eco1_a.png) | ![ECO 1 on revision B](runs/r23_eco1_b.png) |
+
+Added cells are filled red and rewired cells framed yellow, each mark 1.5 µm
+wider than its cell (run r23). The edited cells lie in the pursuit's
+selection, east of the die's centre on A and from the centre into the east
+arm on B.
 
 ### Surviving mutants
 
@@ -226,26 +261,26 @@ The release run is `make signoff` in a clean checkout with an empty `build/`.
 A's and B's detailed routes then take turns on the router lock, because each
 takes about 27 GB and side-by-side routes peak at about 50 GB. On a 15-core,
 48 GB machine without swap this took 3 hours 33 minutes in the release check
-of 1.2. On the same kind of machine with a swap file of 32 GB it took 4 hours
-11 minutes in run r21 (exit status 2, after B's failed record run), and
-5 hours 23 minutes in run r22 (release 1.3, two levels, with the ECO 1 trials
-running beside it at 4 threads). With such a swap file, `CHEST_ROUTE_LOCK=none make signoff` runs both
-routes side by side, which took 2 hours 34 minutes in run r18.
+of 1.2 for the two released levels. On the same kind of machine with a swap
+file of 32 GB it took 5 hours 23 minutes in run r22 (release 1.3, two levels,
+with the ECO 1 trials running beside it at 4 threads). With such a swap file,
+`CHEST_ROUTE_LOCK=none make signoff` runs both routes and both ECO 1 edits
+side by side, which took 2 hours 34 minutes in run r18 for two levels and
+4 hours 48 minutes in run r23 for all four.
 
 The same command builds the ECO 1 levels `chest-eco1` and `chest-b-eco1`. The
 patched RTL's netlist, their equivalence reference, is made once beside the
 routes. Each revision's edit starts as soon as that revision's final layout
-stands, on that revision's cores (`CORES_A`, `CORES_B`), and is followed by the
+and views stand, on that revision's cores (`CORES_A`, `CORES_B`), and is followed by the
 ECO level's record and release runs, its own checks, the proof, and its views
 with their read-back (`make eco1-level`). The edit holds the router lock for its
 whole session, because its route and the router's check reached 17.7 GB on
 revision A. Once every level has finished, each ECO level's LEF, pin order and
 SDC are compared with its released level's. A failing step keeps the later ones
-running, and make's exit status is non-zero if any step failed. No four-level
-run has been made yet. From the times of run r21 and the test of the ECO levels
-on its layouts (`runs/eco1_levels.rst`) it should take about 5 hours 20
-minutes with the default lock, since B's ECO level can start only once B's
-layout stands, 3 hours 36 minutes into run r21.
+running, and make's exit status is non-zero if any step failed. B's chain
+decides the time: in run r23 B's final layout stood 3 hours 48 minutes after
+the start, after a whole-die ECO of 2 hours 9 minutes, and B's ECO level
+followed it.
 
 Every target builds revision A in `build/chest`. With `REVISION=B` it builds
 revision B in `build/chest-b` from revision A's netlist, with the pins of
@@ -332,20 +367,22 @@ merged in at the top. The GDS draws the die area as the L, and no shape of the
 block lies in the notch on any layer (`checks/notch_shapes.py`, among the
 read-backs). The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. The views of both revisions of run r22 were written,
-with each SRAM as its abstract in the GDS, and every read-back passed on both:
+section Hand-off views. The views of all four levels of run r23 were written,
+with each SRAM as its abstract in the GDS, and every read-back passed on each:
 the LEF and the Liberty model of each corner in OpenROAD around the small top,
 both netlists against the layout, the GDS's pins and size against the LEF, and
-the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below.
+the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below. Each ECO
+level's LEF, pin order and SDC of both modes equal its released level's byte
+for byte (`make eco1-abstract`).
 
-| Mode, corner | A setup, views / sign-off | A hold, views / sign-off | B setup, views / sign-off | B hold, views / sign-off |
-|---|---|---|---|---|
-| `func`, SS | +6.9 / +6.9 | +17.3 / +17.3 | +5.8 / +5.8 | +18.2 / +18.2 |
-| `func`, FF | +275.0 / +274.9 | +8.1 / +8.1 | +274.4 / +274.8 | +8.4 / +8.4 |
-| `shift`, SS | +761.6 / +761.6 | +22.9 / +17.3 | +768.1 / +768.1 | +18.2 / +18.2 |
-| `shift`, FF | +877.2 / +877.2 | +8.3 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 |
+| Mode, corner | A setup, views / sign-off | A hold | B setup, views / sign-off | B hold | A ECO 1 setup, views / sign-off | A ECO 1 hold | B ECO 1 setup, views / sign-off | B ECO 1 hold |
+|---|---|---|---|---|---|---|---|---|
+| `func`, SS | +6.9 / +6.9 | +17.3 / +17.3 | +5.8 / +5.8 | +18.2 / +18.2 | +6.8 / +6.8 | +17.2 / +17.2 | +5.9 / +5.9 | +18.2 / +18.2 |
+| `func`, FF | +275.0 / +274.9 | +8.1 / +8.1 | +274.4 / +274.8 | +8.4 / +8.4 | +275.0 / +275.0 | +8.1 / +8.1 | +274.4 / +274.4 | +8.4 / +8.4 |
+| `shift`, SS | +761.6 / +761.6 | +22.9 / +17.3 | +768.1 / +768.1 | +18.2 / +18.2 | +761.6 / +761.6 | +22.9 / +17.2 | +768.1 / +768.1 | +18.2 / +18.2 |
+| `shift`, FF | +877.2 / +877.2 | +8.3 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 | +877.2 / +877.2 | +8.3 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 |
 
-Times are in ps, from OpenSTA on the views of run r22 against its sign-off
+Times are in ps, from OpenSTA on the views of run r23 against its sign-off
 record runs.
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
@@ -367,6 +404,10 @@ corner itself.
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Releases
+
+Release 1.4, with the ECO 1 levels, is not cut: run r23 signed off `chest`,
+`chest-b` and `chest-eco1` from commit bd41147, and `chest-b-eco1` failed its
+record run on `sdc` (section Status).
 
 Release 1.3 is commit 9cf20bc. Run r22 built both revisions from it in one
 `make signoff`, in a fresh clone with an empty build folder and the default
@@ -401,31 +442,25 @@ ps on B against the check's 30 ps).
 
 ## Open items
 
-- ECO 1 (finer stop threshold, release 1.4) is under way. Its patch, its own
-  bench run `threshold`, the released runs at four times their thresholds and
-  the levels `chest-eco1` and `chest-b-eco1` are in `eco/threshold/` and
-  `signoff/`, and `make eco1-function` runs in CI. The netlist edit
-  (`flow/eco1.tcl`, `make eco1`) ran on run r21's layouts of both revisions,
-  and its proof (`make eco1-equiv`) on A's (`runs/eco1_trial.rst`). On A sign-off's
-  placement and routing checks passed; on B its routing check failed on two
-  corner-spacing markers on M2, against patches of held wires that the router
-  had not been given. The edit now holds those patches and gives guides to
-  changed nets that the incremental global route left without them; a second
-  trial passed sign-off's routing check on both revisions and the proof on B
-  (`runs/eco1_trial.rst`). `make signoff` builds and signs off the ECO
-  levels beside the released ones. Its chain ran at 4 threads on copies of run
-  r21's layouts (`runs/eco1_levels.rst`): `chest-eco1` gave **SIGNOFF PASS**
-  in its record and release runs, with every own check, the proof and every
-  read-back of its views passing, but its SDC differed from the released one in
-  the reference register of `clk`, so `make eco1-abstract` failed on A. The ECO
-  levels now time and hand off their ports from the released views' reference
-  registers (`make eco1-constraints`). On copies of the same A builds
-  `make eco1-abstract` then passed and so did sign-off's timing group
-  (`runs/eco1_constraints.rst`), while the ECO level's other checks were not
-  run again. No four-level run has been made, the ECO levels are not signed
-  off, and the edit has not run on release 1.3's layouts.
+- `chest-b-eco1` misses sign-off's port budget check in `shift` (run r23,
+  `runs/r23_four_levels.rst`, row in `signoff/pending`). Its constraints count
+  from the reference registers of released B's stand-alone SDC, so that its
+  hand-off SDC equals the released one, and that view's register for `clk` in
+  `shift` (`u_correlator.bank_quadrature[2][20]`) arrives 3.9 ps after the
+  register that the sign-off takes as nearest the mean at SS, in `chest-b`'s
+  own sign-off as well. The view writer (`flow/views.tcl`) chooses it in one
+  session with every corner loaded and the flow's single extraction. The same
+  offset therefore lies in release 1.3's stand-alone shift SDC of B, which
+  counts B's shift budgets 3.9 ps late. The fix is a view writer that chooses
+  each reference register as the sign-off does, then B's views and B's ECO
+  level again; release 1.4 waits for it.
+- The ECO 1 edit routes clock leaf wires again where they lie on M1 or M2
+  over a new cell (four leaves on each revision in r23). The frozen clock
+  tree check passes, since no clock cell moves, and sign-off's clock slew and
+  port-register figures moved by at most 0.1 ps; the arrivals at the leaves'
+  own registers were not compared one by one.
 - The new repair of open nets after the ECO's route (a second route on global
-  guides, then with the neighbours released) did not act in runs r21 and r22: no net
+  guides, then with the neighbours released) did not act in runs r21, r22 and r23: no net
   was open after either revision's ECO. It was run on a copy of the
   databases of run r17 and on the small example design only.
 - The ECO's route of changed nets (A's default) left two open nets on B in
@@ -437,12 +472,12 @@ ps on B against the check's 30 ps).
   repair round (`runs/eco_nets.rst`).
 - The repair at global route falls back on placement's wire estimate when the
   resizer cannot build a net's tree from the global routes (RSZ-0074). In run
-  r21 it acted in B's first round (setup repair) and third round (electrical
+  runs r21 to r23 it acted in B's first round (setup repair) and third round (electrical
   repair), and B's rounds ended at −92.4, −6.6 and +5.0 ps of setup; the cause
   of the unreached pins in the incremental global route is not known.
 - The whole-die ECO route of B stopped on DRT-1231 (a pin without an access
-  point, on a net the ECO had not touched) in runs r16, r16b and r21, not in
-  r18; the stage destroys that net's wires and routes again, which cost about
+  point, on a net the ECO had not touched) in runs r16, r16b, r21, r22 and
+  r23, not in r18; the stage destroys that net's wires and routes again, which cost about
   20 minutes each time. The cause is not known.
 - Revision B's global route stopped with signal 11 in run r14 (not in r15, r16
   or r18); the flow then runs the stage again with later rounds by sizing
