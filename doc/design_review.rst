@@ -54,7 +54,7 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
        cycles, because a stretched iteration would break the 80-cycle limit,
        while a longer pass costs only the correlator side, which has room at
        24 lanes and above. As built, the pursuit and rebuild side at the cap
-       is 23,295 cycles, and at 24 lanes the correlator side of about 23,300
+       is 23,303 cycles, and at 24 lanes the correlator side of about 23,300
        sets the interval.
      - bench run ``cap``: the iteration cap on every channel of every frame,
        ``frame_cycles`` under 25,000 and ``iteration_cycles`` at most 80
@@ -121,8 +121,8 @@ commit 032c60f the bench runs caught 27 of 30 mutants of the RTL (90%) and 17 of
        20,480 cycles and the worst interval to about 28,700, and the streams
        fell behind every frame.
      - serious
-     - The specification gives the stall margin (1,705 cycles with every
-       channel at the cap, 6,385 typical, as built), and beyond it fields
+     - The specification gives the stall margin (1,697 cycles with every
+       channel at the cap, 6,377 typical, as built), and beyond it fields
        wait between packets, never split. Output buffer of four bins.
      - bench run ``backpressure``: ``eq_ready`` high 8 cycles in 32 costs
        nothing, and 1 cycle in 40 stretches the interval to at least 20,480

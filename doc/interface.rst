@@ -225,9 +225,10 @@ of the converted value go to ``THRESHOLD_LO`` and bits 15:8 to
 ``T = 64`` the bytes are 0x00 and 0x01. The Coltsfoot-CHEST specification
 derives the conversion in section Stop level.
 
-The row table holds ``R(δ)`` for ``δ = −16`` to 15 at address ``δ + 16``. I
-is in bits 22:0 and Q in bits 45:23, both 23-bit two's complement, with
-``2^21`` standing for 1.0. For the chip sequences alone, with no filters,
+The row table holds ``R(δ)`` for ``δ = −16`` to 15 at address ``δ + 16``. A
+row-table write at address 32 to 255 writes the word at address bits 4:0. I is
+in bits 22:0 and Q in bits 45:23, both 23-bit two's complement, with ``2^21``
+standing for 1.0. For the chip sequences alone, with no filters,
 ``R(0) = 2^21``, ``R(±1) = 2^20`` and all other entries are 0. The user loads
 the row that matches the front end's filters.
 
@@ -265,8 +266,9 @@ Each slot adds ``yI = xI·c + xQ·s`` and ``yQ = xQ·c − xI·s``. The bin valu
 ``(sum + 2^14) >>> 15`` for I and for Q, which fits in 16 bits.
 
 The quarter table holds ``C`` in bits 15:0 and ``S`` in bits 31:16, unsigned,
-with ``2^15`` standing for 1.0. For the nominal table,
-``C[a] = round(32768·cos(2πa/1024))`` and ``S[a] = round(32768·sin(2πa/1024))``.
+with ``2^15`` standing for 1.0. ``C`` and ``S`` are at most 0x8000 (1.0). For
+the nominal table, ``C[a] = round(32768·cos(2πa/1024))`` and
+``S[a] = round(32768·sin(2πa/1024))``.
 
 The bins of an estimate leave in the order ``k = −256, −255, …, 255``, one bin a
 transfer, with ``eq_last`` on bin 255. An estimate cut by a core reset ends
@@ -396,8 +398,9 @@ arrives.
 Registers
 ~~~~~~~~~
 
-All registers are in the ``ring_clk`` domain. Unlisted addresses read 0 and
-ignore writes.
+All registers are in the ``ring_clk`` domain. Unlisted addresses and bits that
+a register does not define read 0 and ignore writes. The write-only registers
+``COMMIT`` and ``TABLE_WRITE`` read 0.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +498,8 @@ ignore writes.
      - ``FRAMES``
      - RO
      - 0x00
-     - estimates completed, modulo 256
+     - estimates completed, modulo 256, counted at the transfer of each
+       estimate's last bin (the one with ``eq_last``)
    * - 0x16
      - ``ITERATION_MAX``
      - RO
@@ -510,13 +514,14 @@ ignore writes.
 A table write goes to all four row tables or to both quarter tables. It is
 accepted only while ``STATUS`` shows the core disabled, idle and out of reset,
 and no commit or table write is busy. Otherwise it is dropped and sets its
-``ERROR`` bit. A commit is accepted only while ``STATUS`` shows the core out
-of reset (bit 2) and no commit is busy. A commit written while ``STATUS`` bit 2
-is low is dropped, starts no transfer and sets ``ERROR`` bit 3. One written
-while a commit is busy is dropped and sets ``ERROR`` bit 1. Both bits are set
-when both hold. Every crossing completes in under 10 ring cycles, so a
-controller that writes the data bytes of each table word never meets a busy
-refusal.
+``ERROR`` bit. One refused for both reasons, such as with the core enabled and
+a commit busy, sets bits 0 and 2 (``ERROR`` reads 0x05). A commit is accepted
+only while ``STATUS`` shows the core out of reset (bit 2) and no commit is
+busy. A commit written while ``STATUS`` bit 2 is low is dropped, starts no
+transfer and sets ``ERROR`` bit 3. One written while a commit is busy is
+dropped and sets ``ERROR`` bit 1. Both bits are set when both hold. Every
+crossing completes in under 10 ring cycles, so a controller that writes the
+data bytes of each table word never meets a busy refusal.
 
 ``RX0_DROPS`` to ``ITERATION_MAX`` are counted in the core since its last reset
 and copied into the ring domain continuously. They reach the registers

@@ -815,12 +815,13 @@ is:
      -
 
 A channel starts with its scan and ends with the write-out of its taps, so at
-``n`` iterations it takes 128 + 18 + 65n + 16 + 3 cycles, the last 3 for the
-stop decision and the start of the next channel. The rebuild takes 16,397
-cycles to its last bin. The next frame's pursuit starts as soon as the last bin
-pair is in the output buffer, a cycle before the last bin leaves, and the
-rebuild starts a cycle before a fifth channel would, so the hand-overs overlap
-by 2 cycles.
+``n`` iterations it takes 128 + 18 + 65n + 18 + 3 cycles. After the stop
+decision the 16 tap slots are written and ``done`` follows through two
+registers, 18 cycles in all, and the next channel's scan starts 3 cycles after
+``done``. The rebuild takes 16,397 cycles to its last bin. The next frame's
+pursuit starts as soon as the last bin pair is in the output buffer, a cycle
+before the last bin leaves, and the rebuild starts a cycle before a fifth
+channel would, so the hand-overs overlap by 2 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -837,18 +838,18 @@ by 2 cycles.
    * - iterations of 65 cycles
      - 390
      - 1,560
-   * - tap write-out
-     - 16
-     - 16
-   * - stop and start of the next channel
+   * - tap write-out and done
+     - 18
+     - 18
+   * - done to the next channel's scan
      - 3
      - 3
    * - channel
-     - 555
-     - 1,725
+     - 557
+     - 1,727
    * - four channels
-     - 2,220
-     - 6,900
+     - 2,228
+     - 6,908
    * - rebuild, start to last bin
      - 16,397
      - 16,397
@@ -856,8 +857,8 @@ by 2 cycles.
      - −2
      - −2
    * - pursuit and rebuild side
-     - 18,615
-     - 23,295
+     - 18,623
+     - 23,303
 
 Both cases stay under the correlator side at 24 lanes, so the interval is about
 23,300 cycles in either, as the bench runs above show. At 32 and 48 lanes this
@@ -883,11 +884,11 @@ at every lane count.
      - Pursuit and rebuild side
      - Margin for stall cycles
    * - typical, 6 iterations a channel
-     - 18,615
-     - 25,000 − 18,615 = 6,385
+     - 18,623
+     - 25,000 − 18,623 = 6,377
    * - cap, 24 iterations on every channel
-     - 23,295
-     - 25,000 − 23,295 = 1,705
+     - 23,303
+     - 25,000 − 23,303 = 1,697
 
 At 24 lanes the stalls lengthen the interval only once they bring this side
 past the correlator side. Beyond the margin the interval grows past 25,000
