@@ -3,7 +3,7 @@ set -euo pipefail
 
 released=
 views=
-files=(chest.lef chest_pins.txt chest_func.sdc chest_shift.sdc)
+files=(chest.lef chest_pins.txt chest_{func,shift}_{ss,tt,ff}.sdc)
 
 fail() {
   echo "abstract equal: $1" >&2

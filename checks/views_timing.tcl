@@ -7,8 +7,9 @@ set mode $::env(CHEST_VIEW_MODE)
 set sdc $::env(CHEST_VIEW_SDC)
 set tag [string toupper $corner]
 
-# the views' slack must be within 2% of the 1000 ps core period of sign-off's (ps)
-set tolerance 20
+# The views time the signed-off netlist under sign-off's own constraints, and only the flow's single
+# extraction differs from sign-off's, so both worst slacks must agree with sign-off's to 1 ps.
+set tolerance 1
 
 # sign-off's figures, in ns
 set file [open $::env(CHEST_SIGNOFF_REPORT)]

@@ -108,25 +108,30 @@ eco1-level: eco1
 ECO1_CONSTRAINTS = $(ECO1_LAYOUT)/constraints
 ECO1_REFERENCES = tclsh eco/threshold/released_references.tcl
 
-$(ECO1_CONSTRAINTS)/chest_%.sdc: constraints/chest_%.sdc $(ECO1_RELEASED)/views/chest_%.sdc eco/threshold/released_references.tcl
-	$(ECO1_REFERENCES) --constraints $< --view $(word 2,$^) --output $@
+ECO1_CORNERS = ss tt ff
+
+$(ECO1_CONSTRAINTS)/chest_%.sdc: constraints/chest_%.sdc $(foreach corner,$(ECO1_CORNERS),$(ECO1_RELEASED)/views/chest_%_$(corner).sdc) \
+		eco/threshold/released_references.tcl
+	$(ECO1_REFERENCES) --constraints $< $(foreach corner,$(ECO1_CORNERS),--view $(corner)=$(ECO1_RELEASED)/views/chest_$*_$(corner).sdc) \
+		--output $@
 
 eco1-constraints: $(ECO1_CONSTRAINTS)/chest_func.sdc $(ECO1_CONSTRAINTS)/chest_shift.sdc
 
-# the same on released views with the reference pin taken off one delay of clk, and with every
-# delay of ring_clk removed
+# the same with the released view at SS spoilt: the reference pin taken off one delay of clk, and
+# every delay of ring_clk removed
 ECO1_CONSTRAINTS_BAD = $(ECO1_LAYOUT_CHECKS)/constraints
 
 # $(1) the bad input's name, a sed script of eco/threshold/cases, $(2) what must be printed
 define eco1_constraints_fault
 	mkdir -p $(ECO1_CONSTRAINTS_BAD)
-	sed -f eco/threshold/cases/references_$(1).sed $(ECO1_RELEASED)/views/chest_func.sdc > $(ECO1_CONSTRAINTS_BAD)/view_$(1).sdc
+	sed -f eco/threshold/cases/references_$(1).sed $(ECO1_RELEASED)/views/chest_func_ss.sdc > $(ECO1_CONSTRAINTS_BAD)/view_$(1).sdc
 	$(call expect_failure,$(ECO1_NAME)_references_$(1),$(ECO1_REFERENCES) --constraints constraints/chest_func.sdc \
-		--view $(ECO1_CONSTRAINTS_BAD)/view_$(1).sdc --output $(ECO1_CONSTRAINTS_BAD)/chest_func_$(1).sdc,$(2))
+		--view ss=$(ECO1_CONSTRAINTS_BAD)/view_$(1).sdc --view tt=$(ECO1_RELEASED)/views/chest_func_tt.sdc \
+		--view ff=$(ECO1_RELEASED)/views/chest_func_ff.sdc --output $(ECO1_CONSTRAINTS_BAD)/chest_func_$(1).sdc,$(2))
 
 endef
 
-eco1-constraints-fail: $(ECO1_RELEASED)/views/chest_func.sdc
+eco1-constraints-fail: $(foreach corner,$(ECO1_CORNERS),$(ECO1_RELEASED)/views/chest_func_$(corner).sdc)
 	$(call eco1_constraints_fault,one_dropped,counts the delays of clk from 2 references)
 	$(call eco1_constraints_fault,ring_dropped,gives no reference register for ring_clk)
 
@@ -167,7 +172,8 @@ ECO1_ABSTRACT_BAD = $(ECO1_LAYOUT_CHECKS)/abstract
 define eco1_abstract_fault
 	rm -rf $(ECO1_ABSTRACT_BAD)/$(1)
 	mkdir -p $(ECO1_ABSTRACT_BAD)/$(1)
-	cp $(addprefix $(ECO1_LAYOUT)/views/,chest.lef chest_pins.txt chest_func.sdc chest_shift.sdc) $(ECO1_ABSTRACT_BAD)/$(1)/
+	cp $(addprefix $(ECO1_LAYOUT)/views/,chest.lef chest_pins.txt $(foreach mode,func shift,$(foreach corner,$(ECO1_CORNERS),\
+		chest_$(mode)_$(corner).sdc))) $(ECO1_ABSTRACT_BAD)/$(1)/
 	sed -f $(3) $(ECO1_LAYOUT)/views/$(2) > $(ECO1_ABSTRACT_BAD)/$(1)/$(2)
 	$(call expect_failure,$(ECO1_NAME)_$(1),checks/abstract_equal.sh --released $(ECO1_RELEASED)/views \
 		--views $(ECO1_ABSTRACT_BAD)/$(1),$(4))
@@ -177,11 +183,11 @@ endef
 eco1-abstract-fail:
 	$(call eco1_abstract_fault,lef_pin_moved,chest.lef,tests/cases/views_pin_moved.sed,FAIL chest.lef differs from the released view from line)
 	$(call eco1_abstract_fault,pin_layer,chest_pins.txt,eco/threshold/cases/abstract_pin_layer.sed,FAIL chest_pins.txt differs from the released view from line 5:)
-	$(call eco1_abstract_fault,period,chest_func.sdc,tests/cases/views_period.sed,FAIL chest_func.sdc differs from the released view from line)
+	$(call eco1_abstract_fault,period,chest_func_ss.sdc,tests/cases/views_period.sed,FAIL chest_func_ss.sdc differs from the released view from line)
 else
 # The ECO build's views read the ECO level's own constraints (above) and are written again when
 # they change. Only the views: that folder holds no flow constraints, which the stages read.
 $(CHEST_VIEW_FILES): CHEST_ENV += CHEST_CONSTRAINTS=$(abspath $(BUILD))/constraints
-$(CHEST_VIEWS)/chest_func.sdc: $(BUILD)/constraints/chest_func.sdc
-$(CHEST_VIEWS)/chest_shift.sdc: $(BUILD)/constraints/chest_shift.sdc
+$(foreach corner,$(CHEST_VIEW_CORNERS),$(CHEST_VIEWS)/chest_func_$(corner).sdc): $(BUILD)/constraints/chest_func.sdc
+$(foreach corner,$(CHEST_VIEW_CORNERS),$(CHEST_VIEWS)/chest_shift_$(corner).sdc): $(BUILD)/constraints/chest_shift.sdc
 endif

@@ -4,7 +4,7 @@ CHEST_VIEW_CORNERS = ss tt ff
 CHEST_VIEW_MODES = func shift
 CHEST_VIEW_LAYOUT = $(addprefix $(CHEST_VIEWS)/,chest.lef chest.v chest_physical.v)
 CHEST_VIEW_FILES = $(CHEST_VIEW_LAYOUT) $(addprefix $(CHEST_VIEWS)/,chest.gds chest.spef chest_pins.txt) \
-	$(foreach mode,$(CHEST_VIEW_MODES),$(CHEST_VIEWS)/chest_$(mode).sdc) \
+	$(foreach mode,$(CHEST_VIEW_MODES),$(foreach corner,$(CHEST_VIEW_CORNERS),$(CHEST_VIEWS)/chest_$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(CHEST_VIEW_CORNERS),$(CHEST_VIEWS)/chest_$(corner).lib)
 CHEST_VIEW_SDC = $(CHEST_FLOW)/../constraints
 CHEST_VIEW_GOAL := $(.DEFAULT_GOAL)
@@ -42,12 +42,15 @@ $(CHEST_VIEWS)/chest_pins.txt: $(BUILD)/final.odb $(CHEST_FLOW)/write_pins.tcl
 	$(CHEST_ENV) CHEST_DATABASE=final CHEST_PINS=$(abspath $@) $(OPENROAD) -exit -no_init -no_splash $(CHEST_FLOW)/write_pins.tcl \
 		> $(BUILD)/logs/views_pins.log 2>&1 || { tail -20 $(BUILD)/logs/views_pins.log; exit 1; }
 
-# stand-alone constraints of each mode
-$(CHEST_VIEWS)/chest_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(CHEST_FLOW)/views.tcl $(CHEST_VIEW_SDC)/chest_%.sdc
-	$(call chest_view,$*)
+# stand-alone constraints of each mode at each corner
+define chest_view_sdc
+$(CHEST_VIEWS)/chest_$(1)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(CHEST_FLOW)/views.tcl $(CHEST_VIEW_SDC)/chest_$(1).sdc
+	$$(call chest_view,$(1)_$$*)
+endef
+$(foreach mode,$(CHEST_VIEW_MODES),$(eval $(call chest_view_sdc,$(mode))))
 
 # a timing model for each corner, each in its own session, its supplies made pg_pins
-$(CHEST_VIEWS)/chest_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(CHEST_FLOW)/views.tcl $(CHEST_VIEWS)/chest_func.sdc \
+$(CHEST_VIEWS)/chest_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(CHEST_FLOW)/views.tcl $(CHEST_VIEWS)/chest_func_%.sdc \
 		$(CHEST_FLOW)/liberty_supplies.tcl
 	$(call chest_view,$*)
 	tclsh $(CHEST_FLOW)/liberty_supplies.tcl $(BUILD)/views_raw/chest_$*.lib $@
@@ -85,17 +88,19 @@ chest_view_timing = $(call chest_view_check,timing_$(2)_$(1)$(4),$(CHEST_VIEW_CH
 
 views-check: views
 	mkdir -p $(CHEST_VIEW_CHECKS)
-	tclsh checks/views_sdc.tcl $(foreach mode,$(CHEST_VIEW_MODES),$(CHEST_VIEWS)/chest_$(mode).sdc)
+	tclsh checks/views_sdc.tcl $(foreach mode,$(CHEST_VIEW_MODES),$(foreach corner,$(CHEST_VIEW_CORNERS),$(CHEST_VIEWS)/chest_$(mode)_$(corner).sdc))
 	$(call chest_view_abstract,ss,abstract_ss)
 	$(call chest_view_abstract,tt,abstract_tt)
 	$(call chest_view_abstract,ff,abstract_ff)
 	$(call chest_view_netlist,netlist)
 	$(call chest_view_layout,layout)
 	$(call chest_view_notch,notch)
-	$(call chest_view_timing,ss,func,$(CHEST_VIEWS)/chest_func.sdc)
-	$(call chest_view_timing,ff,func,$(CHEST_VIEWS)/chest_func.sdc)
-	$(call chest_view_timing,ss,shift,$(CHEST_VIEWS)/chest_shift.sdc)
-	$(call chest_view_timing,ff,shift,$(CHEST_VIEWS)/chest_shift.sdc)
+	$(call chest_view_timing,ss,func,$(CHEST_VIEWS)/chest_func_ss.sdc)
+	$(call chest_view_timing,tt,func,$(CHEST_VIEWS)/chest_func_tt.sdc)
+	$(call chest_view_timing,ff,func,$(CHEST_VIEWS)/chest_func_ff.sdc)
+	$(call chest_view_timing,ss,shift,$(CHEST_VIEWS)/chest_shift_ss.sdc)
+	$(call chest_view_timing,tt,shift,$(CHEST_VIEWS)/chest_shift_tt.sdc)
+	$(call chest_view_timing,ff,shift,$(CHEST_VIEWS)/chest_shift_ff.sdc)
 
 # each read-back on a bad input, where it must fail
 CHEST_VIEW_BAD = $(CHEST_VIEW_CHECKS)/bad
@@ -113,8 +118,10 @@ views-check-fail: views
 	! $(call chest_view_layout,layout_bad_gds,--gds $(BUILD)/final.gds)
 	$(KLAYOUT_PYTHON) tests/cases/notch_shape_added.py --gds $(CHEST_VIEWS)/chest.gds --output $(CHEST_VIEW_BAD)/chest.gds
 	! $(call chest_view_notch,notch_bad,--gds $(CHEST_VIEW_BAD)/chest.gds)
-	sed -f tests/cases/views_period.sed $(CHEST_VIEWS)/chest_func.sdc > $(CHEST_VIEW_BAD)/chest_func.sdc
-	! $(call chest_view_timing,ss,func,$(CHEST_VIEW_BAD)/chest_func.sdc,_bad)
+	sed -f tests/cases/views_period.sed $(CHEST_VIEWS)/chest_func_ss.sdc > $(CHEST_VIEW_BAD)/chest_func_ss.sdc
+	! $(call chest_view_timing,ss,func,$(CHEST_VIEW_BAD)/chest_func_ss.sdc,_bad)
+	sed -f tests/cases/views_hold.sed $(CHEST_VIEWS)/chest_shift_ss.sdc > $(CHEST_VIEW_BAD)/chest_shift_ss.sdc
+	! $(call chest_view_timing,ss,shift,$(CHEST_VIEW_BAD)/chest_shift_ss.sdc,_bad)
 
 # make's default goal stays what it was
 .DEFAULT_GOAL := $(CHEST_VIEW_GOAL)

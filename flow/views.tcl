@@ -6,8 +6,8 @@ set_thread_count $::env(NUM_CORES)
 set views $build/views
 file mkdir $views
 
-if {$view ni {layout func shift ss tt ff}} {
-  error "CHEST_VIEW: $view is none of layout func shift ss tt ff"
+if {$view ni {layout ss tt ff} && ![regexp {^(func|shift)_(ss|tt|ff)$} $view]} {
+  error "CHEST_VIEW: $view is none of layout, ss, tt, ff and MODE_CORNER of func or shift at ss, tt or ff"
 }
 read_db $build/final.odb
 set block [ord::get_db_block]
@@ -153,33 +153,27 @@ if {$view eq "layout"} {
   exit
 }
 
-# stand-alone constraints of one mode, written by OpenSTA from the mode's file on the routed tree.
-# Every corner is loaded, so that each port's reference register is the one nearest the mean
-# arrival at all of them.
-if {$view in {func shift}} {
-  define_corners ss tt ff
-  foreach corner {ss tt ff} {
-    read_corner $corner
-  }
-  foreach corner {ss tt ff} {
-    read_spef -corner $corner $build/final.spef
-  }
+# stand-alone constraints of one mode at one corner, written by OpenSTA from the mode's file on the
+# routed tree, with that corner alone loaded as in sign-off's session of the mode and corner. Each
+# port's reference register is then the one nearest the mean arrival at this corner, as sign-off's.
+if {[regexp {^(func|shift)_(ss|tt|ff)$} $view -> mode corner]} {
+  define_corners $corner
+  read_corner $corner
+  read_spef -corner $corner $build/final.spef
   set ::clock_tree_built 1
-  read_constraints $constraints/chest_$view.sdc
+
+  # the ECO levels' constraints take the released register of the corner that sign-off names here
+  set ::env(SIGNOFF_CORNER) [string toupper $corner]
+  read_constraints $constraints/chest_$mode.sdc
   set written $build/views_raw/chest_$view.sdc
   file mkdir [file dirname $written]
   write_sdc -no_timestamp $written
 
-  # units stated, repeated derates dropped (one for each corner's copy of a macro library)
+  # units stated
   set lines [list \
-    "# mode $view of chest, written by flow/views.tcl (write_sdc) from constraints/chest_$view.sdc" \
-    "# on the routed database; times in ps, capacitances in fF"]
-  set seen {}
+    "# mode $mode of chest at [string toupper $corner], written by flow/views.tcl (write_sdc) from" \
+    "# constraints/chest_$mode.sdc on the routed database; times in ps, capacitances in fF"]
   foreach line [split [string trimright [read_text $written] "\n"] "\n"] {
-    if {[string match set_timing_derate* $line]} {
-      if {[dict exists $seen $line]} continue
-      dict set seen $line 1
-    }
     lappend lines $line
     if {$line eq "current_design chest"} {
       lappend lines "set_units -time ps -capacitance fF"
@@ -223,7 +217,7 @@ read_spef -corner $view $build/final.spef
 set port_slew 20
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {}
-set failed [catch {read_constraints $views/chest_func.sdc} message]
+set failed [catch {read_constraints $views/chest_func_$view.sdc} message]
 rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 if {$failed} {
