@@ -298,7 +298,7 @@ Constraints of the ECO levels
 -----------------------------
 
 The released constraints count every port budget from the register whose
-clock arrival lies nearest the mean at every corner (``at_mean_arrival``).
+clock arrival lies nearest the mean at the corner (``at_mean_arrival``).
 The edit's cells and wires move that mean by a fraction of a picosecond, which
 is enough to change the choice. On revision A's layout of run r21 it moved
 from ``u_pursuit.u_select.block_magnitude[5][2]`` to ``[4][2]`` in ``func``
@@ -312,12 +312,14 @@ place.
 ``make eco1-constraints`` writes them into the ECO build's ``constraints/``
 with ``eco/threshold/released_references.tcl``. Each is the released
 constraints file of its mode, in which every ``at_mean_arrival`` is replaced
-by the ``-reference_pin`` that the released level's stand-alone SDC gives for
-that clock, and which propagates every clock on the built tree, as
-``at_mean_arrival`` does. The script stops when a clock of the released view
-has more than one reference, or none, and when a clock that the constraints
-ask for has no reference in the view. ``make eco1-constraints-fail`` runs it on
-two spoiled copies of the released view, where it must fail:
+by the ``-reference_pin`` that the released level's stand-alone SDC of the
+session's corner gives for that clock, and which propagates every clock on the
+built tree, as ``at_mean_arrival`` does. Sign-off names the corner of each
+session in ``SIGNOFF_CORNER``, and the view writer sets it alike. The script
+stops when a clock of a released view has more than one reference, or none,
+and when a clock that the constraints ask for has no reference in one of the
+views. ``make eco1-constraints-fail`` runs it with two spoiled copies of the
+released view at SS, where it must fail:
 
 .. list-table::
    :header-rows: 1

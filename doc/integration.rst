@@ -511,11 +511,12 @@ and ``make views REVISION=B`` those of revision B to ``build/chest-b/views``.
    * - ``chest.spef``
      - parasitics of the flow's extraction, one set of rules
      - OpenSTA
-   * - ``chest_func.sdc``, ``chest_shift.sdc``
-     - stand-alone constraints of each mode, every value resolved, in ps and
-       fF
-     - SDC commands and object queries only; setup and hold at SS and FF in
-       OpenSTA within 20 ps of sign-off's
+   * - ``chest_func_ss.sdc``, ``chest_func_tt.sdc``, ``chest_func_ff.sdc``,
+       ``chest_shift_ss.sdc``, ``chest_shift_tt.sdc``, ``chest_shift_ff.sdc``
+     - stand-alone constraints of each mode at each corner, every value
+       resolved, in ps and fF
+     - SDC commands and object queries only; setup and hold at the file's
+       corner in OpenSTA within 1 ps of sign-off's
    * - ``chest_pins.txt``
      - pin order as built, one line a pin (name, edge, layer, centre x and y
        in µm)
@@ -537,13 +538,15 @@ Revision B's die starts 8.10 µm up in A's coordinates, which its DEF, GDS and
 (``SIZE 257.04 BY 152.55``) and gives the offset of the GDS as
 ``FOREIGN chest 0 -8.1``.
 
-The SDC files are written by OpenSTA (``write_sdc``) after the constraints of
-each mode have been read on the routed database with SS, TT and FF loaded. Port
-delays keep ``-reference_pin`` on the one register nearest the mean clock
-arrival at all three corners, whereas sign-off picks that register at each
-corner. The ECO levels count from the released level's registers instead, in
-sign-off and in their views, so that their SDC equals the released one. The
-SRAM derates stand in the order in which the libraries are read.
+Each SDC file is written by OpenSTA (``write_sdc``) after the constraints of
+its mode have been read on the routed database with its corner alone loaded,
+as sign-off reads them. Port delays keep ``-reference_pin`` on the register
+nearest the mean clock arrival at that corner, which is the register that
+sign-off picks, so a timer that loads several corners must give each corner
+its own file. The ECO levels count from the released level's register at each
+corner instead, in sign-off and in their views, so that their SDC files equal
+the released ones. The SRAM derates stand in the order in which the libraries
+are read.
 
 Each Liberty model is written in a session of its own, without
 ``set_driving_cell`` and with a 20 ps edge at every input, because
@@ -556,8 +559,8 @@ not the die's.
 
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself. The timing models are read and timed through, but not compared
-with the block's own timing, and TT is not timed from the netlist. No view has
-been used in a top-level floorplan or route.
+with the block's own timing. No view has been used in a top-level floorplan or
+route.
 
 Power
 -----

@@ -219,7 +219,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
                        # then the release bars), the own checks and the hand-off views, and
                        # the same for both ECO 1 levels, each edited from its revision's layout
     make views         # hand-off views in build/chest/views: GDS, LEF, both netlists, SPEF,
-                       # SDC, pin order and a Liberty model for each of SS, TT and FF
+                       # pin order, and SDC of each mode and a Liberty model for each of SS,
+                       # TT and FF
     make views-check   # each view read back by the tool that uses it
     make checks        # own checks on the routed design
     make checks-fail   # each own check and view read-back on its bad input, where it must fail
@@ -242,8 +243,8 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
                        # reference of both ECO levels
     make eco1-level    # the edit, then the ECO level's sign-off (record run, then the release
                        # bars), own checks, proof, views and their read-back; needs make eco1-synth
-    make eco1-abstract # the ECO level's LEF, pin order and SDC of both modes against the released
-                       # level's views, byte for byte
+    make eco1-abstract # the ECO level's LEF, pin order and SDC of both modes at each corner against
+                       # the released level's views, byte for byte
     make eco1-abstract-fail # the same on a LEF with a pin moved, a pin on another layer and a
                        # changed clock period, where it must fail
     make eco1-guides   # ECO 1's edit on the released layout with one changed net's guides taken
@@ -253,9 +254,10 @@ Icarus Verilog, KLayout, and Python 3 with NumPy for the reference model.
                        # net's guides, or where the net loses its guides before the detailed
                        # route, where the edit must stop
     make eco1-constraints # the ECO level's constraints of both modes in build/chest-eco1/constraints,
-                       # counting every port from the released views' reference registers
-    make eco1-constraints-fail # the same on released views with one reference pin dropped and
-                       # with the delays of ring_clk removed, where it must fail
+                       # counting every port from the released views' reference register at
+                       # the session's corner
+    make eco1-constraints-fail # the same with the released view at SS spoilt, one reference pin
+                       # dropped or the delays of ring_clk removed, where it must fail
 
 The release run is `make signoff` in a clean checkout with an empty `build/`.
 A's and B's detailed routes then take turns on the router lock, because each
@@ -358,8 +360,8 @@ connection is written element by element.
 
 `make views` writes the views of the routed block to `build/chest/views`, or
 to `build/chest-b/views` with `REVISION=B`: GDS, LEF, both netlists, SPEF, the
-stand-alone SDC of each mode, the pin order and a Liberty model for each of SS,
-TT and FF. `make views-check` reads each back with the tool that uses it, and
+stand-alone SDC of each mode at each of SS, TT and FF, the pin order and a
+Liberty model for each corner. `make views-check` reads each back with the tool that uses it, and
 `make views-check-fail` runs each read-back on a bad input. The platform's SRAM
 macros have no layout, so `chest.gds` holds each SRAM as its abstract (outline,
 pin shapes and labels from the platform's LEF), and the SRAMs' layout must be
