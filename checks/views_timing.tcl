@@ -38,15 +38,61 @@ proc quietly {label body} {
   }
 }
 
+# The kit's clock gates give their falling clock-to-GCLK arc a second time under the condition
+# ENA + !ENA*SE. With scan_en held at 1 in shift, OpenSTA takes that condition as met and drops the
+# unconditional arcs, so the rising clock stops at every gate. Sign-off times the gates without the
+# condition, and so does this check, on a copy of each SEQ library in the check's own folder.
+proc unconditional_gates {source target} {
+  set input [open $source]
+  set output [open $target w]
+  set depth 0
+  set timing -1
+  set cell ""
+  set gates {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*([^\s)]+)\s*\)} $line -> cell] && [string match ICG* $cell]} {
+      dict set gates $cell 0
+    }
+    if {$timing < 0 && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set timing $depth
+      set kind ""
+    }
+    regexp {^\s*timing_type\s*:\s*([a-z_]+)\s*;} $line -> kind
+    if {$timing >= 0 && [string match ICG* $cell] && [string match combinational* $kind] && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
+      dict incr gates $cell
+      continue
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$timing >= 0 && $depth <= $timing} {
+      set timing -1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {![dict size $gates]} {
+    error "[file tail $source] has no clock gate"
+  }
+  dict for {cell count} $gates {
+    if {$count != 1} {
+      error "[file tail $source]: $cell has $count clock-to-GCLK arcs under ENA + !ENA*SE, not 1"
+    }
+  }
+}
+
 # one corner, as sign-off reads it
 suppress_msg 1212 1111
 set cell_libraries $platform/lib/NLDM
+set copies $::env(CHEST_VIEW_LIBRARIES)
+file mkdir $copies
 foreach flavor {LVT RVT SLVT} {
   read_liberty $cell_libraries/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz
   read_liberty $cell_libraries/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
   read_liberty $cell_libraries/asap7sc7p5t_OA_${flavor}_${tag}_nldm_211120.lib.gz
   read_liberty $cell_libraries/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
-  read_liberty $cell_libraries/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
+  set sequential asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
+  unconditional_gates $cell_libraries/$sequential $copies/$sequential
+  read_liberty $copies/$sequential
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_64x28 fakeram7_256x32} {
   read_liberty $cell_libraries/$macro.lib
@@ -75,6 +121,7 @@ quietly [file tail $sdc] {
 report_checks -path_delay max -format end
 report_checks -path_delay min -format end
 report_tns -digits 2
+check_setup -unconstrained_endpoints
 
 set faults 0
 foreach {side name} {max setup min hold} {

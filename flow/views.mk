@@ -84,6 +84,7 @@ chest_view_notch = $(call chest_view_check,$(1),$(KLAYOUT_PYTHON) checks/notch_s
 # netlist, SPEF and SDC $(3) at CORNER $(1) in OpenSTA, against sign-off's slack in MODE $(2)
 chest_view_timing = $(call chest_view_check,timing_$(2)_$(1)$(4),$(CHEST_VIEW_CHECK_ENV) CHEST_VIEW_CORNER=$(1) \
 	CHEST_VIEW_MODE=$(2) CHEST_VIEW_SDC=$(abspath $(3)) CHEST_SIGNOFF_REPORT=$(abspath $(CHEST_VIEW_SIGNOFF)) \
+	CHEST_VIEW_LIBRARIES=$(abspath $(CHEST_VIEW_CHECKS))/liberty_$(2)_$(1)$(4) \
 	$(STA) -no_init -no_splash -threads $(NUM_CORES) -exit checks/views_timing.tcl)
 
 views-check: views
