@@ -44,13 +44,14 @@ $(CHEST_VIEWS)/chest_pins.txt: $(BUILD)/final.odb $(CHEST_FLOW)/write_pins.tcl
 
 # stand-alone constraints of each mode at each corner
 define chest_view_sdc
-$(CHEST_VIEWS)/chest_$(1)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(CHEST_FLOW)/views.tcl $(CHEST_VIEW_SDC)/chest_$(1).sdc
+$(CHEST_VIEWS)/chest_$(1)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(CHEST_FLOW)/views.tcl $(CHEST_FLOW)/clock_gates.tcl \
+		$(CHEST_VIEW_SDC)/chest_$(1).sdc
 	$$(call chest_view,$(1)_$$*)
 endef
 $(foreach mode,$(CHEST_VIEW_MODES),$(eval $(call chest_view_sdc,$(mode))))
 
 # a timing model for each corner, each in its own session, its supplies made pg_pins
-$(CHEST_VIEWS)/chest_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(CHEST_FLOW)/views.tcl $(CHEST_VIEWS)/chest_func_%.sdc \
+$(CHEST_VIEWS)/chest_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(CHEST_FLOW)/views.tcl $(CHEST_FLOW)/clock_gates.tcl $(CHEST_VIEWS)/chest_func_%.sdc \
 		$(CHEST_FLOW)/liberty_supplies.tcl
 	$(call chest_view,$*)
 	tclsh $(CHEST_FLOW)/liberty_supplies.tcl $(BUILD)/views_raw/chest_$*.lib $@

@@ -96,16 +96,22 @@ proc move_to_die_corner {lef} {
 
 set srams {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_64x28 fakeram7_256x32}
 
-# cell views of one corner
+# cell views of one corner, the clock gates without their conditional clock arc, as sign-off reads them
+source $::env(CHEST_FLOW)/clock_gates.tcl
+
 proc read_corner {corner} {
   set tag [string toupper $corner]
   set cell_libraries $::platform/lib/NLDM
+  set copies $::build/views_raw/liberty_$::view
+  file mkdir $copies
   foreach flavor {LVT RVT SLVT} {
     read_liberty -corner $corner $cell_libraries/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $cell_libraries/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $cell_libraries/asap7sc7p5t_OA_${flavor}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $cell_libraries/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $cell_libraries/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
+    set sequential asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
+    unconditional_gates $cell_libraries/$sequential $copies/$sequential
+    read_liberty -corner $corner $copies/$sequential
   }
   foreach macro $::srams {
     read_liberty -corner $corner $cell_libraries/$macro.lib
