@@ -104,8 +104,10 @@ views-check: views
 	$(call chest_view_timing,tt,shift,$(CHEST_VIEWS)/chest_shift_tt.sdc)
 	$(call chest_view_timing,ff,shift,$(CHEST_VIEWS)/chest_shift_ff.sdc)
 
-# each read-back on a bad input, where it must fail
+# each read-back on a bad input, where it must fail; the clock gates' arc is removed from a library
+# that has lost it already
 CHEST_VIEW_BAD = $(CHEST_VIEW_CHECKS)/bad
+CHEST_VIEW_GATES = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 views-check-fail: views
 	mkdir -p $(CHEST_VIEW_BAD)
@@ -124,6 +126,7 @@ views-check-fail: views
 	! $(call chest_view_timing,ss,func,$(CHEST_VIEW_BAD)/chest_func_ss.sdc,_bad)
 	sed -f tests/cases/views_hold.sed $(CHEST_VIEWS)/chest_shift_ss.sdc > $(CHEST_VIEW_BAD)/chest_shift_ss.sdc
 	! $(call chest_view_timing,ss,shift,$(CHEST_VIEW_BAD)/chest_shift_ss.sdc,_bad)
+	$(call expect_failure,views_clock_gates_twice,tclsh tests/cases/clock_gates_twice.tcl $(CHEST_VIEW_GATES) $(CHEST_VIEW_BAD)/clock_gates,has 0 clock-to-GCLK arcs under ENA + !ENA\*SE)
 
 # make's default goal stays what it was
 .DEFAULT_GOAL := $(CHEST_VIEW_GOAL)
