@@ -561,8 +561,9 @@ The kit's clock gates (``ICGx*``) repeat their falling clock-to-``GCLK`` arc
 under the condition ``ENA + !ENA·SE``. With ``scan_en`` held at 1, OpenSTA
 takes that condition as met and drops the gates' unconditional arcs, so the
 rising clock stops at every gate and the registers behind the gates have no
-clock in ``shift`` (3,820 unconstrained endpoints on revision A in run r24). Sign-off times
-the gates without that condition. The view writer and the read-back therefore
+clock in ``shift`` (3,820 unconstrained endpoints on revision A in run r24).
+Sign-off times the gates without that condition. The view writer and the
+read-back therefore
 read copies of the kit's SEQ libraries with that one condition removed
 (``flow/clock_gates.tcl``), and a timer at the top must do the same to time
 ``shift``. With the kit's libraries as they are, the ``shift`` SDC would count

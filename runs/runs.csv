@@ -36,3 +36,6 @@ r23,bd41147,24,revision A in one make signoff of all four levels in a clean chec
 r23,bd41147,24,revision B in the same make signoff,0.0058,0,0.0084,0,0,80161,17043,53.2,SIGNOFF PASS in record (29 checks) and release (30) runs with r22's figures; every own check and views read-back passes; detailed route 55 min beside A's; whole-die ECO 2 h 9 min with one DRT-1231 restart
 r23,bd41147,24,ECO 1 on revision A (chest-eco1) in the same make signoff,0.0068,0,0.0081,0,0,79972,,50.0,SIGNOFF PASS in record (29 checks) and release (30) runs; 28 cells added and 0 moved/removed/resized; 144 nets rerouted (sign-off); edit 23 min; own checks; SAT proof; views read back; LEF/pins/SDC equal to chest's
 r23,bd41147,24,ECO 1 on revision B (chest-b-eco1) in the same make signoff,0.0059,0,0.0084,0,0,80189,,53.3,SIGNOFF FAIL in record run on sdc alone (28 passed): shift port budgets count from released B's view register 3.9 ps after the mean at SS; release run not started; 28 cells added and 0 moved; 161 nets rerouted; edit 25 min; own checks; SAT proof; views read back; LEF/pins/SDC equal to chest-b's; whole make signoff 4 h 48 min exit 2
+r24,94823e2,24,revision A in one make signoff with the view commits up to 2db5621 pulled in before any read-back,0.0069,0,0.0081,0,0,,,,SIGNOFF PASS in record (28) and release (29) runs with r23's figures; views of each mode at each corner read back within 1 ps in both modes at SS/TT/FF; shift SDC names sign-off's register at every corner
+r24,94823e2,24,revision B in the same make signoff,0.0058,0,0.0084,0,0,,,,SIGNOFF PASS in record run (29) with r23's figures; views read back within 1 ps at SS/TT/FF; SDC names sign-off's register at every corner in both modes
+r24,94823e2,24,ECO 1 on revision A (chest-eco1) in the same make signoff and again after it on the constraints of A's final views,0.0068,0,0.0081,0,0,,,,SIGNOFF PASS in record (29) and release (30) runs both times; released registers within 0.07 ps of its mean at every corner; LEF/pins/six SDC equal to chest's

@@ -22,19 +22,20 @@ hidden.
 
 ## Status
 
-Release 1.4 adds ECO 1, the finer stop threshold, to both revisions.
-Run r23, one `make signoff` of commit bd41147 in a clean checkout, built all
-four levels (`runs/r23_four_levels.rst`). `chest-eco1` (ECO 1 on A) gave
-**SIGNOFF PASS** in its record run (29 checks) and release run (30), with
-28 cells added, none moved and 144 nets rerouted, and every own check, the
-proof of the edited cone and every read-back of its views passing.
-`chest-b-eco1` (ECO 1 on B) gave **SIGNOFF FAIL** in its record run on one
-check, `sdc`: its port budgets in `shift` count from the reference register
-of released B's stand-alone SDC, which arrives 3.9 ps after the mean clock
-arrival at SS, and its release run did not start. Every other check of it,
-its own checks, its proof and its views passed. The miss stands in
-`signoff/pending`, so release 1.4 is not cut and ECO 1 is signed off on
-revision A only.
+Release 1.4 adds ECO 1, the finer stop threshold, to both revisions. Run
+r24, one `make signoff` of commit 94823e2 in a clean checkout, into which the
+view writer's and read-back's commits up to 2db5621 were pulled before any
+view was read back (`runs/r24_views.rst`), gave **SIGNOFF PASS** for `chest`
+(record 28 checks, release 29), `chest-b` (record 29) and `chest-eco1`
+(record 29, release 30, run again on the constraints of A's final views).
+`chest-b`'s release run (30 checks) and `chest-b-eco1`'s record run (29)
+also gave **SIGNOFF PASS**, and `chest-b-eco1` now counts its port budgets
+from B's registers within 0.01 ps of its mean. Its release run, the reading
+back of its views and B's own checks were still running when these documents
+were written, so release 1.4 is not cut. Every view of A, B and `chest-eco1`
+was read back within 1 ps of sign-off's slack, at SS, TT and FF in both
+modes, and the stand-alone SDC of A and B names sign-off's reference register
+at every corner.
 
 Release 1.3 is signed off. Run r22, one `make signoff` of commit 9cf20bc in a
 clean checkout with an empty build folder and the default router lock, gave
@@ -55,25 +56,26 @@ extracted wires, on which r21's B had failed (`runs/r21_release.rst`).
 
 ## Targets and results
 
-Every figure comes from run r23, one `make signoff` of commit bd41147 in a
-clean checkout that built all four levels (`runs/r23_four_levels.rst`), and
-for the sign-off rows from its record runs. The released levels' figures
+Every figure of A, B and `chest-eco1` comes from run r24 (`runs/r24_views.rst`),
+for the sign-off rows from its record runs, and equals run r23's, except
+`chest-eco1`'s setup at TT (+205.1 ps against +204.9 in r23). At TT its port
+budgets now count from another register; the two paths were not compared. `chest-b-eco1`'s figures come from r24's record run. The released levels' figures
 equal those of run r22 (release 1.3).
 
 | Target | Limit | A (`chest`) | B (`chest-b`) | A, ECO 1 (`chest-eco1`) | B, ECO 1 (`chest-b-eco1`) | Source |
 |---|---|---|---|---|---|---|
-| sign-off verdict, record and release runs | SIGNOFF PASS | **SIGNOFF PASS** (28, 29 checks) | **SIGNOFF PASS** (29, 30) | **SIGNOFF PASS** (29, 30) | **SIGNOFF FAIL** on `sdc` (28 passed), release run not started | sign-off |
+| sign-off verdict, record and release runs | SIGNOFF PASS | **SIGNOFF PASS** (28, 29 checks) | **SIGNOFF PASS** (29, 30) | **SIGNOFF PASS** (29, 30) | **SIGNOFF PASS** in the record run (29); release run not finished in r24 | sign-off |
 | frame interval, sustained workload | 25,000 cycles | 23,413 | 23,413 | 23,413 | 23,413 | sign-off `bench`, `goals` |
 | frame interval, iteration cap on every channel | 25,000 cycles | 23,328 | 23,328 | 23,328 | 23,328 | sign-off `bench` |
 | pursuit iteration | 80 cycles | 65 | 65 | 65 | 65 | sign-off `bench`, `goals` |
-| setup, `func` at SS / TT / FF | ≥ 0 | +6.9 / +205.0 / +274.9 ps | +5.8 / +191.8 / +274.8 ps | +6.8 / +204.9 / +275.0 ps | +5.9 / +191.6 / +274.4 ps | sign-off `slack` |
+| setup, `func` at SS / TT / FF | ≥ 0 | +6.9 / +205.0 / +274.9 ps | +5.8 / +191.8 / +274.8 ps | +6.8 / +205.1 / +275.0 ps | +5.9 / +191.8 / +274.8 ps | sign-off `slack` |
 | hold, `func` at SS / TT / FF | ≥ 0 | +17.3 / +14.6 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | +17.2 / +14.5 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | sign-off `slack` |
 | setup, `shift` at SS / TT / FF | ≥ 0 | +761.6 / +834.3 / +877.2 ps | +768.1 / +840.3 / +883.0 ps | +761.6 / +834.3 / +877.2 ps | +768.1 / +840.3 / +883.0 ps | sign-off `slack` |
 | hold, `shift` at SS / TT / FF | ≥ 0 | +17.3 / +14.6 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | +17.2 / +14.5 / +8.1 ps | +18.2 / +12.5 / +8.4 ps | sign-off `slack` |
 | TNS, every mode and corner | 0 | 0 | 0 | 0 | 0 | sign-off `slack` |
 | clock slew at TT | 60 ps | 41.4 ps | 47.7 ps | 41.4 ps | 47.7 ps | sign-off `clocks` |
 | port registers off the mean arrival | 50 ps | 14.7 ps (`clk`, SS) | 13.7 ps (`clk`, SS) | 14.7 ps (`clk`, SS) | 13.6 ps (`clk`, SS) | sign-off `clocks` |
-| port budgets against the mean clock arrival, every mode | `shift`: min at most 0, max at least 4,500 ps | met | met | met | **missed** in `shift` at SS: input minimum +3.8 ps (205 inputs), output maximum 4,496 ps (140 outputs) | sign-off `sdc` |
+| port budgets against the mean clock arrival, every mode | `shift`: min at most 0, max at least 4,500 ps | met | met | met | met | sign-off `sdc` |
 | port registers off the mean, own check | 30 ps | 14.7 ps at SS, 10.7 at FF | 13.7 ps at SS, 10.4 at FF | 14.7 ps at SS, 10.7 at FF | 13.6 ps at SS, 10.3 at FF | `make clock-check` |
 | SRAM clock pins off the register mean | 50 ps | −13.9 to +25.0 ps at SS | −16.5 to +13.0 ps at SS | −14.0 to +25.0 ps at SS | −16.5 to +13.0 ps at SS | `make clock-check` |
 | slew, capacitance and fanout at every pin | sign-off `electrical` | met (worst 298.0 ps at SS) | met (worst 308.9 ps at SS) | met (worst 298.0 ps at SS) | met (worst 308.9 ps at SS) | sign-off `electrical` |
@@ -369,23 +371,29 @@ merged in at the top. The GDS draws the die area as the L, and no shape of the
 block lies in the notch on any layer (`checks/notch_shapes.py`, among the
 read-backs). The views, how the L is drawn in the LEF and what each
 read-back compares are described in the Coltsfoot-CHEST integration manual,
-section Hand-off views. The views of all four levels of run r23 were written,
-with each SRAM as its abstract in the GDS, and every read-back passed on each:
-the LEF and the Liberty model of each corner in OpenROAD around the small top,
-both netlists against the layout, the GDS's pins and size against the LEF, and
-the timing of the netlist, SPEF and stand-alone SDC in OpenSTA below. Each ECO
-level's LEF, pin order and SDC of both modes equal its released level's byte
-for byte (`make eco1-abstract`).
+section Hand-off views. Each SDC file is written with its corner alone loaded,
+so its port delays count from the register that sign-off takes as nearest the
+mean clock arrival at that corner. The kit's clock gates lose the rising clock
+in `shift` in OpenSTA while `scan_en` is held at 1, so the view writer and the
+read-back read copies of the SEQ libraries without that arc's condition, as
+sign-off does (`flow/clock_gates.tcl`). The timing read-back passes within
+1 ps of sign-off's setup and hold slack.
 
-| Mode, corner | A setup, views / sign-off | A hold | B setup, views / sign-off | B hold | A ECO 1 setup, views / sign-off | A ECO 1 hold | B ECO 1 setup, views / sign-off | B ECO 1 hold |
-|---|---|---|---|---|---|---|---|---|
-| `func`, SS | +6.9 / +6.9 | +17.3 / +17.3 | +5.8 / +5.8 | +18.2 / +18.2 | +6.8 / +6.8 | +17.2 / +17.2 | +5.9 / +5.9 | +18.2 / +18.2 |
-| `func`, FF | +275.0 / +274.9 | +8.1 / +8.1 | +274.4 / +274.8 | +8.4 / +8.4 | +275.0 / +275.0 | +8.1 / +8.1 | +274.4 / +274.4 | +8.4 / +8.4 |
-| `shift`, SS | +761.6 / +761.6 | +22.9 / +17.3 | +768.1 / +768.1 | +18.2 / +18.2 | +761.6 / +761.6 | +22.9 / +17.2 | +768.1 / +768.1 | +18.2 / +18.2 |
-| `shift`, FF | +877.2 / +877.2 | +8.3 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 | +877.2 / +877.2 | +8.3 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 |
+| Mode, corner | A setup, views / sign-off | A hold | B setup, views / sign-off | B hold | A ECO 1 setup, views / sign-off | A ECO 1 hold |
+|---|---|---|---|---|---|---|
+| `func`, SS | +6.9 / +6.9 | +17.3 / +17.3 | +5.8 / +5.8 | +18.2 / +18.2 | +6.8 / +6.8 | +17.2 / +17.2 |
+| `func`, TT | +205.0 / +205.0 | +14.6 / +14.6 | +191.8 / +191.8 | +12.5 / +12.5 | +205.1 / +205.1 | +14.5 / +14.5 |
+| `func`, FF | +274.9 / +274.9 | +8.1 / +8.1 | +274.8 / +274.8 | +8.4 / +8.4 | +275.0 / +275.0 | +8.1 / +8.1 |
+| `shift`, SS | +761.6 / +761.6 | +17.3 / +17.3 | +768.1 / +768.1 | +18.2 / +18.2 | +761.6 / +761.6 | +17.2 / +17.2 |
+| `shift`, TT | +834.3 / +834.3 | +14.6 / +14.6 | +840.3 / +840.3 | +12.5 / +12.5 | +834.3 / +834.3 | +14.5 / +14.5 |
+| `shift`, FF | +877.2 / +877.2 | +8.1 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 | +877.2 / +877.2 | +8.1 / +8.1 |
 
-Times are in ps, from OpenSTA on the views of run r23 against its sign-off
-record runs.
+Times are in ps, from OpenSTA on the views of run r24 against its sign-off
+record runs (`runs/r24_views.rst`), `chest-eco1` against its second record
+run. The views of `chest-b-eco1` were not read back in this run. On A, every
+bad input of `make views-check-fail` failed, among them a `shift` SDC whose
+hold uncertainty is 2 ps higher, and `chest-eco1`'s LEF, pin order and six SDC
+files equal A's byte for byte (`make eco1-abstract`).
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
 
@@ -407,9 +415,10 @@ corner itself.
 
 ## Releases
 
-Release 1.4, with the ECO 1 levels, is not cut: run r23 signed off `chest`,
-`chest-b` and `chest-eco1` from commit bd41147, and `chest-b-eco1` failed its
-record run on `sdc` (section Status).
+Release 1.4, with the ECO 1 levels, is not cut. Run r24 gave **SIGNOFF PASS**
+for `chest`, `chest-b` and `chest-eco1` in their record and release runs and
+for `chest-b-eco1` in its record run; its release run did not finish within
+the run's time (section Status).
 
 Release 1.3 is commit 9cf20bc. Run r22 built both revisions from it in one
 `make signoff`, in a fresh clone with an empty build folder and the default
@@ -444,18 +453,15 @@ ps on B against the check's 30 ps).
 
 ## Open items
 
-- `chest-b-eco1` misses sign-off's port budget check in `shift` (run r23,
-  `runs/r23_four_levels.rst`, row in `signoff/pending`). Its constraints count
-  from the reference registers of released B's stand-alone SDC, so that its
-  hand-off SDC equals the released one, and that view's register for `clk` in
-  `shift` (`u_correlator.bank_quadrature[2][20]`) arrives 3.9 ps after the
-  register that the sign-off takes as nearest the mean at SS, in `chest-b`'s
-  own sign-off as well. The view writer (`flow/views.tcl`) chooses it in one
-  session with every corner loaded and the flow's single extraction. The same
-  offset therefore lies in release 1.3's stand-alone shift SDC of B, which
-  counts B's shift budgets 3.9 ps late. The fix is a view writer that chooses
-  each reference register as the sign-off does, then B's views and B's ECO
-  level again; release 1.4 waits for it.
+- Release 1.3's stand-alone SDC files (commit 9cf20bc) name one reference
+  register per mode for all corners, chosen with the kit's clock gates
+  dropping the rising clock in `shift`. B's `shift` SDC of that release counts
+  its port budgets from a register 3.9 ps after sign-off's mean at SS (run
+  r23). The views of later commits count from sign-off's register at each
+  corner (`runs/r24_views.rst`).
+- A timer at the top that reads the kit's SEQ libraries as they are loses the
+  rising clock at every clock gate in `shift` (integration manual, section
+  Hand-off views).
 - The ECO 1 edit routes clock leaf wires again where they lie on M1 or M2
   over a new cell (four leaves on each revision in r23). The frozen clock
   tree check passes, since no clock cell moves, and sign-off's clock slew and
