@@ -200,7 +200,11 @@ FF +8.4 ps, 834,633 vias).
 timing sessions found the released registers within 0.01 ps of its own mean
 at every corner, for ``clk`` and ``ring_clk`` in both modes. In run r23 the
 register of ``clk`` in ``shift`` lay 3.9 ps after the mean at SS, and the
-record run failed on ``sdc``.
+record run failed on ``sdc``. ``make eco1-views REVISION=B`` and
+``make eco1-abstract REVISION=B``, run at 8 threads after that record run,
+passed: every figure of the read-back equals sign-off's to the printed digit
+except ``func`` setup at FF (+274.9 / +274.8 ps), and the LEF, the pin order
+and the six SDC files equal B's.
 
 ``chest-b``'s record and release runs gave **SIGNOFF PASS** (29 and 30
 checks) and ``chest-b-eco1``'s record run **SIGNOFF PASS** (29 checks,
@@ -215,10 +219,10 @@ checks) and ``chest-b-eco1``'s record run **SIGNOFF PASS** (29 checks,
 What was not run
 ----------------
 
-- ``chest-b-eco1``'s release run, B's own checks, the read-back of
-  ``chest-b-eco1``'s views and ``make eco1-abstract`` of both revisions by
-  the make were still running at 22:30, when this record was written, and
-  their results are not recorded. Release 1.4 waits for them.
+- ``chest-b-eco1``'s release run, B's own checks and the make's own
+  read-backs of the ECO levels were still running at 22:45, when this record
+  was written, and their results are not recorded. Release 1.4 waits for
+  them.
 - ``views-check-fail`` ran on A's views only. ``make checks-fail`` and
   ``eco1-equiv-fail`` did not run on r24's builds.
 - The view writer's ``layout`` session and the GDS and SPEF views do not read

@@ -30,10 +30,10 @@ view was read back (`runs/r24_views.rst`), gave **SIGNOFF PASS** for `chest`
 (record 29, release 30, run again on the constraints of A's final views).
 `chest-b`'s release run (30 checks) and `chest-b-eco1`'s record run (29)
 also gave **SIGNOFF PASS**, and `chest-b-eco1` now counts its port budgets
-from B's registers within 0.01 ps of its mean. Its release run, the reading
-back of its views and B's own checks were still running when these documents
-were written, so release 1.4 is not cut. Every view of A, B and `chest-eco1`
-was read back within 1 ps of sign-off's slack, at SS, TT and FF in both
+from B's registers within 0.01 ps of its mean. Its release run and B's own
+checks were still running when these documents were written, so release 1.4
+is not cut. Every view of the four levels was read back within 1 ps of
+sign-off's slack, at SS, TT and FF in both
 modes, and the stand-alone SDC of A and B names sign-off's reference register
 at every corner.
 
@@ -379,21 +379,21 @@ read-back read copies of the SEQ libraries without that arc's condition, as
 sign-off does (`flow/clock_gates.tcl`). The timing read-back passes within
 1 ps of sign-off's setup and hold slack.
 
-| Mode, corner | A setup, views / sign-off | A hold | B setup, views / sign-off | B hold | A ECO 1 setup, views / sign-off | A ECO 1 hold |
-|---|---|---|---|---|---|---|
-| `func`, SS | +6.9 / +6.9 | +17.3 / +17.3 | +5.8 / +5.8 | +18.2 / +18.2 | +6.8 / +6.8 | +17.2 / +17.2 |
-| `func`, TT | +205.0 / +205.0 | +14.6 / +14.6 | +191.8 / +191.8 | +12.5 / +12.5 | +205.1 / +205.1 | +14.5 / +14.5 |
-| `func`, FF | +274.9 / +274.9 | +8.1 / +8.1 | +274.8 / +274.8 | +8.4 / +8.4 | +275.0 / +275.0 | +8.1 / +8.1 |
-| `shift`, SS | +761.6 / +761.6 | +17.3 / +17.3 | +768.1 / +768.1 | +18.2 / +18.2 | +761.6 / +761.6 | +17.2 / +17.2 |
-| `shift`, TT | +834.3 / +834.3 | +14.6 / +14.6 | +840.3 / +840.3 | +12.5 / +12.5 | +834.3 / +834.3 | +14.5 / +14.5 |
-| `shift`, FF | +877.2 / +877.2 | +8.1 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 | +877.2 / +877.2 | +8.1 / +8.1 |
+| Mode, corner | A setup, views / sign-off | A hold | B setup, views / sign-off | B hold | A ECO 1 setup, views / sign-off | A ECO 1 hold | B ECO 1 setup, views / sign-off | B ECO 1 hold |
+|---|---|---|---|---|---|---|---|---|
+| `func`, SS | +6.9 / +6.9 | +17.3 / +17.3 | +5.8 / +5.8 | +18.2 / +18.2 | +6.8 / +6.8 | +17.2 / +17.2 | +5.9 / +5.9 | +18.2 / +18.2 |
+| `func`, TT | +205.0 / +205.0 | +14.6 / +14.6 | +191.8 / +191.8 | +12.5 / +12.5 | +205.1 / +205.1 | +14.5 / +14.5 | +191.8 / +191.8 | +12.5 / +12.5 |
+| `func`, FF | +274.9 / +274.9 | +8.1 / +8.1 | +274.8 / +274.8 | +8.4 / +8.4 | +275.0 / +275.0 | +8.1 / +8.1 | +274.9 / +274.8 | +8.4 / +8.4 |
+| `shift`, SS | +761.6 / +761.6 | +17.3 / +17.3 | +768.1 / +768.1 | +18.2 / +18.2 | +761.6 / +761.6 | +17.2 / +17.2 | +768.1 / +768.1 | +18.2 / +18.2 |
+| `shift`, TT | +834.3 / +834.3 | +14.6 / +14.6 | +840.3 / +840.3 | +12.5 / +12.5 | +834.3 / +834.3 | +14.5 / +14.5 | +840.3 / +840.3 | +12.5 / +12.5 |
+| `shift`, FF | +877.2 / +877.2 | +8.1 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 | +877.2 / +877.2 | +8.1 / +8.1 | +883.0 / +883.0 | +8.4 / +8.4 |
 
 Times are in ps, from OpenSTA on the views of run r24 against its sign-off
 record runs (`runs/r24_views.rst`), `chest-eco1` against its second record
-run. The views of `chest-b-eco1` were not read back in this run. On A, every
-bad input of `make views-check-fail` failed, among them a `shift` SDC whose
-hold uncertainty is 2 ps higher, and `chest-eco1`'s LEF, pin order and six SDC
-files equal A's byte for byte (`make eco1-abstract`).
+run. On A, every bad input of `make views-check-fail` failed, among them a
+`shift` SDC whose hold uncertainty is 2 ps higher. Each ECO level's LEF, pin
+order and six SDC files equal its released level's byte for byte
+(`make eco1-abstract`).
 The views' SPEF is the flow's single extraction, while sign-off extracts each
 corner itself.
 
